@@ -1,0 +1,178 @@
+===========================
+sesheke-rsdec design review
+===========================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work began. The review
+worked concrete cases through the plan step by step, recomputed its budgets and reported
+only faults that it could show with a failing case. Two of its passes used bit-exact
+models of the key-equation array. A second review of the corrected plan found four
+further faults. This document keeps the result of both reviews as a short table. Every
+fix is part of the specification.
+
+The last column names what covers each row. A bench run is named by its plusarg
+(``test=trials``) and runs in both revisions unless the row says otherwise. The model
+check is ``model/check_model.py``. Layout findings are covered by flow runs, which are
+recorded in ``runs/``.
+
+2 First review
+==============
+
+The findings of the first review are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Trial 1 (E = 2) with one error and erasures at positions 17 and 130. Omega_h was
+       read from cells 0 to 15, which hold sigma from cell 8 + E up, so both erased
+       symbols got wrong values and the trial still passed. Every case with E = 1 to 7,
+       and E = 0 with eight errors, decoded wrongly.
+     - high
+     - Omega_h is read from cells 0 to min(15, 7 + E), the cells above as zero.
+     - model check, ``test=trials``, ``test=review``
+   * - R2
+     - Sixteen wrong symbols among the 16 least reliable. Trial 6 or 7 found a
+       low-degree sigma with its roots in range and was taken, which gave a wrong
+       codeword marked decoded in 190 of 200 words. Trial 8 (Psi = Gamma) always
+       passed, so failure could not be reported.
+     - high
+     - A candidate must also pass Forney's generalized-distance test. Failure is
+       reported when no candidate passes.
+     - model check, ``test=beyond``, ``test=review``
+   * - R3
+     - A trial with E = 12 ended with deg sigma = 1 and L = 2, passed the root count,
+       and left a word with non-zero syndromes marked decoded.
+     - medium
+     - The candidate also needs deg sigma = L and 2L + E <= 16.
+     - model check, ``test=review``, ``test=beyond``
+   * - R4
+     - Codeword A needs trial 2 and codeword B arrives after a 10-cycle input gap while
+       the sequencer is busy. The sequencer read B's descriptor at cycle 78, before the
+       stalled writer had written words 6 and 7, and used stale values. The descriptor
+       had no place for f0.
+     - medium
+     - A slot's descriptor is used only after ``desc_done``, which follows its last
+       word. The descriptor holds f0 and the flags.
+     - ``test=gaps``
+   * - R5
+     - The 1,900 x 950 um outline reached 50% over the core less the bare macros. With
+       40 um halos only 704,200 um^2 of rows remained, which is 81% for the base
+       netlist, 88% for the final one and over 100% after the clock tree and repair.
+     - high
+     - Utilization is cell area over the area of the placement rows, which excludes
+       macros and halos, and is 50% at RTL freeze. The outline follows from the first
+       synthesis.
+     - utilization check at first placement, ``runs/``
+   * - R6
+     - The centre band left 389,900 um^2 for 383,300 um^2 of array, sequencer and
+       Chien unit, and the list pair could not fit south-east of the array.
+     - high
+     - The lists moved to the south gap, and the array is fenced at no more than 65%
+       density. The broadcast distance is taken from the real array size.
+     - first placement in ``runs/`` (density map, layout picture, worst broadcast
+       path)
+   * - R7
+     - A 60 um set-in less a 40 um halo left 20 um of rows for the pass-through
+       registers, one flop per row, so 544 um of column stood against a 177 um
+       corridor and both ends of the bus were congested.
+     - medium
+     - The macros are set in 120 um from the west and east edges, which leaves 80 um
+       of rows.
+     - placement and global route of the pass-through columns in ``runs/``,
+       ``test=passthrough`` for the function
+   * - R8
+     - The 70 um channel between a reliability pair was all halo, so B_DOUT[0] of
+       reliability 0 ran 458 um to the nearest row, 86 fF against the macro's 64 fF
+       limit, on 28 nets.
+     - medium
+     - Pin-facing channels are 120 um wide with 20 um halos on pin edges, which leaves
+       80 um of rows.
+     - capacitance check of the first routed sign-off run, ``runs/``
+   * - R9
+     - The last codeword of a burst fails trial 0. The sequencer waited to run trial 0
+       of a next codeword that never came, so the codeword never left. Under traffic
+       the Chien unit idled 53 cycles instead of 12.
+     - medium
+     - The sequencer runs the next codeword's trial 0 only when its descriptor is
+       complete, and otherwise the speculative trial at once.
+     - ``test=gaps``, ``test=workload``
+   * - R10
+     - A configuration was programmed, then ``rst_n`` alone pulsed in mid-traffic. The
+       core returned to its defaults while CONTROL still read the programmed value, and
+       no transfer ran again.
+     - medium
+     - After its reset the core requests the configuration and keeps ``in_ready`` low
+       until it has arrived. After ``presetn`` alone the reset value is sent to the
+       core.
+     - ``test=resets``, ``test=apb``
+   * - R11
+     - Final revision with f0 = 1 and 15 wrong symbols of low reliability. The trials
+       erased 1, 3, ..., 15 positions and all failed, where the base revision corrects
+       the word with 16 erasures.
+     - medium
+     - With odd f0 the last trial erases 16 positions.
+     - model check, ``test=trials`` in the final revision (certain-erasure cases)
+
+The review also worked through the following and found them sound: the erasure-step
+algebra with cells 16 to 24 staying zero, a restore plus two steps equal to a fresh
+computation, sigma at cell 8 + E, the power X^16 in Forney's formula for a first root of
+alpha^1, Psi formation within 9 - t cycles, the ring and list address maps, the SRAM
+datasheet rules, the array step at about 4.4 ns of 7.142 ns, the SRAM read into a
+register beyond the halo at about 6.1 ns, the pass-through crossing, the throughput (828
+to 900 of 960 cycles in its schedule models, with a ring peak of 8 to 9 slots), the
+latency of 27 to 30 + 240/P cycles, the pin counts per edge, the Metal5 tracks over data
+0 and the static IR drop.
+
+3 Second review
+===============
+
+The findings of the second review are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The distance test summed U over all 240 symbols and rejected correctable words
+       at background reliability below 15. An error-free word at code 13 everywhere
+       has U = 480 and passed no trial.
+     - high
+     - U is summed over the 16 ranked entries, symbols outside the list count as code
+       15, and trial 0 is accepted without the distance test.
+     - model check, ``test=review``
+   * - S2
+     - Each slot lay whole in one data macro, so the output's reads of a leaving
+       codeword blocked the sequencer's descriptor reads from the same macro for about
+       70 cycles per codeword, and the backlog never drained.
+     - high
+     - The ring is interleaved by word over the four macros, so a stream uses each
+       macro one cycle in four and the sequencer's reads fit between the output's.
+     - ``test=workload``
+   * - S3
+     - ``presetn`` alone during a configuration transfer cleared the value that the
+       core was still sampling, so the running core could load a mixed configuration.
+     - medium
+     - The value in flight sits in a holding register that ``presetn`` does not clear
+       and that is loaded only while the handshake is idle.
+     - ``test=resets``
+   * - S4
+     - The handling of a partial codeword was undefined: reception after a core reset,
+       an early or missing end mark, and a start mark inside a codeword.
+     - medium
+     - Framing rules define one 60-beat codeword with a framing error for each case,
+       discard beats before a start mark, and wait for a start mark after a reset.
+     - ``test=framing``, ``test=resets``

@@ -1,0 +1,387 @@
+=======================
+sesheke-rsdec interface
+=======================
+
+1 Overview
+==========
+
+The top module ``rsdec`` has five interfaces: the codeword input stream, the corrected
+output stream, an APB slave, the pass-through bus and the test ports. The two revisions
+have the same ports in the same places. Every input is registered in the first cycle
+after it arrives, and every output comes from a flop. The code, the trials and the
+decoding rules are defined in the specification (plan), sections 2 and 3.
+
+2 Ports
+=======
+
+The ports are grouped by interface on the side that the data flow gives them. The budget
+of a port is the part of its clock period used outside the block. An input arrives up to
+the budget after the clock edge, and an output must be valid the budget ahead of the
+next edge. The budgets below apply in ``func``. In ``shift`` every port is held to 10 ns
+of the 40 ns period. The test ports are timed against the clock of their chain (section
+9). The reset ports are asserted asynchronously and released through synchronizers
+inside the block, so they carry no budget, and ``scan_en`` and ``test_mode`` are held at
+0 in ``func``.
+
+The ports of the codeword streams are listed in the next table.
+
+=================  =====  =====  ======  ===========  ========================================
+port               dir    bits   side    budget (ns)  function
+=================  =====  =====  ======  ===========  ========================================
+``clk``            in     1      north   clock        core clock, 140 MHz
+``rst_n``          in     1      north   async        core reset, active low
+``in_valid``       in     1      north   2.9          the input beat is valid
+``in_ready``       out    1      north   2.9          the block can take a beat
+``in_data``        in     32     north   2.9          four symbols
+``in_rel``         in     16     north   2.9          four reliability codes
+``in_sop``         in     1      north   2.9          first beat of a codeword
+``in_eop``         in     1      north   2.9          last beat of a codeword
+``out_valid``      out    1      south   3.6          the output beat is valid
+``out_ready``      in     1      south   3.6          the receiver takes the beat
+``out_data``       out    32     south   3.6          four symbols, corrected
+``out_rel``        out    16     south   3.6          four reliability codes, as received
+``out_sop``        out    1      south   3.6          first beat of a codeword
+``out_eop``        out    1      south   3.6          last beat of a codeword
+``out_status``     out    16     south   3.6          status word on the first beat (section 4)
+=================  =====  =====  ======  ===========  ========================================
+
+The APB, pass-through and test ports are listed in the next table. The budgets of the
+test ports apply in ``func``.
+
+=================  =====  =====  ======  ===========  ========================================
+port               dir    bits   side    budget (ns)  function
+=================  =====  =====  ======  ===========  ========================================
+``pclk``           in     1      south   clock        APB clock, 50 MHz
+``presetn``        in     1      south   async        APB reset, active low
+``apb_addr``       in     8      south   9.0          byte address
+``apb_sel``        in     1      south   9.0          select
+``apb_enable``     in     1      south   9.0          access phase
+``apb_write``      in     1      south   9.0          1 for a write
+``apb_wdata``      in     32     south   9.0          write data
+``apb_rdata``      out    32     south   9.0          read data
+``apb_ready``      out    1      south   9.0          the access completes
+``apb_slverr``     out    1      south   9.0          the access completes with an error
+``pt_clk``         in     1      west    clock        pass-through clock, 166 MHz
+``pt_rst_n``       in     1      west    async        pass-through reset, active low
+``pt_in_data``     in     144    west    3.0          bus in
+``pt_out_data``    out    144    east    3.3          bus out
+``scan_en``        in     1      south   static       scan shift enable
+``test_mode``      in     1      south   static       bypass of the reset synchronizers
+``scan_in``        in     8      south   3.6          scan chain inputs
+``scan_out``       out    8      south   3.6          scan chain outputs
+=================  =====  =====  ======  ===========  ========================================
+
+3 Codeword stream
+=================
+
+3.1 Beats
+---------
+
+A codeword is 60 beats. Beat b carries the symbols j = 4b to 4b + 3 in the lanes of the
+next table, and the output uses the same lanes.
+
+======  ===================  ==================  ==================
+lane k  symbol               data bits           reliability bits
+======  ===================  ==================  ==================
+0       j = 4b               ``[7:0]``           ``[3:0]``
+1       j = 4b + 1           ``[15:8]``          ``[7:4]``
+2       j = 4b + 2           ``[23:16]``         ``[11:8]``
+3       j = 4b + 3           ``[31:24]``         ``[15:12]``
+======  ===================  ==================  ==================
+
+3.2 Handshake
+-------------
+
+A beat is transferred at a rising edge of ``clk`` at which valid and ready are both 1.
+``in_ready`` comes from a register and does not depend on ``in_valid`` in the same
+cycle. The block looks only at transfers, so ``in_valid`` may fall between beats and the
+data may change while no transfer takes place. ``in_ready`` is low during a core reset
+and until the first configuration has arrived. Otherwise it is low only while the block
+cannot store the beat, for example when all 16 ring slots are in use or while it fills
+the missing beats of a short codeword (section 3.3). With ``out_ready`` held high and at
+most one codeword in 16 needing all trials, ``in_ready`` stays high and one codeword is
+taken every 60 cycles.
+
+The block never withdraws an output beat. Once ``out_valid`` is 1, it stays 1 and the
+other outputs stay unchanged until the beat is transferred. ``out_ready`` may be low for
+any number of cycles. ``out_valid`` may be low between codewords and between the beats
+of one codeword. While ``out_valid`` is 0 the other outputs of the stream carry no
+meaning.
+
+3.3 Framing
+-----------
+
+A codeword starts at a beat with ``in_sop`` = 1, which is its beat 0, and ends normally
+with ``in_eop`` = 1 on beat 59. The cases that break this rule and their outcome are
+listed in the next table.
+
+====================================  ==========================================================
+input                                 outcome
+====================================  ==========================================================
+beats outside a codeword without      discarded without output, one FRAMING count per run of
+``in_sop``                            discarded beats
+``in_eop`` on beat k < 59             the codeword ends with beat k, and reception waits for the
+                                      next ``in_sop``
+no ``in_eop`` on beat 59              beat 59 is the last, and later beats are discarded until
+                                      the next ``in_sop``
+``in_sop`` on beat k > 0              the open codeword ends with beat k - 1, and this beat is
+                                      beat 0 of a new codeword
+``in_sop`` and ``in_eop`` on one      a codeword of one beat
+beat
+====================================  ==========================================================
+
+Each of the last four cases gives exactly one codeword with a framing error. It leaves
+as 60 beats with the data and reliabilities as received, zero in the missing beats, and
+it is not decoded. After a core reset reception waits for ``in_sop``.
+
+3.4 Output
+----------
+
+Unless a core reset intervenes, every codeword that starts at an ``in_sop`` leaves as
+exactly 60 beats, with ``out_sop`` on beat 0 and ``out_eop`` on beat 59. Codewords leave
+in the order in which they arrived. ``out_status`` carries the status word on beat 0 and
+is zero on the other beats. ``out_rel`` carries the received reliabilities.
+
+``out_data`` carries the received symbols. When the codeword is decoded and
+``correct_enable`` is 1, every changed symbol j is replaced by the received symbol plus
+its error value e_j, a bitwise exclusive or (specification, section 3.4). With
+``correct_enable`` = 0 the data leave unchanged and the status word is the same as with
+correction.
+
+4 Status word
+=============
+
+``out_status`` is valid on the beat with ``out_sop``. Its fields are given in the next
+table for the three kinds of codeword.
+
+==========  ===============  ==========================  ========================  ========================
+bits        field            decoded                     not decoded               framing error
+==========  ===============  ==========================  ========================  ========================
+[0]         decoded          1                           0                         0
+[1]         framing error    0                           0                         1
+[5:2]       trial            index of the accepted       0                         0
+                             trial, 0 to 8
+[10:6]      corrections      changed symbols, 0 to 16    0                         0
+[15:11]     erasures         E of the accepted trial     f0, 17 for more than 16   f0 of the received
+                                                                                   symbols
+==========  ===============  ==========================  ========================  ========================
+
+In the base revision f0 is always 0. A codeword is not decoded when no trial's candidate
+is accepted, when ``last_trial`` stops the trials first, or when f0 is above 16.
+
+5 Pass-through
+==============
+
+The bus passes through two registers on ``pt_clk``. The value on ``pt_in_data`` in
+``pt_clk`` cycle n appears on ``pt_out_data`` in cycle n + 2, for every n. The bus has
+no handshake and no other function.
+
+6 APB registers
+===============
+
+6.1 Protocol
+------------
+
+The slave follows APB with wait states. An access begins with a setup cycle
+(``apb_sel`` = 1, ``apb_enable`` = 0), followed by access cycles (``apb_enable`` = 1),
+and completes at the first rising ``pclk`` edge of an access cycle with
+``apb_ready`` = 1. ``apb_ready`` comes from a flop, so every access has at least one
+wait state. An access to ID, CONTROL or STATUS, and every access that is refused at its
+start, completes within 4 ``pclk`` cycles of its setup cycle. A counter read completes
+within 16, also when it ends with an error.
+
+In the completing cycle ``apb_rdata`` holds the register of a read without error and is
+zero otherwise. ``apb_slverr`` is 1 only in the completing cycle of an access with an
+error. An access with an error changes nothing.
+
+6.2 Register map
+----------------
+
+The registers are 32 bits wide at the byte addresses of the next table.
+
+=======  ===========  ======  ==================  ===============================================
+address  register     access  reset value         contents
+=======  ===========  ======  ==================  ===============================================
+0x00     ID           RO      0x5244_0008 base,   {16'h5244, 7'd0, FINAL, ROOTS_PER_CYCLE[7:0]}
+                              0x5244_0108 final
+0x04     CONTROL      RW      0x0000_0081         ``correct_enable``, ``last_trial``
+0x08     STATUS       RO      0x0000_0002 or      ``core_ready``, ``config_pending``
+                              0x0000_0003
+0x10     DECODED      RO      0 after ``rst_n``   codewords decoded
+0x14     FAILED       RO      0 after ``rst_n``   codewords not decoded, framing errors included
+0x18     SYMBOLS      RO      0 after ``rst_n``   symbols corrected
+0x1C     FRAMING      RO      0 after ``rst_n``   framing errors
+=======  ===========  ======  ==================  ===============================================
+
+The ID value is given for P = 8. The fields of CONTROL and STATUS are given in the next
+table. Bits that are not listed read as 0, and writes to them are ignored.
+
+============  =====  ===================  =====  ==================================================
+register      bits   field                reset  meaning
+============  =====  ===================  =====  ==================================================
+CONTROL       [0]    ``correct_enable``   1      1 applies the corrections, 0 is detect only
+CONTROL       [7:4]  ``last_trial``       8      highest trial index run, 9 to 15 act as 8
+STATUS        [0]    ``core_ready``       core   the core is out of reset and configured
+STATUS        [1]    ``config_pending``   1      a configuration transfer is due or in flight
+============  =====  ===================  =====  ==================================================
+
+``core_ready`` follows the core through a synchronizer and is not set by ``presetn``.
+``config_pending`` is 1 from a write to CONTROL, from the release of ``presetn`` and
+from a request of the core after its reset, until the transfer has completed and no
+further transfer is due. When a codeword takes the new value is specified in section
+8.3.
+
+The accesses that end with an error are listed in the next table. Every other access
+completes without error.
+
+==========================================================  =================================
+access                                                      outcome
+==========================================================  =================================
+any access to an address outside the map (0x0C, 0x20 to     ``apb_slverr``
+0xFC, or ``apb_addr[1:0]`` not zero)
+a write to ID, STATUS or a counter                          ``apb_slverr``
+a counter read while ``core_ready`` is 0, or when it falls  ``apb_slverr``
+before the snapshot has arrived
+==========================================================  =================================
+
+6.3 Counters
+------------
+
+The four counters are 32 bits wide, wrap around, and are cleared by ``rst_n`` alone.
+They count the events of the next table. A codeword is counted at the edge at which its
+``out_sop`` beat is transferred.
+
+===========  =====================================  ===========================================
+counter      adds                                   event
+===========  =====================================  ===========================================
+DECODED      1                                      a codeword with ``decoded`` = 1 leaves
+FAILED       1                                      a codeword with ``decoded`` = 0 leaves
+SYMBOLS      the status field ``corrections``       every codeword that leaves
+FRAMING      1                                      a codeword with a framing error leaves
+FRAMING      1                                      the first beat of a run of discarded input
+                                                    beats is transferred
+===========  =====================================  ===========================================
+
+With ``correct_enable`` = 0, SYMBOLS counts the symbols that would have been corrected.
+Every counter read takes a new snapshot of all four counters at one ``clk`` edge between
+the setup cycle of the read and its completion, and returns the requested counter from
+it. Reads of two counters therefore come from two snapshots.
+
+7 Resets
+========
+
+Each domain has its own reset. A reset is asserted asynchronously, and the domain leaves
+reset at the second or third rising edge of its clock after the port rises. With
+``test_mode`` = 1 the flops follow the reset port directly. What each reset alone does
+at the ports is given in the next table.
+
+============  ============================================  ============================================
+reset         while asserted                                after release
+============  ============================================  ============================================
+``rst_n``     ``in_ready`` and ``out_valid`` are 0. Every   ``in_ready`` stays 0 until a configuration
+              codeword inside is lost, and a codeword       transfer has completed, which needs the APB
+              that was leaving stops without ``out_eop``.   domain out of reset. Reception then waits
+              The counters are cleared, ``core_ready``      for ``in_sop``.
+              falls and counter reads end with
+              ``apb_slverr``.
+``pt_rst_n``  ``pt_out_data`` is 0.                         ``pt_out_data`` is 0 up to the fourth or
+                                                            fifth rising edge after the port rises, and
+                                                            then follows section 5.
+``presetn``   ``apb_ready`` is 0 and an access in flight    Accesses are served again. CONTROL reads
+              is dropped. The core keeps decoding under     0x0000_0081, and the core takes that value
+              its configuration, and the counters keep      at its next codeword boundary.
+              counting.
+============  ============================================  ============================================
+
+An access or a beat that is offered in the first cycle after a release waits until the
+domain is ready, as ``apb_ready`` or ``in_ready`` shows, and is then served normally.
+
+8 Shared resources and simultaneous requests
+============================================
+
+8.1 List memories
+-----------------
+
+Each list memory is a single-port macro shared by four requesters. Per macro and per
+cycle one request is granted, in the fixed order output read, correction or status
+write, descriptor read, descriptor write. A request that is not granted waits and is not
+lost. Read data return 2 cycles after the grant cycle, in the order of the grants. A
+read granted after a write to the same address returns the written word. The sequencer
+reads a descriptor only after ``desc_done`` and the output reads a status word only
+after ``verdict_valid``, which follows the grant of that write, so neither reads a word
+that is still to be written. Because the output comes first it never waits for the list
+memories.
+
+8.2 Ring ports
+--------------
+
+Port A of every ring macro is written by the input alone. Port B of each macro is read
+by the output and by the sequencer's syndrome reads, and the output is granted first. A
+slot's words are read only after the input has written them, and the input writes a slot
+again only after the output has released it, which it does after its last read request.
+A write and a read of the same address therefore never meet in one cycle.
+
+8.3 Configuration transfer
+--------------------------
+
+A new configuration is applied at a codeword boundary. Every codeword whose ``in_sop``
+is accepted after ``config_pending`` has returned to 0 uses the new value of both
+fields. A codeword already inside the block may use the old or the new value of each
+field, and the two fields may differ for it, but a field never changes while one
+codeword is being decoded or leaving. The cases in which requests meet are listed in the
+next table.
+
+=============================================  ================================================
+case                                           outcome
+=============================================  ================================================
+write to CONTROL while a transfer is in        CONTROL reads the new value at once. The
+flight                                         transfer in flight completes with the older
+                                               value, and a second transfer of the value then
+                                               in CONTROL follows. Of several writes during one
+                                               transfer only the last reaches the core.
+``presetn`` during a transfer                  The core receives the whole earlier value or
+                                               nothing, never a mixed value. A transfer of the
+                                               reset value follows.
+``rst_n`` during a transfer                    After the release a transfer of the current
+                                               CONTROL completes before ``in_ready`` rises.
+``rst_n`` and ``presetn`` together             The core takes the reset value.
+a transfer completes as a unit starts a        The order is free, and the codeword uses
+codeword already inside the block              either value.
+=============================================  ================================================
+
+8.4 Counter snapshot
+--------------------
+
+A counter event at the same edge as the copy is in the snapshot for all the counters it
+changes, or for none. Two counter reads in a row take two snapshots. The second starts
+once the handshake of the first has returned to idle, which the 16-cycle bound of
+section 6.1 includes. A ``rst_n`` during a snapshot ends the read with ``apb_slverr``. A
+``presetn`` during a snapshot drops the access, and the next counter read starts a new
+snapshot. The snapshot and the configuration transfer use separate handshakes and are
+not ordered against each other.
+
+8.5 Simultaneous codeword events
+--------------------------------
+
+The outcome of events that fall into one cycle is given in the next table.
+
+=================================================  ============================================
+events                                             outcome
+=================================================  ============================================
+a codeword with a framing error leaves as a run    FRAMING adds 2
+of discarded beats starts
+``in_sop`` on the beat after a beat 59 without     that beat starts a new codeword, and no beat
+``in_eop``                                         is discarded
+``in_sop`` and ``in_eop`` on beat k > 0            the open codeword ends with beat k - 1, and a
+                                                   one-beat codeword follows, both with a
+                                                   framing error
+``rst_n`` falls at a beat's transfer edge          the beat is not accepted
+=================================================  ============================================
+
+9 Test ports
+============
+
+In ``shift`` the three clocks run at 40 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 5 are clocked by
+``clk``, chain 6 by ``pt_clk`` and chain 7 by ``pclk``. In the RTL ``scan_out`` is 0,
+and the chains exist only in the netlist.

@@ -1,0 +1,669 @@
+===========================
+sesheke-rsdec specification
+===========================
+
+1 Design
+========
+
+The block is the C2 decoder of a tape format controller. It receives RS(240,224)
+codewords over GF(2^8) on a 32-bit stream, four symbols per beat, and each symbol
+carries a 4-bit reliability from the C1 decoder. The code has 16 parity symbols and
+corrects eight symbol errors or sixteen erasures. Each codeword is decoded by
+generalized-minimum-distance (GMD) trials, which erase more and more of the least
+reliable symbols. The first candidate that passes the algebraic checks and the distance
+test is the result. The corrected codeword leaves on a second 32-bit stream with its
+reliabilities and a status word.
+
+The 144-bit write bus of the buffer manager crosses the block from west to east through
+two pipeline registers in its own clock domain. Configuration and counters are on APB in
+a third clock domain. The ports, the stream protocol and the registers are specified in
+the interface document.
+
+Two revisions are built from one RTL tree with the same top module ``rsdec``. They
+differ only in the revision package, which sets the bit ``FINAL``. The following table
+compares them.
+
+============  ================  =================================
+revision      level             reliability code 0
+============  ================  =================================
+base          ``rsdec``         ordinary lowest reliability
+final         ``rsdec_final``   certain erasure (failed C1 row)
+============  ================  =================================
+
+Both revisions have the same ports, pin placement, outline and macro placement. The
+number of roots searched per cycle, P, is the localparam ``ROOTS_PER_CYCLE`` in
+``rtl/rsdec_pkg.sv``. It is 8 until the first synthesis (section 10).
+
+2 Code conventions
+==================
+
+The conventions below are fixed. The reference model, the RTL and the testbench use them
+without exception.
+
+==================  ==========================================================
+item                convention
+==================  ==========================================================
+field               GF(2^8), primitive polynomial x^8 + x^4 + x^3 + x^2 + 1
+                    (0x11d), alpha = 0x02
+generator           g(x) = (x - alpha^1)(x - alpha^2) ... (x - alpha^16),
+                    systematic encoding
+codeword            c(x) = c_0 + c_1 x + ... + c_239 x^239
+stream index        j = 0 to 239 in order of arrival, symbol j carries c_(239-j)
+message, parity     j = 0 to 223 are message symbols, j = 224 to 239 parity
+position            the stream index j of a symbol
+locator             X_j = alpha^(239 - j)
+syndromes           S_i = r(alpha^(i+1)), i = 0 to 15
+reliability code    r = 0 least reliable to r = 15 most reliable
+ranked list         R[0..15], the 16 least reliable positions, ordered by r
+                    and then by j, both ascending. Entry k has position P_k
+                    and reliability r_k.
+certain erasures    f0, the number of symbols with r = 0 in the codeword
+                    (final revision only, the base revision uses f0 = 0)
+==================  ==========================================================
+
+Beat b of a codeword carries the symbols j = 4b to 4b + 3. The lane of each symbol is
+given in the interface document, section 3.
+
+3 Decoding
+==========
+
+3.1 Trials
+----------
+
+A trial erases a prefix of the ranked list and solves for the remaining errors. A trial
+with E erasures can correct e errors when 2e + E <= 16.
+
+In the base revision trial t = 0 to 8 erases E_t = 2t positions, the ranked entries 0 to
+E_t - 1.
+
+In the final revision the f0 symbols with code 0 are certain erasures. They sort to the
+head of the ranked list, so every trial again erases a prefix. Trial 0 erases E_0 = f0
+positions and trial t erases E_t = min(f0 + 2t, 16). Trials run while the previous trial
+erased fewer than 16 positions, which gives 1 + ceil((16 - f0) / 2) trials. With odd f0
+the last trial adds one position, so that it erases 16. A codeword with more than 16
+certain erasures fails at once without a trial. The base revision behaves as the final
+one with f0 = 0.
+
+The next table shows the erasure counts for a few values of f0.
+
+===========  ==========================================  ========
+f0           erasures per trial                          trials
+===========  ==========================================  ========
+0            0, 2, 4, 6, 8, 10, 12, 14, 16               9
+1            1, 3, 5, 7, 9, 11, 13, 15, 16               9
+6            6, 8, 10, 12, 14, 16                        6
+15           15, 16                                      2
+16           16                                          1
+17 or more   none, the codeword fails                    0
+===========  ==========================================  ========
+
+Field ``last_trial`` of the CONTROL register limits the trial index. Trials above it are
+not run.
+
+3.2 Key-equation array
+----------------------
+
+The key equation is solved by the reformulated inversionless Berlekamp-Massey (RiBM)
+array of Sarwate and Shanbhag, High-Speed Architectures for Reed-Solomon Decoders,
+section III. The array has 3t + 1 = 25 identical cells. Cell i holds delta_i and theta_i
+and contains two GF(2^8) multipliers, an adder and the theta multiplexer. It is linked
+only to cells i - 1 and i + 1, as the answer to the question "RiBM with t iterations"
+describes. The discrepancy delta_0, the scale gamma and the update select are broadcast
+to all 25 cells, and every step, broadcast included, completes in one cycle. The array
+runs one trial to completion before the next and never interleaves codewords. The
+halved-iteration variant discussed in the thread "Question on high-speed decoding for
+Binary BCH codes" applies to binary BCH codes only and is not used.
+
+Erasures are handled with Forney syndromes inside the array. A combined errata locator
+of degree up to 16 would not fit beside its evaluator in 25 cells. A trial therefore has
+two phases.
+
+Erasure phase
+   The array is loaded with delta_i = S_i for i < 16 and zero above. Each erased
+   position with locator X costs one step, delta_i <- delta_(i+1) + X * delta_i, in
+   which the second multiplier takes the cell's own delta instead of theta. After E
+   steps delta_i is the coefficient of x^(i+E) in Gamma(x) S(x), where the erasure
+   locator is Gamma(x) = product of (1 + X_k x) over the erased positions. Cells 16 to
+   24 stay zero. The array state and Gamma are saved at the end of each trial's erasure
+   phase. The next trial restores them and adds only its new erasures, so no erasure
+   step is repeated.
+
+Error phase
+   The array sets theta equal to delta, gamma = 1, k = 0 and delta_24 = theta_24 = 1.
+   The array then runs 16 - E RiBM steps. Each step computes
+   delta_i <- gamma * delta_(i+1) + delta_0 * theta_i. When delta_0 is non-zero and
+   k >= 0 it also sets theta_i <- delta_(i+1), gamma <- delta_0 and k <- -k - 1,
+   otherwise theta and gamma hold and k <- k + 1.
+
+At the end of the error phase the error locator sigma lies in cells 8 + E and up, with
+sigma_0 in cell 8 + E. Its register length is L = (16 - E - k) / 2, computed from the
+final k. The high part Omega_h of Psi(x) S(x) is read from cells 0 to min(15, 7 + E),
+and the cells above are taken as zero. A fixed window of cells 0 to 15 would add x^(8+E)
+sigma(x) to Omega_h whenever E <= 7. That term vanishes at the error positions but not
+at the erased ones, so every erased symbol would get a wrong value while the trial still
+passed.
+
+The locator unit of the sequencer holds Gamma (17 coefficients) and updates it with the
+same broadcast X as the array. It then forms the errata locator Psi = sigma * Gamma, one
+coefficient of sigma per cycle, in at most e + 1 cycles. When E = 0, Psi equals sigma
+and no cycle is spent.
+
+The error value at a root X_j of Psi is the RiBM form of Forney's formula for a first
+root of alpha^1:
+
+   e_j = Omega_h(X_j^-1) / (X_j^16 * Psi'(X_j^-1))
+
+where Psi' is the formal derivative, which keeps the odd coefficients of Psi. The
+reference model checks this form against an independent errors-and-erasures decoder.
+
+3.3 Acceptance
+--------------
+
+The candidate of a trial is accepted when all of the following hold:
+
+a. deg sigma = L and 2L + E <= 16.
+b. Psi has exactly deg Psi distinct roots among the positions 0 to 239. A position j is
+   a root when Psi(X_j^-1) = 0.
+c. Every root that is not an erased position has a non-zero error value.
+d. The distance test U + 2D < 255 holds. Trial 0 is exempt because all of its erasures
+   are certain (none in the base revision, f0 in the final one).
+
+U is the sum of (15 - r_k) over the 16 ranked entries. The changed positions are the
+roots with a non-zero error value, and D is the sum of their reliabilities. A ranked
+position contributes r_k, and a position outside the ranked list contributes 15. Every
+symbol outside the ranked list is thus counted as code 15, which adds nothing to U.
+
+With the weight r/15 for each symbol, Forney's condition that the weighted agreements
+exceed the weighted disagreements by more than n - d = 223 becomes
+U + 2D < 15 x 17 = 255. Forney's uniqueness holds for any weights in [0, 1], so counting
+the unranked symbols as fully reliable still lets at most one codeword pass. A test that
+summed U over all 240 symbols rejected correctable words at low background reliability,
+since an error-free word at code 13 everywhere has U = 480 and passes nothing.
+
+Three cases show the scale of the test. Sixteen erasures at code 0 give U = 240 and
+D = 0 and decode at the last trial. Eight errors on symbols of code 15 decode at trial
+0, which has no distance test. When all symbols have code 15, a candidate that changes
+nine symbols has 2D = 270 and is rejected, which matches the code's radius.
+
+Trials are tested in order and the first accepted candidate is the result. A trial that
+fails check (a) is rejected in the sequencer and never reaches the Chien unit. When no
+candidate is accepted the codeword fails and leaves with its data unchanged.
+
+3.4 Result
+----------
+
+Each changed position j is corrected by adding e_j to the received symbol. The
+corrections are kept in ascending order of j. With ``correct_enable`` = 0 the
+corrections are still found, written and reported, and only the output leaves the data
+unchanged. The status word is defined in the interface document, section 4.
+
+4 Units
+=======
+
+The data path is a chain of units on ``clk``. The pass-through and the APB slave are the
+only logic on the other two clocks. The units are listed in the next table.
+
+=====================  ========================  ===============================================
+unit                   module                    function
+=====================  ========================  ===============================================
+input                  ``rsdec_input``           framing, ring writes, descriptor, f0 count
+syndrome               ``rsdec_syndrome``        S_0 to S_15 at four symbols per cycle
+ranker                 ``rsdec_ranker``          ranked list, four inserts per cycle
+trial sequencer        ``rsdec_sequencer``       trial schedule, contexts, Gamma, Psi
+key-equation array     ``rsdec_kes_array``       25 cells ``rsdec_kes_cell``, one step per cycle
+Chien and Forney       ``rsdec_chien``           P roots per cycle, values, checks (b) to (d)
+list port              ``rsdec_list_port``       arbiter of the two list memories
+output                 ``rsdec_output``          ring reads, correction merge, status, stream out
+core registers         ``rsdec_core_regs``       configuration receiver, counters, snapshot
+APB slave              ``rsdec_apb``             registers, holding register, handshakes
+pass-through           ``rsdec_passthrough``     two 144-bit registers on ``pt_clk``
+=====================  ========================  ===============================================
+
+SRAMs, clock gates and synchronizers stand behind wrappers. The memory wrappers
+``rsdec_sram_2p_256x32``, ``rsdec_sram_2p_256x16`` and ``rsdec_sram_1p_256x16`` hold the
+macros of section 6. ``rsdec_clock_gate`` holds sg13g2_slgcp_1, ``rsdec_sync`` is a
+two-flop synchronizer with a parameter ``WIDTH``, and ``rsdec_reset_sync`` is the reset
+synchronizer of section 7.2.
+
+Each codeword passes the units in this order. The input writes the beats into a ring
+slot while the syndrome unit and the ranker run on the same beats. It then writes the
+decode descriptor (ranked list and flags) into the list memory and sends ``desc_done``
+after the last descriptor word. The sequencer waits for ``desc_done`` before it reads a
+descriptor. When the sequencer is idle it takes the descriptor straight from the input's
+hold register instead, which keeps the first-trial latency short. The sequencer and the
+array run the trials and pass each candidate (Psi, Omega_h, trial index, erasure count)
+through a two-entry trial queue to the Chien unit. The Chien unit writes the corrections
+of each candidate it scans into the list memory, writes the status word at the verdict
+and then sends ``verdict_valid``. The output reads the ring slot, the status word and
+the corrections, streams the codeword out and frees the slot with ``slot_release``.
+
+5 Trial schedule, throughput and latency
+========================================
+
+5.1 Schedule
+------------
+
+The sequencer with the array (K) and the Chien unit (C) work in parallel. K keeps two
+saved contexts, one for the oldest codeword not yet resolved and one for the next. The
+rules are:
+
+* After handing a trial to the queue, K runs trial 0 of the next codeword if a context
+  is free and that codeword's descriptor is complete. Otherwise it starts the next trial
+  of the oldest open codeword at once, speculatively.
+* The trial queue has two entries. Only an entry of the oldest open codeword is
+  presented to C, and the younger codeword never holds both entries.
+* C takes trials in codeword order and trial order. An accepted candidate resolves its
+  codeword, and the speculative results of that codeword are discarded.
+* When a codeword has no trial left (every remaining trial failed check (a),
+  ``last_trial`` was reached, f0 > 16 or a framing error), K queues a fail entry that C
+  answers with a verdict but no scan, so verdicts stay in codeword order.
+
+5.2 Throughput
+--------------
+
+C takes 240/P cycles per trial for the scan and about 6 more for loading, the distance
+sum and the verdict, which is 36 cycles at P = 8. The K cycles per trial follow from the
+steps of section 3.2 and are listed in the next table.
+
+======================================  ==============================================  ==========
+K work                                  cycles                                          total
+======================================  ==============================================  ==========
+trial 0, base (and final with f0 = 0)   load 2, 16 steps, handoff 2                     20
+trial 0, final with f0 >= 1             load 2, 16 steps, Psi up to 8, handoff 2        up to 28
+trial t >= 1, base                      restore 1, 2 erasures, 16 - 2t steps,           30 - 3t
+                                        Psi 9 - t, handoff 2
+all nine trials, base                   20 + (27 + 24 + ... + 6)                        152
+======================================  ==============================================  ==========
+
+C is the critical unit because every trial costs it 36 cycles and K at most 28. C waits
+for K only when a codeword fails trial 0. While C scans the codeword before codeword A
+(36 cycles), K runs trial 0 of A (20) and then a speculative trial 1 of the codeword
+before (27). At most 20 + 27 - 36 = 11 cycles of that trial remain when it is discarded.
+K then runs trial 0 of the next codeword (20) and trial 1 of A (27), and C waits at most
+11 + 20 + 27 - 36 = 22 cycles. The specification's throughput is one codeword per 60
+cycles when at most one codeword in 16 needs all nine trials. The budget of such a
+window is given in the next table.
+
+===============================================  ====================================  ===========
+case                                             C cycles at P = 8                     of 960
+===============================================  ====================================  ===========
+codeword decoding at trial 0                     36
+codeword needing nine trials                     9 x 36 + 22 = 346
+16 codewords, one needing nine trials            15 x 36 + 346 = 886                   92%
+the same in the final revision                   15 x 36 + 9 x 36 + 38 = 902           94%
+the same without speculation                     15 x 36 + 9 x 36 + 132 = 996          104%
+===============================================  ====================================  ===========
+
+In the final revision a trial 0 takes up to 28 cycles, so up to 28 + 27 - 36 = 19 cycles
+of the discarded trial remain and the wait grows to 19 + 28 + 27 - 36 = 38 cycles. The
+margin is 74 cycles in the base revision and 58 in the final one. Without speculation C
+waits for every trial after the first, and the target is missed. At P = 10 a trial costs
+C 30 cycles and the window about 750. P below 8 misses the target with any schedule of
+one Chien unit, because 24 trials x (240/6 + 2) = 1,008 cycles exceed 960 even with an
+overhead of only 2.
+
+The output streams at four symbols per cycle, the input rate, so it runs a fixed delay
+behind the input, and that delay grows by the longest decode seen. A nine-trial codeword
+delays the output by 346 - 36 = 310 cycles. The following codewords win back
+60 - 36 = 24 cycles each, so the delay is gone after 13 codewords, before the next such
+codeword arrives. The peak delay of about 60 + 310 = 370 cycles holds about six
+codewords in waiting, plus the one being received and the one leaving, so about 8 of the
+16 ring slots are in use.
+
+5.3 Latency
+-----------
+
+The first-trial latency applies to a codeword that arrives at an idle decoder and
+decodes at trial 0. Its path is listed in the next table.
+
+=============================================  ==================
+stage                                          cycles
+=============================================  ==================
+syndrome and ranker final stages               2
+array load                                     2
+error phase                                    16
+handoff to the Chien unit                      2
+Chien scan                                     240/P = 30
+verdict and status word                        3
+first ring and list read                       2
+port registers (input 1, output 2)             3
+total, base                                    30 + 240/P = 60
+Psi formation, final with f0 >= 1              up to 8
+total, final                                   38 + 240/P = 68
+=============================================  ==================
+
+The specification's bound is 32 + 240/P = 62 cycles for the base revision and
+40 + 240/P = 70 for the final one, which leaves 2 cycles in each.
+
+6 Memories
+==========
+
+6.1 Ring
+--------
+
+The ring holds 16 codeword slots in four data macros and four reliability macros. Word w
+(0 to 63) of slot s lives in data macro m = w mod 4 and in reliability macro m, at
+address a = {s[3:0], w[5:2]}. Sixteen slots of 64 words fill the 4 x 256 words of each
+set of macros. The contents of a slot are given in the next table.
+
+============  ===========================================  =================================
+word w        data macro                                   reliability macro
+============  ===========================================  =================================
+0 to 59       beat b = w, symbol 4b + k in bits [8k+7:8k]  code of symbol 4b + k in [4k+3:4k]
+60 to 63      S_(4q+k) in bits [8k+7:8k], q = w - 60       not used
+============  ===========================================  =================================
+
+Port A of every ring macro is written by the input and port B is read by the output and
+by the sequencer, with the output first. A codeword stream uses each macro one cycle in
+four, because consecutive beats go to consecutive macros. The sequencer's four syndrome
+reads of a slot (one per macro, at address {s, 15}) therefore fit between the output's
+reads, each waiting at most one cycle. When each slot was kept whole in one macro, a
+leaving codeword held that macro's port B for 60 cycles. The sequencer's reads for a
+codeword in the same macro then waited about 70 cycles per codeword, and the backlog
+never drained.
+
+6.2 List memories
+-----------------
+
+Two single-port 256x16 macros hold the decode descriptors, corrections and status words.
+Slot s uses list macro s[0] at addresses {s[3:1], n[4:0]}, which gives each slot 32
+words. The words are listed in the next table.
+
+==========  ==========================================================================
+word n      contents
+==========  ==========================================================================
+0 to 7      ranked positions, word n holds P_(2n) in [7:0] and P_(2n+1) in [15:8]
+8 to 11     ranked reliabilities, word 8 + q holds r_(4q+k) in [4k+3:4k]
+12          flags, f0 in [4:0] (17 means more than 16), framing error in [5]
+13          status word, written at the verdict, layout as ``out_status``
+14, 15      not used
+16 to 31    corrections, word 16 + i holds position j in [7:0] and value e in [15:8]
+==========  ==========================================================================
+
+The corrections are sorted by ascending j. Only the first entries, as many as the status
+word's ``corrections`` field gives, are valid. The syndromes of a slot stay in its ring
+words 60 to 63, so a queued codeword costs no flop storage.
+
+The list port arbitrates each macro in a fixed order with output reads first (interface
+document, section 8.1). A first-trial codeword needs at most 17 output reads, 17 writes,
+13 descriptor reads and 13 descriptor writes, about 60 accesses in 120 macro cycles.
+
+6.3 Wrappers
+------------
+
+The SRAM read access is 5.3 ns at the slow corner, so every macro output is registered
+next to the macro inside its wrapper, and read data is valid 2 cycles after the request
+cycle. The wrappers tie A_DLY and B_DLY to 1, the BIST inputs to 0 and the bit masks to
+all ones.
+
+7 Clocks, resets and configuration
+==================================
+
+7.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. They are given in the next table.
+
+==========  ===============  ====================  ====================================
+port        period           frequency             domain
+==========  ===============  ====================  ====================================
+``clk``     7.142 ns         140 MHz               decoder, ring, list memories
+``pt_clk``  6.024 ns         166 MHz               ``rsdec_passthrough``
+``pclk``    20 ns            50 MHz                ``rsdec_apb``
+==========  ===============  ====================  ====================================
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at
+the fast corner. The setup uncertainty is 200 ps and the hold uncertainty 50 ps. Signals
+cross between domains only through the crossings of the next table. A multi-bit value
+crosses only while it is stable under its handshake.
+
+==================  ==================  =============================================
+crossing            direction           method
+==================  ==================  =============================================
+configuration       ``pclk`` to clk     holding register, 4-phase req/ack
+``want_config``     clk to ``pclk``     level, two-flop synchronizer
+``core_ready``      clk to ``pclk``     level, two-flop synchronizer
+counter snapshot    both                holding register, 4-phase req/ack
+==================  ==================  =============================================
+
+7.2 Resets
+----------
+
+Each domain has its own reset port (``rst_n``, ``pt_rst_n``, ``presetn``). A reset is
+asserted asynchronously and released through ``rsdec_reset_sync``, a two-stage
+synchronizer. With ``test_mode`` = 1 the synchronizer is bypassed, so the reset ports
+control the flops directly during scan shift. A reset of one domain clears that domain
+only, as the next table shows. What is seen at the ports is specified in the interface
+document, section 7.
+
+==============  ======================================  ======================================
+reset alone     cleared                                 kept
+==============  ======================================  ======================================
+``rst_n``       every codeword inside, the counters,    CONTROL, the configuration holding
+                the configuration in the core           register, the snapshot holding register
+``pt_rst_n``    both pass-through registers             everything else
+``presetn``     APB registers and handshake flops       the configuration holding register, the
+                                                        core with its traffic and counters
+==============  ======================================  ======================================
+
+After ``rst_n`` the core requests the configuration again (section 7.3). After
+``presetn`` the reset value of CONTROL is sent to the core.
+
+7.3 Configuration transfer
+--------------------------
+
+CONTROL is written in the ``pclk`` domain and crosses to the core by a 4-phase handshake
+(req and ack, each through a two-flop synchronizer). The value in flight sits in an
+APB-side holding register. The holding register is loaded only while req and the
+synchronized ack are both low, and only from the third ``pclk`` cycle after ``presetn``
+has been released, so that the ack synchronizer shows the core's real ack level again.
+``presetn`` does not clear the holding register. A ``presetn`` during a transfer can
+therefore never hand a mixed value to a core that is still sampling it.
+
+The core takes the value into a pending register when it sees req and then raises ack.
+It applies the pending value at the next codeword boundary of each unit that uses it.
+The sequencer applies ``last_trial`` before trial 0 of a codeword, and the output
+applies ``correct_enable`` before the first beat of a codeword. A unit without a
+codeword applies the value at once. The outcome at the ports is specified in the
+interface document, section 8.3.
+
+After ``rst_n`` the core raises ``want_config`` and keeps ``in_ready`` low until a
+transfer has completed. The APB side answers ``want_config`` with a transfer of its
+current CONTROL. After ``presetn`` alone CONTROL returns to its reset value and a
+transfer of that value starts.
+
+7.4 Counter snapshot
+--------------------
+
+The four counters (DECODED, FAILED, SYMBOLS, FRAMING) live in the core. They count a
+codeword when its first beat leaves, and FRAMING also counts runs of discarded input
+beats (interface document, section 6). An APB read of a counter register raises the
+snapshot request. The core copies all four counters at one edge into a snapshot holding
+register and then raises ack, and the APB side returns the requested counter from it.
+``rst_n`` does not clear the snapshot holding register, so a core reset cannot change it
+while the APB side reads it. A read that finds the synchronized ``core_ready`` low
+raises no request.
+
+8 Modes, scan and clock gating
+==============================
+
+The block has two modes. In ``func`` the clocks run as in section 7.1 with ``scan_en``
+and ``test_mode`` at 0. In ``shift`` all three clocks run at 40 ns (25 MHz) with
+``scan_en`` and ``test_mode`` at 1.
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1). The RTL carries the ports ``scan_en``,
+``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties ``scan_out`` to 0. The
+flow stitches eight chains, each within one clock domain. Chains 0 to 5 are on ``clk``,
+chain 6 on ``pt_clk`` and chain 7 on ``pclk``.
+
+Every clock gate is ``rsdec_clock_gate`` around sg13g2_slgcp_1 with its SCE pin on
+``scan_en``. The gated groups are the array registers, the saved contexts, the Chien
+lanes, the syndrome accumulators, the ranker and the APB registers.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle twice as wide as it is tall. Utilization is the standard-cell
+area of the synthesized base netlist, scan flops included, over the area of the
+placement rows. The rows cover the core less the macros and their halos. Utilization is
+50% for the base netlist and about 54% for the final one, in the same rows. The outline
+is fixed at RTL freeze.
+
+The macros and the area they block are given in the next table. Halos are 40 um, and 20
+um on pin edges. A halo beyond the core edge blocks nothing.
+
+=========================  =================  =====  ===========  ===============================
+macro                      size (um)          count  area (um^2)  blocked with halos (um^2)
+=========================  =================  =====  ===========  ===============================
+data, 2P 256x32            702.83 x 136.97    4      385,067      4 x 782.83 x 156.97 = 491,523
+reliability, 2P 256x16     419.95 x 136.97    4      230,082      4 x 499.95 x 196.97 = 393,901
+list, 1P 256x16            236.8 x 118.78     2      56,254       316.8 x 178.78 + 316.8 x 138.78
+                                                                  = 100,603
+total                                         10     671,403      986,027
+=========================  =================  =====  ===========  ===============================
+
+The data macros and the lower list macro stand against a core edge, so only three sides
+carry a halo. With a cell area A, the rows need A / 0.5, and the core is
+A / 0.5 + 986,000 um^2. Its height is the square root of half that area, and its width
+twice the height.
+
+The first estimate of A is about 570,000 um^2. The 3,640 scan flops take 3,640 x 63.5
+um^2 = 231,000 um^2 of it, and the other 25,360 cells average about 13.4 um^2. This
+gives a core of about 2.13 mm^2, or about 2,060 x 1,030 um. The final numbers are taken
+from the first synthesis, see runs/.
+
+The outline must also pass three checks, listed here with their values at the first
+estimate:
+
+* The north row uses 2 x (120 + 702.83) = 1,646 um of the width. The north gap between
+  data 0 and data 1 keeps about 416 um of edge for the 54 codeword input pins.
+* The south gap has the same width. It holds the list pair with its halos (316.8 um) and
+  the 165 south pins, which leaves about 100 um, or 0.6 um per pin. The south pins
+  therefore alternate between Metal2 and Metal4, each at two tracks (0.96 um), and the
+  width must stay above 1,646 + 317 + 165 x 0.48 = 2,042 um.
+* The centre band is the height less the two macro rows with their pin-edge halos,
+  1,030 - 2 x 156.97 = 716 um. It holds the reliability pairs, which take
+  2 x 136.97 + 120 + 80 = 474 um with their halos. Between the pairs the band is about
+  900 um wide, or 644,000 um^2. The array fence (section 9.3) and the sequencer and
+  Chien unit (about 190,000 um^2 of cells at 50%) need about 627,000 um^2 there, so this
+  is the tightest region and the first to be checked at placement.
+
+9.2 Macro placement
+-------------------
+
+The macros lie along the core edges with their pin edges facing the logic. All signal
+pins of a macro are on one long edge, Metal1 to Metal4 are blocked over it, and only
+Metal5 crosses it. The placement is given in the next table.
+
+==================  ===================================================  ======================
+macros              place                                                orientation
+==================  ===================================================  ======================
+data 0, 1           north-west and north-east, against the north edge    R0, pins facing south
+data 2, 3           south-west and south-east, against the south edge    MX, pins facing north
+reliability 0, 1    west centre, a pin-facing pair around a 120 um       R0 above MX
+                    channel
+reliability 2, 3    east centre, the same                                R0 above MX
+lists 0, 1          south gap east of the output pins, a pin-facing      R0 above MX
+                    pair, the lower one against the south edge
+==================  ===================================================  ======================
+
+The macros are set in 120 um from the west and east core edges. After the 40 um halo
+this leaves columns of 80 um of rows for the pass-through registers. Each column takes
+its 144 register flops (about 9,100 um^2) in about 230 um of height at 50% density. Each
+pin-facing channel of 120 um holds two 20 um halos and 80 um of rows for the registers
+that capture the macro outputs. These are the rows that keep the SRAM output nets short
+enough for the macro's 64 fF load limit.
+
+9.3 Logic placement
+-------------------
+
+The key-equation array is fenced in the middle of the centre band at no more than 65%
+density. Its first estimate is about 160,000 um^2 of cells, which gives a fence of about
+247,000 um^2, near 500 x 500 um. Cell 0 sits in the middle of the fence, and the other
+cells form a 5 x 5 spiral of regions around it, so that the broadcast runs outwards from
+cell 0 and its longest path is about half the fence's diagonal. The array step is
+estimated at about 4.4 ns of 7.142 ns before placement. The sequencer and the Chien unit
+lie beside the fence, the input logic in the north gap and the output logic in the south
+gap.
+
+The pass-through bus enters on the west edge at the latitude of the north macro row. Its
+first register is in the west column, the bus crosses data 0, the north gap and data 1
+on Metal5, and its second register is in the east column. Between the columns buffers
+can only be placed in the north gap, so the longest unbuffered stretch is one data macro
+with its halos, about 783 um. This route keeps the bus out of the centre band, where the
+array's links use Metal2 to Metal5.
+
+9.4 Power grid
+--------------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails along the rows, horizontal
+Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps carry the block's
+supply pins VDD and VSS. TopMetal2 is left to the chip.
+
+The macros' supply pins are vertical Metal4 shapes, and the Metal5 straps cross the
+macros to reach them. The VDD pins cover the 47 um next to the pin edge (39 um for the
+list macros), VDDARRAY covers the rest of the height from 53 um (45 um), and VSS covers
+the whole height. Over every macro at least one VDD strap therefore runs within the
+pin-edge strip, and one further strap on VDD crosses the VDDARRAY strip. VDDARRAY is
+connected to VDD.
+
+The specification's limit on static IR drop is 3% of the supply on each rail, VDD drop
+and VSS rise alike, from the block's supply pins. It is checked at sign-off with the
+activity of the workload run.
+
+10 Size
+=======
+
+The estimate per unit for P = 8 is given below. Each step of 2 in P moves about 1,300
+cells.
+
+================================================  ======  =======
+unit                                              cells   flops
+================================================  ======  =======
+key-equation array (25 cells)                     9,500   660
+trial sequencer and locator unit                  3,500   700
+Chien and Forney                                  6,500   400
+syndrome                                          1,500   260
+ranker                                            2,500   300
+input, output, list port                          2,500   600
+APB, core registers and crossings                 1,000   350
+pass-through                                      600     288
+clock gates, synchronizers, distance test         1,400   80
+total, base                                       29,000  3,640
+final revision additions                          2,500
+total, final                                      31,500
+================================================  ======  =======
+
+The final revision adds the f0 count, trial 0 with an erasure phase and its Psi
+formation, and the odd last trial. P is set after the first synthesis to the value of 8,
+10 or 12 whose cell count is nearest 29,000. A value below 8 misses the throughput
+target (section 5.2).
+
+11 Figures
+==========
+
+The testbench prints three figures as ``FIGURE`` lines. They are listed in the next
+table.
+
+========================  ===========================================================  ====================
+FIGURE                    measurement                                                  bound
+========================  ===========================================================  ====================
+``cycles_per_codeword``   printed by the workload run alone, the cycles from the        at most 60
+                          first accepted ``in_sop`` to the last accepted ``in_eop``,
+                          both included, divided by the number of codewords, with
+                          ``in_valid`` and ``out_ready`` always high, over 512
+                          codewords (32 windows of 16)
+``first_trial_latency``   printed by the latency run, the largest number of cycles     base 32 + 240/P,
+                          from the edge that accepts a codeword's last beat to the     final 40 + 240/P
+                          first edge with its ``out_sop`` beat valid, for codewords
+                          sent to an idle decoder that decode at trial 0
+``roots_per_cycle``       P, read from the ID register                                 6 to 12
+========================  ===========================================================  ====================
+
+The workload is 512 codewords in which one in 16 needs all trials and the rest decode at
+trial 0. It also gives the activity for the power and IR-drop analysis. Utilization, pin
+sides, macro orientation, scan chains, the pass-through latency and the pin identity of
+the two revisions are measured by the project's own scripts.
