@@ -728,6 +728,7 @@ def check_vector_set(name):
         return
 
     statuses = []
+    shapes = []
     expected = []
     for start in range(0, len(beats), 60):
         block = beats[start:start + 60]
@@ -736,8 +737,10 @@ def check_vector_set(name):
         check(framed, f"vectors {name}: codeword at beat {start} framed")
         word = [beat[3] >> (8 * k) & 0xFF for beat in block for k in range(4)]
         rels = [beat[2] >> (4 * k) & 0xF for beat in block for k in range(4)]
-        data, status, _, _, _ = reference_decode(word, rels, final, correct_enable, last_trial)
+        data, status, _, corrections, _ = reference_decode(word, rels, final, correct_enable,
+                                                           last_trial)
         statuses.append(status)
+        shapes.append((status >> 11, [j for j, _ in corrections]))
         for b in range(60):
             symbols = sum(data[4 * b + k] << (8 * k) for k in range(4))
             expected.append((b == 0) << 65 | (b == 59) << 64 | (status if b == 0 else 0) << 48
@@ -752,8 +755,20 @@ def check_vector_set(name):
         check(len(trials) == 512 and all(trials[n] == 0 for n in range(512) if n % 16 != 7)
               and all(trials[n] in (8, None) for n in heavy), f"vectors {name}: trial mix")
     if base_name == "latency":
-        check(all(status & 1 and status >> 2 & 0xF == 0 and status >> 6 & 0x1F == 8
-                  for status in statuses), f"vectors {name}: eight corrections at trial 0")
+        check(all(status & 1 and status >> 2 & 0xF == 0 for status in statuses),
+              f"vectors {name}: every codeword decoded at trial 0")
+        check(all(shape in shapes for shape in latency_shapes(final)),
+              f"vectors {name}: worst-case codewords present")
+
+
+def latency_shapes(final):
+    """(erasures, corrected positions) the latency sets must contain."""
+    shapes = [(0, list(range(232, 240))), (0, list(range(8))), (0, list(range(29, 240, 30))),
+              (0, []), (0, [239])]
+    if final:
+        shapes += [(16, list(range(224, 240))), (16, list(range(16))), (1, list(range(232, 240))),
+                   (2, list(range(231, 240))), (8, list(range(228, 240)))]
+    return shapes
 
 
 def check_vectors():

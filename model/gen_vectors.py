@@ -274,13 +274,47 @@ def set_workload(rng, final):
     return beats_of(words)
 
 
+def latency_word(rng, errors, certain=()):
+    """Wrong symbols at errors, code 0 and a wrong symbol at the certain positions."""
+    codeword = random_codeword(rng)
+    rels = [rng.randrange(1, 16) for _ in range(model.SYMBOLS)]
+    for j in certain:
+        rels[j] = 0
+    return codeword, corrupt(rng, codeword, list(errors) + list(certain)), rels
+
+
 def set_latency(rng, final):
     words = []
+
+    # Eight random errors
     for _ in range(4):
         codeword = random_codeword(rng)
         rels = [rng.randrange(1, 16) for _ in range(model.SYMBOLS)]
-        words.append((corrupt(rng, codeword, rng.sample(range(model.SYMBOLS), 8)), rels))
-    return beats_of(words)
+        words.append((codeword, corrupt(rng, codeword, rng.sample(range(model.SYMBOLS), 8)), rels))
+
+    # Errors at the ends and spread
+    words.append(latency_word(rng, range(232, 240)))
+    words.append(latency_word(rng, range(0, 8)))
+    words.append(latency_word(rng, range(29, model.SYMBOLS, 30)))
+    words.append(latency_word(rng, []))
+    words.append(latency_word(rng, [239]))
+
+    # Certain erasures with errors
+    if final:
+        words.append(latency_word(rng, [], range(224, 240)))
+        words.append(latency_word(rng, [], range(0, 16)))
+        words.append(latency_word(rng, range(232, 239), [239]))
+        words.append(latency_word(rng, range(233, 240), [231, 232]))
+        words.append(latency_word(rng, range(236, 240), range(228, 236)))
+        for f0 in (3, 6, 10, 15):
+            chosen = rng.sample(range(model.SYMBOLS), f0 + (model.RANKED - f0) // 2)
+            words.append(latency_word(rng, chosen[f0:], chosen[:f0]))
+
+    # Every word must be taken at trial 0, since only those count for the latency figure.
+    for n, (codeword, word, rels) in enumerate(words):
+        if not decodes_as(word, rels, final, 0, codeword):
+            raise RuntimeError(f"latency codeword {n} is not decoded at trial 0")
+    return beats_of([(word, rels) for _, word, rels in words])
 
 
 def set_certain(rng, final):
