@@ -1,0 +1,165 @@
+# ---------------------------------------------------------------------------
+# Makefile  Flow, checks and sign-off of the decoder
+# ---------------------------------------------------------------------------
+
+BUILD      ?= build
+LEVEL      ?= rsdec
+LEVELS     := rsdec rsdec_final
+PYTHON_EXE ?= python3
+MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Level settings
+design_rsdec        := design.json
+design_rsdec_final  := designs/rsdec_final.json
+outline_rsdec       :=
+outline_rsdec_final := $(BUILD)/rsdec/outline.tcl
+
+DESIGN    := $(design_$(LEVEL))
+OUTLINE   := $(outline_$(LEVEL))
+OUT       := $(BUILD)/$(LEVEL)
+json_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
+RTL_FILES := $(call json_list,["files"])
+SDC_FILES := $(call json_list,["flow"]["sdc"])
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final picture ci-flow equiv early \
+        check-floorplan signoff vectors bench ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changes. Its
+# sum file holds the digests of those inputs and is rewritten only when they
+# differ.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(LEVEL) $(OUTLINE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) stage script, $(2) stage name
+define layout
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	STAGE_DIR=$(OUT) SDC_FILES="$(SDC_FILES)" NETLIST=$(OUT)/1_synth.v OUTLINE=$(OUTLINE) \
+	  $(call LAYOUT,$(1),$(2)) > $(OUT)/logs/$(2).log 2>&1 \
+	  || { grep -v PPL-0070 $(OUT)/logs/$(2).log | tail -30; exit 1; }
+	@grep -h '^floorplan:\|^scan:\|^place:' $(OUT)/logs/$(2).log || true
+endef
+
+FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+final: $(OUT)/6_final.gds
+
+$(OUT)/1_synth.sum: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(digest)
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.sum
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	STAGE_DIR=$(OUT) RTL_FILES="$(RTL_FILES)" SDC_FILES="$(SDC_FILES)" THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(OUT)/logs/1_synth.log 2>&1 || { tail -30 $(OUT)/logs/1_synth.log; exit 1; }
+	@grep -h 'cells, .* registers' $(OUT)/logs/1_synth.log || true
+
+$(OUT)/2_floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FLOW_SETUP) $(OUTLINE) FORCE
+	$(digest)
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.sum
+	$(call layout,floorplan,2_floorplan)
+
+# The final revision keeps the outline that the base netlist set.
+ifneq ($(LEVEL),rsdec)
+$(OUTLINE): FORCE
+	$(MAKE) LEVEL=rsdec floorplan
+endif
+
+$(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
+	$(digest)
+
+$(OUT)/3_place.odb: $(OUT)/3_place.sum
+	$(call layout,place,3_place)
+
+$(OUT)/4_cts.sum: $(OUT)/3_place.odb flow/cts.tcl $(FLOW_SETUP) FORCE
+	$(digest)
+
+$(OUT)/4_cts.odb: $(OUT)/4_cts.sum
+	$(call layout,cts,4_cts)
+
+$(OUT)/5_route.sum: $(OUT)/4_cts.odb flow/route.tcl $(FLOW_SETUP) FORCE
+	$(digest)
+
+$(OUT)/5_route.odb: $(OUT)/5_route.sum
+	$(call layout,route,5_route)
+
+$(OUT)/6_final.sum: $(OUT)/5_route.odb flow/eco.tcl $(FLOW_SETUP) FORCE
+	$(digest)
+
+$(OUT)/6_final.def: $(OUT)/6_final.sum
+	$(call layout,eco,6_final)
+
+$(OUT)/6_final.gds: $(OUT)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(OUT)/logs/6_final_gds.log 2>&1
+
+# Layout picture of the placed design
+picture: $(OUT)/3_place.png
+
+$(OUT)/3_place.png: $(OUT)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(OUT)/3_place.def IMAGE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl > $(OUT)/logs/picture.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Synthesis through global placement, with the floorplan check
+ci-flow: place check-floorplan
+
+# The placed netlist against the RTL, scan held off
+equiv: $(OUT)/equiv/report.json
+
+$(OUT)/equiv/report.json: $(OUT)/3_place.odb $(RTL_FILES) tools/tools.mk tools/remove_port.py
+	$(call equivalence,$(OUT)/3_place.v,$(OUT)/synth_stages,$(OUT)/equiv)
+
+# Constraints and taps of the placed layout
+early: $(OUT)/3_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(OUT)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
+
+# Outline, utilization, keep-outs, pins, macros, scan chains and layers
+check-floorplan: $(OUT)/3_place.odb $(OUTLINE)
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(OUT)/3_place.def \
+	  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def
+
+# ---------------------------------------------------------------------------
+# Bench and sign-off
+# ---------------------------------------------------------------------------
+vectors:
+	python3 model/gen_vectors.py
+
+bench:
+	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
+
+# Every level from its RTL to GDS, then the whole sign-off run
+signoff:
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level final check-floorplan || exit 1; done
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# The bench with its mutants, then the flow of each level through placement
+# with its floorplan check, equivalence and early sign-off.
+ci:
+	signoff run signoff/rsdec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec.ci
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
+
+clean:
+	rm -rf $(BUILD)/rsdec $(BUILD)/rsdec_final $(BUILD)/signoff
+
+FORCE:

@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  Clock trees and timing repair after them
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_db $build/3_place.odb
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_dont_use $dont_use
+
+# Clock trees; the Liberty fanout limit of 8 binds the leaves too.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+  -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_dist
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival of the tree just built, so the
+# constraints are read again.
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+
+# Timing repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 10 > $build/reports/4_cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 > $build/reports/4_cts_hold.rpt
+report_clock_skew
+
+write_db  $build/4_cts.odb
+write_def $build/4_cts.def

@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  Changes on the routed database and final views
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# Changes asked for after the freeze go here, each with its reason, followed
+# by the incremental routing below.
+remove_fillers
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/6_final_drc.rpt
+filler_placement $fill_cells
+global_connect
+
+# Final timing on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -corner slow -path_delay max -group_path_count 10 > $build/reports/6_final_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 > $build/reports/6_final_hold.rpt
+
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v

@@ -1,0 +1,464 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_floorplan.py  Placed layout held to the floorplan and scan targets
+# ---------------------------------------------------------------------------
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+DIE_ASPECT       = 2.0
+UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60)}
+PLACED_MAX       = 0.62
+SET_IN           = 120.0
+HALO             = 40.0
+PIN_HALO         = 20.0
+CHANNEL          = 120.0
+FENCE_DENSITY    = 0.65
+SCAN_CHAINS      = 8
+TOP_SIGNAL_LAYER = "Metal5"
+SUPPLY_LAYERS    = {"Metal1", "Metal5", "TopMetal1"}
+SUPPLY_PIN_LAYER = "TopMetal1"
+
+MACROS = {
+    "u_data_ring_0": ("north", "west", "N"),
+    "u_data_ring_1": ("north", "east", "N"),
+    "u_data_ring_2": ("south", "west", "FS"),
+    "u_data_ring_3": ("south", "east", "FS"),
+    "u_rel_ring_0":  ("upper", "west", "N"),
+    "u_rel_ring_1":  ("lower", "west", "FS"),
+    "u_rel_ring_2":  ("upper", "east", "N"),
+    "u_rel_ring_3":  ("lower", "east", "FS"),
+    "u_list_0":      ("upper", "middle", "N"),
+    "u_list_1":      ("south", "middle", "FS"),
+}
+
+SIDES = [
+    ("north", r"(clk|rst_n|in_.*)"),
+    ("west",  r"(pt_clk|pt_rst_n|pt_in_data.*)"),
+    ("east",  r"pt_out_data.*"),
+    ("south", r"(out_.*|apb_.*|pclk|presetn|scan_en|test_mode|scan_in.*|scan_out.*)"),
+]
+
+SCAN_FLOP   = re.compile(r"sg13g2_sdfrbpq_\d+")
+CLOCK_GATE  = "sg13g2_slgcp_1"
+FIRST_STAGE = re.compile(r".*sync\.first_stage.*")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("PASS  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+# ---------------------------------------------------------------------------
+# Readers
+# ---------------------------------------------------------------------------
+def read_lefs(paths):
+    sizes, outputs = {}, {}
+    for path in paths:
+        text = open(path).read()
+        for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            sizes[macro] = (float(size.group(1)), float(size.group(2)))
+            outputs[macro] = {
+                pin for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S)
+                if re.search(r"DIRECTION OUTPUT", pin_body)
+            }
+    return sizes, outputs
+
+
+def def_sections(text):
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
+        found = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        sections[name] = found.group(1) if found else ""
+    return sections
+
+
+def statements(section):
+    return [entry.strip() for entry in re.split(r";\s*\n", section) if entry.strip().startswith("-")]
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"dbu": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    scale = design["dbu"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [float(value) / scale for value in die.groups()]
+
+    design["rows"] = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
+        design["rows"].append((float(x) / scale, float(y) / scale, int(count) * float(step) / scale))
+
+    sections = def_sections(text)
+    design["components"] = {}
+    for entry in statements(sections["COMPONENTS"]):
+        words = entry.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        location = None
+        if place:
+            location = (float(place.group(2)) / scale, float(place.group(3)) / scale, place.group(4), place.group(1))
+        design["components"][clean(words[1])] = (words[2], location)
+
+    design["pins"] = {}
+    for entry in statements(sections["PINS"]):
+        name = clean(entry.split()[1])
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        net = re.search(r"\+ NET (\S+)", entry)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "at": (float(place.group(1)) / scale, float(place.group(2)) / scale) if place else None,
+            "net": clean(net.group(1)) if net else None,
+            "special": "+ SPECIAL" in entry,
+        }
+
+    design["nets"] = {}
+    for entry in statements(sections["NETS"]):
+        name = clean(entry.split()[1])
+        design["nets"][name] = [(clean(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+
+    design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+) [1-9]\d*", sections["SPECIALNETS"]))
+
+    design["regions"] = {}
+    for entry in statements(sections["REGIONS"]):
+        boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        design["regions"][entry.split()[1]] = [[float(value) / scale for value in box] for box in boxes]
+    design["groups"] = {}
+    for entry in statements(sections["GROUPS"]):
+        words = entry.split()
+        region = re.search(r"\+ REGION (\S+)", entry)
+        members = [clean(word) for word in words[2:] if not word.startswith("+")]
+        if region:
+            members = members[: members.index(region.group(1))] if region.group(1) in members else members
+        design["groups"][words[1]] = {"region": region.group(1) if region else None,
+                                      "members": [member for member in members if member != "REGION"]}
+    return design
+
+
+def read_settings(path):
+    settings = {}
+    for name, value in re.findall(r"^set\s+(\w+)\s+(.+?)\s*$", open(path).read(), re.M):
+        settings[name] = value.strip("{}")
+    return settings
+
+
+def netlist_area(path, sizes):
+    area, flops = 0.0, 0
+    for master in re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", open(path).read(), re.M):
+        if master == "sg13g2_dfrbpq_1":
+            master = "sg13g2_sdfrbpq_1"
+            flops += 1
+        width, height = sizes[master]
+        area += width * height
+    return area, flops
+
+
+# ---------------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------------
+def box_of(location, size):
+    x, y, orient, _ = location
+    width, height = size
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def halo_box(box, orient):
+    south = PIN_HALO if orient == "N" else HALO
+    north = PIN_HALO if orient == "FS" else HALO
+    return [box[0] - HALO, box[1] - south, box[2] + HALO, box[3] + north]
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+def check_settings(report, settings):
+    report.check(float(settings["core_utilization"]) == 0.50, "flow setting core_utilization is 0.50")
+    report.check(float(settings["die_aspect"]) == DIE_ASPECT, "flow setting die_aspect is 2")
+    for name, target in (("macro_set_in", SET_IN), ("macro_halo", HALO), ("macro_pin_halo", PIN_HALO),
+                         ("macro_channel", CHANNEL)):
+        report.check(float(settings[name]) == target, "flow setting %s is %g um" % (name, target))
+    report.check(float(settings["fence_density"]) <= FENCE_DENSITY, "flow setting fence_density at most 0.65")
+    for name in ("signal_layers", "clock_layers"):
+        top = settings[name].split("-")[-1]
+        report.check(top == TOP_SIGNAL_LAYER, "flow setting %s ends at %s (%s)" % (name, TOP_SIGNAL_LAYER, top))
+    chains = settings["scan_chains"].split()
+    report.check(sum(int(count) for count in chains[1::2]) == SCAN_CHAINS, "flow setting scan_chains makes 8 chains")
+
+
+def check_outline(report, design):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    report.check(abs(width - DIE_ASPECT * height) < 0.011,
+                 "outline %.2f x %.2f um is twice as wide as tall" % (width, height))
+
+
+def check_utilization(report, design, sizes, level, netlist):
+    row_area = sum(length * sizes["sg13g2_inv_1"][1] for _, _, length in design["rows"])
+    placed = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values()
+                 if master.startswith("sg13g2_") and not master.startswith("sg13g2_fill"))
+    low, high = UTILIZATION[level]
+    if netlist:
+        area, _ = netlist_area(netlist, sizes)
+        report.check(low <= area / row_area <= high,
+                     "netlist with scan flops fills %.1f%% of the rows (%.0f of %.0f um2), target %.0f to %.0f%%"
+                     % (100 * area / row_area, area, row_area, 100 * low, 100 * high))
+    report.check(placed / row_area <= PLACED_MAX,
+                 "placed cells fill %.1f%% of the rows, at most %.0f%%" % (100 * placed / row_area, 100 * PLACED_MAX))
+
+
+def check_macros(report, design, sizes):
+    x0, y0, x1, y1 = design["die"]
+    rows = design["rows"]
+    core = [min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + sizes["sg13g2_inv_1"][1]]
+    middle_x = (core[0] + core[2]) / 2
+    middle_y = (core[1] + core[3]) / 2
+    boxes = {}
+    for wrapper, (band, column, orient) in MACROS.items():
+        found = [(name, entry) for name, entry in design["components"].items()
+                 if name.startswith(wrapper + ".") and entry[0] in sizes and entry[0].startswith("RM_")]
+        if len(found) != 1:
+            report.check(False, "%s holds one macro (%d found)" % (wrapper, len(found)))
+            continue
+        name, (master, location) = found[0]
+        if location is None:
+            report.check(False, "%s is placed" % name)
+            continue
+        box = box_of(location, sizes[master])
+        boxes[name] = (box, location[2])
+        report.check(location[3] in ("FIXED", "FIRM"), "%s is fixed" % name)
+        report.check(location[2] == orient, "%s orientation %s, expected %s" % (name, location[2], orient))
+        if column == "west":
+            report.check(abs(box[0] - core[0] - SET_IN) < 0.5, "%s set in %.1f um from the west edge" % (name, box[0] - core[0]))
+        elif column == "east":
+            report.check(abs(core[2] - box[2] - SET_IN) < 0.5, "%s set in %.1f um from the east edge" % (name, core[2] - box[2]))
+        else:
+            report.check(box[0] > middle_x - 0.5 * (core[2] - core[0]) / 2 and box[2] < core[2] - SET_IN,
+                         "%s lies in the south gap" % name)
+        if band == "north":
+            report.check(core[3] - box[3] < 0.5, "%s against the north edge" % name)
+        elif band == "south":
+            report.check(box[1] - core[1] < 0.5, "%s against the south edge" % name)
+        elif band in ("upper", "lower") and column != "middle":
+            report.check((box[1] > middle_y) == (band == "upper"), "%s in the %s half of the centre" % (name, band))
+    # Pin-facing pairs keep their channel
+    for upper, lower in (("u_rel_ring_0", "u_rel_ring_1"), ("u_rel_ring_2", "u_rel_ring_3"), ("u_list_0", "u_list_1")):
+        top = [box for name, (box, _) in boxes.items() if name.startswith(upper + ".")]
+        bottom = [box for name, (box, _) in boxes.items() if name.startswith(lower + ".")]
+        if top and bottom:
+            gap = top[0][1] - bottom[0][3]
+            report.check(abs(gap - CHANNEL) < 1.0, "%s and %s face each other across %.1f um" % (upper, lower, gap))
+
+    # Keep-outs: no row and no cell inside a halo
+    height = sizes["sg13g2_inv_1"][1]
+    row_hits, cell_hits = 0, 0
+    for box, orient in boxes.values():
+        halo = halo_box(box, orient)
+        for x, y, length in rows:
+            if overlap(halo, [x, y, x + length, y + height]) > 1e-6:
+                row_hits += 1
+        for master, location in design["components"].values():
+            if location and master in sizes and not master.startswith("RM_"):
+                if overlap(halo, box_of(location, sizes[master])) > 1e-6:
+                    cell_hits += 1
+    report.check(row_hits == 0, "no row reaches into a halo (%d do)" % row_hits)
+    report.check(cell_hits == 0, "no cell stands in a halo (%d do)" % cell_hits)
+    return boxes
+
+
+def check_pins(report, design, boxes):
+    x0, y0, x1, y1 = design["die"]
+    wrong, missing = [], []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            report.check(pin["layer"] == SUPPLY_PIN_LAYER, "supply pin %s on %s" % (name, pin["layer"]))
+            continue
+        if pin["at"] is None:
+            missing.append(name)
+            continue
+        base = re.sub(r"\[\d+\]$", "", name)
+        side = next(side for side, pattern in SIDES if re.fullmatch(pattern, base))
+        x, y = pin["at"]
+        actual = min((abs(y - y1), "north"), (abs(y - y0), "south"), (abs(x - x0), "west"), (abs(x - x1), "east"))[1]
+        if actual != side or int(re.sub(r"\D", "", pin["layer"] or "9") or 9) > 5:
+            wrong.append(name)
+    report.check(not missing, "every signal pin is placed (%d are not)" % len(missing))
+    report.check(not wrong, "every signal pin is on its side, Metal5 or lower (%s)" % ", ".join(wrong[:5]))
+
+    def macro(prefix):
+        return next(box for name, (box, _) in boxes.items() if name.startswith(prefix + "."))
+    if len(boxes) == len(MACROS):
+        north = [pin["at"][0] for name, pin in design["pins"].items()
+                 if pin["at"] and re.fullmatch(r"(clk|rst_n|in_.*)", re.sub(r"\[\d+\]$", "", name))]
+        report.check(min(north) > macro("u_data_ring_0")[2] and max(north) < macro("u_data_ring_1")[0],
+                     "codeword input pins lie between data 0 and data 1")
+        south = [pin["at"][0] for name, pin in design["pins"].items()
+                 if pin["at"] and abs(pin["at"][1] - y0) < 1.0 and not pin["special"]]
+        report.check(min(south) > macro("u_data_ring_2")[2] and max(south) < macro("u_list_1")[0],
+                     "output, APB and test pins lie between data 2 and the lists")
+        row = macro("u_data_ring_0")
+        bus = [pin["at"][1] for name, pin in design["pins"].items() if name.startswith("pt_")]
+        report.check(min(bus) >= row[1] - 1.0 and max(bus) <= row[3] + 1.0,
+                     "pass-through pins lie at the latitude of the north macro row")
+
+
+def check_layers(report, design):
+    extra = design["supply_layers"] - SUPPLY_LAYERS
+    report.check(not extra and "TopMetal2" not in design["supply_layers"],
+                 "power grid wires on %s only, nothing on TopMetal2" % ", ".join(sorted(design["supply_layers"])))
+
+
+def check_fence(report, design, sizes):
+    region = design["regions"].get("kes_array")
+    group = design["groups"].get("kes_array")
+    report.check(region is not None and group is not None, "the key-equation array has its fence")
+    if not region or not group:
+        return
+    box = region[0]
+    members = [design["components"][name] for name in group["members"] if name in design["components"]]
+    area = sum(sizes[master][0] * sizes[master][1] for master, _ in members)
+    fence_area = (box[2] - box[0]) * (box[3] - box[1])
+    report.check(area / fence_area <= FENCE_DENSITY + 1e-3,
+                 "array fence %.0f x %.0f um at %.1f%% density, at most 65%%" % (box[2] - box[0], box[3] - box[1], 100 * area / fence_area))
+    array = [name for name, (master, _) in design["components"].items()
+             if name.startswith("u_sequencer.u_array.") and SCAN_FLOP.fullmatch(master)]
+    outside = [name for name in array if name not in set(group["members"])]
+    report.check(not outside and array, "every array register is in the fence (%d are not)" % len(outside))
+    x0, y0, x1, y1 = design["die"]
+    centre = ((box[0] + box[2]) / 2 - (x0 + x1) / 2, (box[1] + box[3]) / 2 - (y0 + y1) / 2)
+    report.check(abs(centre[0]) < 0.05 * (x1 - x0) and abs(centre[1]) < 0.15 * (y1 - y0),
+                 "array fence lies in the middle of the centre band")
+
+
+def check_scan(report, design, outputs):
+    components = design["components"]
+    drivers, loads = {}, {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                drivers.setdefault(net, ("PIN", pin)) if not pin.startswith("scan_out") else None
+                continue
+            master = components[inst][0]
+            if pin in outputs.get(master, ()):
+                drivers[net] = (inst, pin)
+            loads.setdefault((inst, pin), net)
+
+    def source(net):
+        seen = 0
+        while seen < 64:
+            inst, pin = drivers.get(net, (None, None))
+            if inst is None or inst == "PIN":
+                return inst, pin
+            master = components[inst][0]
+            if SCAN_FLOP.fullmatch(master) or master == CLOCK_GATE:
+                return inst, pin
+            inputs = [name for name in ("A",) if (inst, name) in loads]
+            if not inputs:
+                return inst, pin
+            net = loads[(inst, inputs[0])]
+            seen += 1
+        return None, None
+
+    def clock_of(inst):
+        seen = 0
+        net = loads.get((inst, "CLK"))
+        while net and seen < 64:
+            driver, pin = drivers.get(net, (None, None))
+            if driver == "PIN":
+                return pin
+            if driver is None:
+                return None
+            name = "CLK" if components[driver][0] == CLOCK_GATE else "A"
+            net = loads.get((driver, name))
+            seen += 1
+        return None
+
+    flops = {name for name, (master, _) in components.items() if SCAN_FLOP.fullmatch(master)}
+    plain = [name for name, (master, _) in components.items() if re.fullmatch(r"sg13g2_(dfrbp|dfrbpq)_\d", master)]
+    report.check(not plain, "every flop is a scan flop (%d are not)" % len(plain))
+    chained = set()
+    for chain in range(SCAN_CHAINS):
+        port = "scan_out[%d]" % chain
+        net = design["pins"].get(port, {}).get("net")
+        inst, _ = source(net) if net else (None, None)
+        members = []
+        while inst and inst != "PIN" and inst in flops and inst not in chained and len(members) <= len(flops):
+            members.append(inst)
+            chained.add(inst)
+            scan_net = loads.get((inst, "SCD"))
+            inst, pin = source(scan_net) if scan_net else (None, None)
+        start = pin if inst == "PIN" else None
+        clocks = {clock_of(member) for member in members}
+        report.check(start == "scan_in[%d]" % chain and members,
+                     "chain %d runs from scan_in[%d] to scan_out[%d] through %d flops" % (chain, chain, chain, len(members)))
+        report.check(len(clocks) == 1 and None not in clocks,
+                     "chain %d stays in one clock domain (%s)" % (chain, ", ".join(sorted(str(c) for c in clocks))))
+        report.check(bool(members) and not FIRST_STAGE.fullmatch(members[0]),
+                     "chain %d does not end on a synchronizer's first stage" % chain)
+    report.check(chained == flops, "every scan flop is on a chain (%d are not)" % len(flops - chained))
+
+
+def check_identity(report, design, reference_path):
+    reference = read_def(reference_path)
+    same = reference["die"] == design["die"]
+    report.check(same, "outline equals the base revision's")
+    differ = [name for name, pin in design["pins"].items()
+              if name not in reference["pins"] or (pin["layer"], pin["at"]) != (reference["pins"][name]["layer"], reference["pins"][name]["at"])]
+    report.check(not differ and len(reference["pins"]) == len(design["pins"]),
+                 "pins equal the base revision's (%d differ)" % len(differ))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", default="rsdec", choices=sorted(UTILIZATION))
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", help="synthesized netlist, for the utilization at the floorplan")
+    parser.add_argument("--settings", default="flow/setup.tcl")
+    parser.add_argument("--reference-def", help="the base revision's layout, for pin identity")
+    args = parser.parse_args()
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_*P_256x*_c2_bm_bist.lef")))
+    sizes, outputs = read_lefs(lefs)
+    design = read_def(args.def_path)
+    settings = read_settings(args.settings)
+
+    report = Report()
+    check_settings(report, settings)
+    check_outline(report, design)
+    check_utilization(report, design, sizes, args.level, args.netlist)
+    boxes = check_macros(report, design, sizes)
+    check_pins(report, design, boxes)
+    check_layers(report, design)
+    check_fence(report, design, sizes)
+    check_scan(report, design, outputs)
+    if args.level != "rsdec" and args.reference_def:
+        check_identity(report, design, args.reference_def)
+
+    print("%s: %d failed" % ("FLOORPLAN FAIL" if report.failures else "FLOORPLAN PASS", report.failures))
+    return 1 if report.failures else 0
+
+
+sys.exit(main())
