@@ -119,8 +119,11 @@ The findings of the first review are listed in the next table.
        erased 1, 3, ..., 15 positions and all failed, where the base revision corrects
        the word with 16 erasures.
      - medium
-     - With odd f0 the last trial erases 16 positions.
-     - model check, ``test=trials`` in the final revision (certain-erasure cases)
+     - With odd f0 the last trial erases 16 positions. The case as stated stays beyond
+       the generalized distance (U + 2D = 240 + 15r for 15 wrong symbols at code r of
+       1 or more), so that trial's candidate is the sent word and is still rejected. A
+       word with 8 wrong symbols in ranked entries 8 to 15 decodes at 16 erasures.
+     - model check, ``test=review`` in the final revision (certain-erasure cases)
 
 The review also worked through the following and found them sound: the erasure-step
 algebra with cells 16 to 24 staying zero, a restore plus two steps equal to a fresh
@@ -152,7 +155,10 @@ The findings of the second review are listed in the next table.
        has U = 480 and passed no trial.
      - high
      - U is summed over the 16 ranked entries, symbols outside the list count as code
-       15, and trial 0 is accepted without the distance test.
+       15, and trial 0 is accepted without the distance test. Note that trial 0 then
+       returns the codeword within eight symbols of the received word even where the
+       reliabilities favour another codeword that a later trial would find, as eight-error
+       correction requires (model check case).
      - model check, ``test=review``
    * - S2
      - Each slot lay whole in one data macro, so the output's reads of a leaving
