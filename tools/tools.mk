@@ -20,17 +20,27 @@ SYNTHESIZE   = gatesyn $(SYNTH_SCRIPT)
 # A stage runs through tools/stage.tcl and fails on any message that drops
 # or guesses something, a constraint that matches nothing among them, and on
 # the checks named for it. Allowed: STA-1556, commands that time the first of
-# the two corners.
-LAYOUT_ALLOW := STA-1556
+# the two corners, and DRT-9890 for four rules of the technology LEF that the
+# router does not hold: metal density, which is a matter of fill, current
+# density, which no stage checks, and a preferred via enclosure, which is no
+# rule.
+LAYOUT_ALLOW := STA-1556,DRT-9890:PREFERENCLOSURE,DRT-9890:MINIMUMDENSITY,DRT-9890:MAXIMUMDENSITY,DRT-9890:DCCURRENTDENSITY
 
 checks_floorplan := power_grid
-checks_place     := placement power_grid timed
+checks_place     := placement power_grid clocked timed
 checks_cts       := placement power_grid timed clocked
 checks_route     := placement power_grid timed clocked routed route_violations antennas
 checks_eco       := placement power_grid timed clocked routed route_violations antennas setup hold limits
 
+# Options and steps of laypnr's own that the stage scripts take from the
+# environment. The tree builder spends skew on timing unless a limit bounds
+# it. Timing is repaired once more on the routed design.
+CTS_ARGS              := -max_skew 0.20
+POST_DETAIL_ROUTE_TCL := tools/post_route.tcl
+
 # $(1) stage script, $(2) stage name
-LAYOUT = STAGE=$(1) STAGE_CHECKS="$(checks_$(1))" \
+LAYOUT = STAGE=$(1) STAGE_CHECKS="$(checks_$(1))" CTS_ARGS="$(CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) \
   laypnr -threads $(THREADS) -no_splash -exit \
   --run-record $(OUT)/logs/$(2).record --no-guess --allow $(LAYOUT_ALLOW) tools/stage.tcl
 
