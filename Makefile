@@ -47,7 +47,7 @@ define layout
 	STAGE_DIR=$(OUT) SDC_FILES="$(SDC_FILES)" NETLIST=$(OUT)/1_synth.v OUTLINE=$(OUTLINE) \
 	  $(call LAYOUT,$(1),$(2)) > $(OUT)/logs/$(2).log 2>&1 \
 	  || { grep -v PPL-0070 $(OUT)/logs/$(2).log | tail -30; exit 1; }
-	@grep -h '^floorplan:\|^scan:\|^place:' $(OUT)/logs/$(2).log || true
+	@grep -h '^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:' $(OUT)/logs/$(2).log || true
 endef
 
 FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl
@@ -92,7 +92,7 @@ $(OUT)/4_cts.sum: $(OUT)/3_place.odb flow/cts.tcl $(FLOW_SETUP) FORCE
 $(OUT)/4_cts.odb: $(OUT)/4_cts.sum
 	$(call layout,cts,4_cts)
 
-$(OUT)/5_route.sum: $(OUT)/4_cts.odb flow/route.tcl $(FLOW_SETUP) FORCE
+$(OUT)/5_route.sum: $(OUT)/4_cts.odb flow/route.tcl tools/post_route.tcl $(FLOW_SETUP) FORCE
 	$(digest)
 
 $(OUT)/5_route.odb: $(OUT)/5_route.sum
@@ -148,7 +148,7 @@ bench:
 # Every level from its RTL to GDS, then the whole sign-off run
 signoff:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level final check-floorplan || exit 1; done
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -D build=$(BUILD) || exit 1; done
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -163,3 +163,5 @@ clean:
 	rm -rf $(BUILD)/rsdec $(BUILD)/rsdec_final $(BUILD)/signoff
 
 FORCE:
+
+include mk/checks.mk

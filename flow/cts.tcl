@@ -10,9 +10,12 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_dont_use $dont_use
 
-# Clock trees; the Liberty fanout limit of 8 binds the leaves too.
+# Clock trees of clk, pt_clk and pclk. The Liberty fanout limit of 8 binds
+# the clock nets too, so clusters hold 8 sinks at most. The memories' clock
+# pins are sinks of the clk tree like its registers, so that their read paths
+# are timed against it.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_dist
+  -sink_clustering_size $cts_cluster_size {*}[step_args CTS_ARGS]
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the tree just built, so the
@@ -22,10 +25,10 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 
-# Timing repair
+# Timing repair at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -33,9 +36,12 @@ global_connect
 
 # Reports
 estimate_parasitics -placement
-report_checks -corner slow -path_delay max -group_path_count 10 > $build/reports/4_cts_setup.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+  > $build/reports/4_cts_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 > $build/reports/4_cts_hold.rpt
-report_clock_skew
+report_clock_skew > $build/reports/4_cts_skew.rpt
+report_design_area
+report_stage_timing cts
 
 write_db  $build/4_cts.odb
 write_def $build/4_cts.def

@@ -22,11 +22,19 @@ detailed_route -output_drc $build/reports/6_final_drc.rpt
 filler_placement $fill_cells
 global_connect
 
-# Final timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_checks -corner slow -path_delay max -group_path_count 10 > $build/reports/6_final_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 > $build/reports/6_final_hold.rpt
-
+# The database is written before extraction, which drops the router's patches.
 write_db      $build/6_final.odb
 write_def     $build/6_final.def
 write_verilog $build/6_final.v
+
+# Final timing on extracted parasitics
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/6_final.spef
+read_corner_parasitics $build/6_final.spef
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+  > $build/reports/6_final_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 > $build/reports/6_final_hold.rpt
+report_clock_skew > $build/reports/6_final_skew.rpt
+check_antennas -report_file $build/reports/6_final_antennas.rpt
+report_design_area
+report_stage_timing final

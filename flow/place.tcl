@@ -18,6 +18,9 @@ source flow/scan.tcl
 stitch_scan_chains
 global_placement -incremental -density $place_density
 
+# Every port that switches gets a buffer of its own.
+buffer_ports
+
 # The scan enable is constant in mission mode, so its tree is built here.
 estimate_parasitics -placement
 repair_design -case_ports

@@ -12,28 +12,61 @@ foreach sdc $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
+# ---------------------------------------------------------------------------
 # Global routing
+# ---------------------------------------------------------------------------
+# Global routing leaves most Metal2 and Metal3 tracks to the detailed router,
+# which slows down sharply where those layers crowd.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.3
-global_route -congestion_report_file $build/reports/5_route_congestion.rpt
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/5_1_global_congestion.rpt -verbose
 
 # Repair on global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
 
-# Antennas and detailed routing
-repair_antennas
-detailed_route -output_drc $build/reports/5_route_drc.rpt
-
-# Fill and supplies
-filler_placement $fill_cells
+# Antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement
 global_connect
 
+estimate_parasitics -global_routing
+report_design_area
+report_stage_timing global_route
+
+write_db  $build/5_1_global.odb
+write_def $build/5_1_global.def
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $build/reports/5_2_detail_drc.rpt -verbose 1
+run_hook POST_DETAIL_ROUTE_TCL
+
+# Fill cells only: decap cells break the Metal1 spacing rule M1.b.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# The database is written before extraction, which drops the router's patches.
 write_db  $build/5_route.odb
 write_def $build/5_route.def
+
+# Reports on extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/5_route.spef
+read_corner_parasitics $build/5_route.spef
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+  > $build/reports/5_route_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 > $build/reports/5_route_hold.rpt
+report_clock_skew > $build/reports/5_route_skew.rpt
+check_antennas -report_file $build/reports/5_route_antennas.rpt
+report_design_area
+report_stage_timing route

@@ -39,13 +39,18 @@ set sync_first_stage   {*sync*.first_stage*}
 
 # Clock tree
 set cts_cluster_size   8
-set cts_buffer_dist    151.2
 set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set setup_margin       0.10
 set hold_margin        0.10
 
 # Routing
 set signal_layers      Metal2-Metal5
 set clock_layers       Metal2-Metal5
+set layer_adjustments  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     30
+set routed_margin      0.35
+set wire_cap_spread    {slow 1.12 fast 0.88}
 set fill_cells         {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Cells kept out of every repair
@@ -82,5 +87,64 @@ foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# Wire parasitics
+# Wire parasitics, estimated and extracted
 source $platform/setRC.tcl
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ---------------------------------------------------------------------------
+# Hooks and reports
+# ---------------------------------------------------------------------------
+
+# Options and scripts that the place and route tool adds to a step come from
+# the environment, so that these scripts keep to OpenROAD's commands.
+proc step_args {variable} {
+  expr {[info exists ::env($variable)] ? $::env($variable) : {}}
+}
+
+proc run_hook {variable} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    uplevel #0 [list source $::env($variable)]
+  }
+}
+
+# Slack, latency and skew of each clock at both corners
+proc report_stage_timing {stage} {
+  foreach clock {clk pt_clk pclk} {
+    foreach corner {slow fast} {
+      set line [format "%s: %-6s %-4s" $stage $clock $corner]
+      foreach {check delay} {setup max hold min} {
+        set worst [find_timing_paths -corner $corner -path_delay $delay -path_group $clock]
+        set ends  [find_timing_paths -corner $corner -path_delay $delay -path_group $clock \
+          -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach end $ends {
+          set tns [expr {$tns + [get_property $end slack]}]
+        }
+        append line [format "  %s WNS %7.3f TNS %9.3f (%d)" \
+          $check [get_property [lindex $worst 0] slack] $tns [llength $ends]]
+      }
+      with_output_to_variable text [list report_clock_latency -clock $clock -corner $corner]
+      if {[regexp {rise -> rise.*?([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $text - early late skew]} {
+        append line [format "  latency %.2f to %.2f ns  skew %.3f ns" $early $late $skew]
+      }
+      puts $line
+    }
+  }
+}
+
+# Extracted wires at each corner. The extraction rules are nominal, so the
+# slow and fast corners scale the wire capacitance by the spread of the
+# kit's maximum and minimum rule sets.
+proc read_corner_parasitics {spef} {
+  global wire_cap_spread
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $wire_cap_spread {
+    set scaled [file rootname $spef]_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}

@@ -4,10 +4,14 @@
 include = "signoff/rsdec_final.limits.toml"
 design  = "designs/rsdec_final.json"
 
+# The flow's build folder, which a run may name with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rsdec_final/1_synth.v"
-def   = "build/rsdec_final/6_final.def"
-gds   = "build/rsdec_final/6_final.gds"
+synth = "$build/rsdec_final/1_synth.v"
+def   = "$build/rsdec_final/6_final.def"
+gds   = "$build/rsdec_final/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Kit views
@@ -114,3 +118,34 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces every flop by a scan flop and stitches eight chains after global placement"
+
+# ---------------------------------------------------------------------------
+# Power and drop
+# ---------------------------------------------------------------------------
+# Activity comes from the workload run of the bench. Each rail is fed at one
+# point in the middle of each of its TopMetal1 supply pins, so that the drop
+# along the straps counts too.
+[power]
+workload = "test=workload"
+
+[power.sources]
+VDD = [
+  ["TopMetal1", 61.48, 561.50], ["TopMetal1", 137.08, 561.50], ["TopMetal1", 212.68, 561.50], ["TopMetal1", 288.28, 561.50],
+  ["TopMetal1", 363.88, 561.50], ["TopMetal1", 439.48, 561.50], ["TopMetal1", 515.08, 561.50], ["TopMetal1", 590.68, 561.50],
+  ["TopMetal1", 666.28, 561.50], ["TopMetal1", 741.88, 561.50], ["TopMetal1", 817.48, 561.50], ["TopMetal1", 893.08, 561.50],
+  ["TopMetal1", 968.68, 561.50], ["TopMetal1", 1044.28, 561.50], ["TopMetal1", 1119.88, 561.50], ["TopMetal1", 1195.48, 561.50],
+  ["TopMetal1", 1271.08, 561.50], ["TopMetal1", 1346.68, 561.50], ["TopMetal1", 1422.28, 561.50], ["TopMetal1", 1497.88, 561.50],
+  ["TopMetal1", 1573.48, 561.50], ["TopMetal1", 1649.08, 561.50], ["TopMetal1", 1724.68, 561.50], ["TopMetal1", 1800.28, 561.50],
+  ["TopMetal1", 1875.88, 561.50], ["TopMetal1", 1951.48, 561.50], ["TopMetal1", 2027.08, 561.50], ["TopMetal1", 2102.68, 561.50],
+  ["TopMetal1", 2178.28, 561.50],
+]
+VSS = [
+  ["TopMetal1", 23.68, 561.50], ["TopMetal1", 99.28, 561.50], ["TopMetal1", 174.88, 561.50], ["TopMetal1", 250.48, 561.50],
+  ["TopMetal1", 326.08, 561.50], ["TopMetal1", 401.68, 561.50], ["TopMetal1", 477.28, 561.50], ["TopMetal1", 552.88, 561.50],
+  ["TopMetal1", 628.48, 561.50], ["TopMetal1", 704.08, 561.50], ["TopMetal1", 779.68, 561.50], ["TopMetal1", 855.28, 561.50],
+  ["TopMetal1", 930.88, 561.50], ["TopMetal1", 1006.48, 561.50], ["TopMetal1", 1082.08, 561.50], ["TopMetal1", 1157.68, 561.50],
+  ["TopMetal1", 1233.28, 561.50], ["TopMetal1", 1308.88, 561.50], ["TopMetal1", 1384.48, 561.50], ["TopMetal1", 1460.08, 561.50],
+  ["TopMetal1", 1535.68, 561.50], ["TopMetal1", 1611.28, 561.50], ["TopMetal1", 1686.88, 561.50], ["TopMetal1", 1762.48, 561.50],
+  ["TopMetal1", 1838.08, 561.50], ["TopMetal1", 1913.68, 561.50], ["TopMetal1", 1989.28, 561.50], ["TopMetal1", 2064.88, 561.50],
+  ["TopMetal1", 2140.48, 561.50], ["TopMetal1", 2216.08, 561.50],
+]
