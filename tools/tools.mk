@@ -40,7 +40,7 @@ POST_DETAIL_ROUTE_TCL := tools/post_route.tcl
 
 # $(1) stage script, $(2) stage name
 LAYOUT = STAGE=$(1) STAGE_CHECKS="$(checks_$(1))" CTS_ARGS="$(CTS_ARGS)" \
-  POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) \
+  POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) PORT_REPAIR_TCL=tools/port_repair.tcl \
   laypnr -threads $(THREADS) -no_splash -exit \
   --run-record $(OUT)/logs/$(2).record --no-guess --allow $(LAYOUT_ALLOW) tools/stage.tcl
 
