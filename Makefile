@@ -80,7 +80,7 @@ $(OUTLINE): FORCE
 	$(MAKE) LEVEL=rsdec floorplan
 endif
 
-$(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
+$(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl tools/port_repair.tcl $(FLOW_SETUP) FORCE
 	$(digest)
 
 $(OUT)/3_place.odb: $(OUT)/3_place.sum

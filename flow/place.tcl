@@ -23,7 +23,7 @@ buffer_ports
 
 # The scan enable is constant in mission mode, so its tree is built here.
 estimate_parasitics -placement
-repair_design -case_ports
+source $::env(PORT_REPAIR_TCL)
 
 # Legal sites in the rows
 detailed_placement
