@@ -105,8 +105,9 @@ taken every 60 cycles.
 The block never withdraws an output beat. Once ``out_valid`` is 1, it stays 1 and the
 other outputs stay unchanged until the beat is transferred. ``out_ready`` may be low for
 any number of cycles. ``out_valid`` may be low between codewords and between the beats
-of one codeword. While ``out_valid`` is 0 the other outputs of the stream carry no
-meaning.
+of one codeword. A codeword sent to an idle block can pause after beat 0 while the
+corrections of its later beats are still being written. While ``out_valid`` is 0 the
+other outputs of the stream carry no meaning.
 
 3.3 Framing
 -----------
@@ -307,10 +308,17 @@ cycle one request is granted, in the fixed order output read, correction or stat
 write, descriptor read, descriptor write. A request that is not granted waits and is not
 lost. Read data return 2 cycles after the grant cycle, in the order of the grants. A
 read granted after a write to the same address returns the written word. The sequencer
-reads a descriptor only after ``desc_done`` and the output reads a status word only
-after ``verdict_valid``, which follows the grant of that write, so neither reads a word
-that is still to be written. Because the output comes first it never waits for the list
-memories.
+reads a descriptor only after ``desc_done``, so it never reads a descriptor word that is
+still to be written.
+
+The Chien unit gives the output the status word and the corrections of beat 0 with its
+decision, before they are written. When the output is waiting on that codeword it uses
+them directly and reads no status word. When it is still busy with an earlier codeword
+it reads the status word from the list memory instead, only after ``verdict_valid``. The
+corrections of later beats are always read after ``verdict_valid``, and the last beat
+leaves only after it. ``verdict_valid`` follows the grant of the codeword's last
+correction and status write, so the output never reads a word that is still to be
+written. Because the output comes first it never waits for the list memories.
 
 8.2 Ring ports
 --------------

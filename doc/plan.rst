@@ -211,7 +211,7 @@ syndrome               ``rsdec_syndrome``        S_0 to S_15 at four symbols per
 ranker                 ``rsdec_ranker``          ranked list, four inserts per cycle
 trial sequencer        ``rsdec_sequencer``       trial schedule, contexts, Gamma, Psi
 key-equation array     ``rsdec_kes_array``       25 cells ``rsdec_kes_cell``, one step per cycle
-Chien and Forney       ``rsdec_chien``           P roots per cycle, values, checks (b) to (d)
+Chien and Forney       ``rsdec_chien``           P positions per cycle, values, checks (b) to (d)
 list port              ``rsdec_list_port``       arbiter of the two list memories
 output                 ``rsdec_output``          ring reads, correction merge, status, stream out
 core registers         ``rsdec_core_regs``       configuration receiver, counters, snapshot
@@ -229,13 +229,39 @@ Each codeword passes the units in this order. The input writes the beats into a 
 slot while the syndrome unit and the ranker run on the same beats. It then writes the
 decode descriptor (ranked list and flags) into the list memory and sends ``desc_done``
 after the last descriptor word. The sequencer waits for ``desc_done`` before it reads a
-descriptor. When the sequencer is idle it takes the descriptor straight from the input's
-hold register instead, which keeps the first-trial latency short. The sequencer and the
-array run the trials and pass each candidate (Psi, Omega_h, trial index, erasure count)
-through a two-entry trial queue to the Chien unit. The Chien unit writes the corrections
-of each candidate it scans into the list memory, writes the status word at the verdict
-and then sends ``verdict_valid``. The output reads the ring slot, the status word and
-the corrections, streams the codeword out and frees the slot with ``slot_release``.
+descriptor. When the sequencer is idle, trial 0 starts straight from the input's hold
+register instead, in the cycle in which the codeword's context opens, which keeps the
+first-trial latency short. The sequencer and the array run the trials and pass each
+candidate (Psi, Omega_h, trial index, erasure count) through a two-entry trial queue to
+the Chien unit. The Chien unit decides on the codeword, and the output streams it out
+and frees the slot with ``slot_release``.
+
+The Chien unit evaluates Psi at P positions per cycle. The roots found in one search
+cycle leave the search two per cycle, lowest position first, and the search stalls while
+more than two of them are left. Each root gets its error value and its reliability in
+one of two parallel value paths. The corrections pass a queue of eight entries on their
+way to the list memory, which takes one write per cycle, and the search also stalls
+while that queue has no room. A trial concludes its codeword when its candidate is
+accepted, when it is the codeword's last trial, or when it is a fail entry. The unit
+then makes the decision at the end of the search, which a fail entry passes in one
+cycle, and sends it to the output at once, with the status word, the slot and the
+corrections that fall in beat 0. The corrections of beat 0 come from the first search
+cycle and are known long before the decision. The same decision resolves the codeword at
+the sequencer. The verdict follows when all corrections and then the status word have
+been written to the list memory, and only then is ``verdict_valid`` sent.
+
+The output marks a slot as filled once the Chien unit has taken a trial of its codeword,
+which happens only after the slot's last ring word is written. From then on the output
+reads the first ring beats of the slot ahead of the decision. When the decision arrives
+while the output waits on that slot, beat 0 leaves in the same cycle with the status
+word and the corrections of the decision. The corrections of later beats are read from
+the list memory only after the verdict, and the last beat waits for the verdict, so that
+no write of the codeword is left when the slot is released. A decision that arrives
+while the output is still busy with an earlier codeword is not used, and the status word
+is then read from the list memory after the verdict. On an idle decoder the output can
+therefore pause after beat 0 when later beats carry corrections. An assertion in the RTL
+checks that no status or correction word is read from the list memory before its
+verdict.
 
 5 Trial schedule, throughput and latency
 ========================================
@@ -308,32 +334,52 @@ delays the output by 346 - 36 = 310 cycles. The following codewords win back
 60 - 36 = 24 cycles each, so the delay is gone after 13 codewords, before the next such
 codeword arrives. The peak delay of about 60 + 310 = 370 cycles holds about six
 codewords in waiting, plus the one being received and the one leaving, so about 8 of the
-16 ring slots are in use.
+16 ring slots are in use. The input therefore never stalls in the workload, and the
+workload run measures 60.00 cycles per codeword in both revisions.
 
 5.3 Latency
 -----------
 
 The first-trial latency applies to a codeword that arrives at an idle decoder and
-decodes at trial 0. Its path is listed in the next table.
+decodes at trial 0. It is counted from the edge that accepts the codeword's last beat,
+cycle T. The idle sequencer starts trial 0 straight from the input's hold register, the
+Chien unit sends its decision to the output as soon as it is made, and the output has
+read the first ring beats ahead, so that beat 0 leaves in the cycle in which the
+decision arrives. Neither the verdict nor a list memory read lies on this path. Its
+stages are listed in the next table.
 
-=============================================  ==================
-stage                                          cycles
-=============================================  ==================
-syndrome and ranker final stages               2
-array load                                     2
+=============================================  ==================  ============
+stage                                          cycles              ends at
+=============================================  ==================  ============
+input port register                            1
+syndrome and ranker final stages               2                   hold register
+                                                                   valid, T + 3
+array load from the hold register              1
 error phase                                    16
-handoff to the Chien unit                      2
-Chien scan                                     240/P = 30
-verdict and status word                        3
-first ring and list read                       2
-port registers (input 1, output 2)             3
-total, base                                    30 + 240/P = 60
-Psi formation, final with f0 >= 1              up to 8
-total, final                                   38 + 240/P = 68
-=============================================  ==================
+check and trial queue entry                    1                   ``trial_valid``,
+                                                                   T + 21
+Chien unit, load, search and decision          3 + 240/P = 33      decision, T + 54
+output register                                1                   first beat
+                                                                   valid, T + 55
+total without stalls                           25 + 240/P = 55
+=============================================  ==================  ============
 
-The specification's bound is 32 + 240/P = 62 cycles for the base revision and
-40 + 240/P = 70 for the final one, which leaves 2 cycles in each.
+Two terms can add to this path. They are given in the next table.
+
+=============================================  ==========================================
+term                                           cycles
+=============================================  ==========================================
+search cycle with n > 2 roots                  ceil(n/2) - 1, which is 3 for n = 8
+Psi formation, final with f0 >= 1              deg sigma + 1, at most 8
+=============================================  ==========================================
+
+The search also stalls while the correction queue has no room. This takes many
+corrections close together, as in a codeword with sixteen certain erasures.
+
+The latency runs measure 58 cycles in the base revision and 66 in the final one, which
+leaves 4 cycles to the specification's bound (section 11) in each. The base set holds codewords with
+eight roots in the last search cycle. The final set adds codewords with sixteen certain
+erasures and codewords with the longest Psi formation.
 
 6 Memories
 ==========
