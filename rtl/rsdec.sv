@@ -57,7 +57,8 @@ module rsdec
   // ---------------------------------------------------------------------------
 
   logic core_reset_n;
-  logic pt_reset_n;
+  logic pt_west_reset_n;
+  logic pt_east_reset_n;
   logic apb_reset_n;
 
   rsdec_reset_sync u_core_reset_sync (
@@ -67,11 +68,21 @@ module rsdec
     .reset_out_n (core_reset_n)
   );
 
-  rsdec_reset_sync u_pt_reset_sync (
+  // The two pass-through registers sit at opposite edges of the die, and
+  // each has a synchronizer of its own beside it rather than one long
+  // reset net.
+  rsdec_reset_sync u_pt_west_reset_sync (
     .clk         (pt_clk),
     .reset_in_n  (pt_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (pt_reset_n)
+    .reset_out_n (pt_west_reset_n)
+  );
+
+  rsdec_reset_sync u_pt_east_reset_sync (
+    .clk         (pt_clk),
+    .reset_in_n  (pt_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (pt_east_reset_n)
   );
 
   rsdec_reset_sync u_apb_reset_sync (
@@ -348,8 +359,17 @@ module rsdec
   logic        chien_wr_macro;
   logic [7:0]  chien_wr_addr;
   logic [15:0] chien_wr_data;
+  logic        decision_valid;
+  logic [3:0]  decision_slot;
+  logic [15:0] decision_status;
+  logic [31:0] decision_mask;
   logic        verdict_valid;
   logic [3:0]  verdict_slot;
+  logic        trial_take;
+
+  // A trial is taken only after its slot's ring words are written, so the
+  // output may read them from then on.
+  assign trial_take = trial_valid && trial_ready;
 
   rsdec_chien u_chien (
     .clk                 (clk),
@@ -376,6 +396,10 @@ module rsdec
     .chien_wr_macro      (chien_wr_macro),
     .chien_wr_addr       (chien_wr_addr),
     .chien_wr_data       (chien_wr_data),
+    .decision_valid      (decision_valid),
+    .decision_slot       (decision_slot),
+    .decision_status     (decision_status),
+    .decision_mask       (decision_mask),
     .verdict_valid       (verdict_valid),
     .verdict_slot        (verdict_slot),
     .resolve_valid       (resolve_valid),
@@ -431,6 +455,35 @@ module rsdec
     .list_read_data    (list_read_data)
   );
 
+`ifndef SYNTHESIS
+  // A slot's status word and corrections are read only between its verdict
+  // and the next Chien write into the slot.
+  logic [SLOTS-1:0] list_final;
+  logic [3:0]       chien_wr_slot;
+  logic [3:0]       out_list_rd_slot;
+
+  assign chien_wr_slot    = {chien_wr_addr[7:5], chien_wr_macro};
+  assign out_list_rd_slot = {out_list_rd_addr[7:5], out_list_rd_macro};
+
+  always_ff @(posedge clk or negedge core_reset_n)
+    if (!core_reset_n)
+      list_final <= '0;
+    else
+      for (int s = 0; s < SLOTS; s++)
+        if (chien_wr_valid && chien_wr_ready && chien_wr_slot == 4'(s))
+          list_final[s] <= 1'b0;
+        else if (verdict_valid && verdict_slot == 4'(s))
+          list_final[s] <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!core_reset_n)
+                   out_list_rd_valid && out_list_rd_ready
+                   && out_list_rd_addr[4:0] >= 5'(WORD_STATUS)
+                   |-> list_final[out_list_rd_slot]
+                       || (verdict_valid && verdict_slot == out_list_rd_slot))
+    else $error("list word %0d of slot %0d read before its verdict",
+                out_list_rd_addr[4:0], out_list_rd_slot);
+`endif
+
   rsdec_ring_port u_ring_port (
     .clk                (clk),
     .rst_n              (core_reset_n),
@@ -465,6 +518,12 @@ module rsdec
   rsdec_output u_output (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .filled_valid       (trial_take),
+    .filled_slot        (trial_slot),
+    .decision_valid     (decision_valid),
+    .decision_slot      (decision_slot),
+    .decision_status    (decision_status),
+    .decision_mask      (decision_mask),
     .verdict_valid      (verdict_valid),
     .verdict_slot       (verdict_slot),
     .list_rd_valid      (out_list_rd_valid),
@@ -563,10 +622,11 @@ module rsdec
   // ---------------------------------------------------------------------------
 
   rsdec_passthrough u_passthrough (
-    .pt_clk        (pt_clk),
-    .pt_rst_n_sync (pt_reset_n),
-    .pt_in_data    (pt_in_data),
-    .pt_out_data   (pt_out_data)
+    .pt_clk             (pt_clk),
+    .pt_west_rst_n_sync (pt_west_reset_n),
+    .pt_east_rst_n_sync (pt_east_reset_n),
+    .pt_in_data         (pt_in_data),
+    .pt_out_data        (pt_out_data)
   );
 
 endmodule

@@ -40,7 +40,11 @@ module rsdec_chien
   output logic [7:0]                   chien_wr_addr,
   output logic [15:0]                  chien_wr_data,
 
-  // Verdict to the output, resolve to the sequencer
+  // Decision and verdict to the output, resolve to the sequencer
+  output logic                         decision_valid,
+  output logic [3:0]                   decision_slot,
+  output logic [15:0]                  decision_status,
+  output logic [31:0]                  decision_mask,
   output logic                         verdict_valid,
   output logic [3:0]                   verdict_slot,
   output logic                         resolve_valid,
@@ -50,7 +54,9 @@ module rsdec_chien
   localparam int         CYCLES        = SYMBOLS / LANES;
   localparam int         CYCLE_BITS    = $clog2(CYCLES);
   localparam int         LANE_BITS     = $clog2(LANES);
-  localparam int         QUEUE_DEPTH   = 4;
+  localparam int         QUEUE_DEPTH   = 8;
+  localparam int         QUEUE_BITS    = $clog2(QUEUE_DEPTH);
+  localparam int         ROOM_BITS     = QUEUE_BITS + 2;
   localparam int         ENTRY_BITS    = 25;
   localparam int         OMEGA_POWER   = PARITY + 1;
   localparam logic [4:0] ALL_ERASED    = 5'(RANKED);
@@ -64,8 +70,7 @@ module rsdec_chien
   // where that still leaves the lane rotation 16 + l - (steps) LANES
   // non-negative. Two steps at eight lanes make the rotation the lane number.
   localparam int         OMEGA_AHEAD   = 2 * LANES <= PARITY ? 2 : 1;
-  localparam int         ROTATION_MAX  = PARITY + LANES - 1 - OMEGA_AHEAD * LANES;
-  localparam int         ROTATION_BITS = $clog2(ROTATION_MAX + 1);
+  localparam int         ROTATION_BASE = PARITY - OMEGA_AHEAD * LANES;
 
   if (SYMBOLS % LANES != 0 || CYCLES < RANKED) begin : g_lanes_check
     $error("LANES must divide %0d and leave at least %0d cycles", SYMBOLS, RANKED);
@@ -103,21 +108,17 @@ module rsdec_chien
     return (PARITY * 8)'(powers(LANES, OMEGA_POWER));
   endfunction
 
-  // Coefficient i turned by alpha^((i + 17) 2^k), one factor per bit k of
-  // the rotation to a lane
-  function automatic logic [PARITY-1:0][ROTATION_BITS-1:0][7:0] omega_rotate_factors();
-    logic [PARITY:0][7:0] factors;
-    for (int k = 0; k < ROTATION_BITS; k++) begin
-      factors = powers(1 << k, OMEGA_POWER);
-      for (int i = 0; i < PARITY; i++)
-        omega_rotate_factors[i][k] = factors[i];
-    end
+  // Coefficient i stepped once and turned to lane l, by
+  // alpha^((i + 17) (LANES + l + ROTATION_BASE))
+  function automatic logic [LANES-1:0][PARITY-1:0][7:0] omega_lane_factors();
+    for (int l = 0; l < LANES; l++)
+      omega_lane_factors[l] = (PARITY * 8)'(powers(LANES + l + ROTATION_BASE, OMEGA_POWER));
   endfunction
 
   localparam logic [PARITY:0][7:0]                      PSI_LOAD     = psi_load_factors();
   localparam logic [PARITY:0][7:0]                      PSI_STEP     = psi_step_factors();
   localparam logic [PARITY-1:0][7:0]                    OMEGA_STEP   = omega_step_factors();
-  localparam logic [PARITY-1:0][ROTATION_BITS-1:0][7:0] OMEGA_ROTATE = omega_rotate_factors();
+  localparam logic [LANES-1:0][PARITY-1:0][7:0]         OMEGA_LANE   = omega_lane_factors();
 
   // ---------------------------------------------------------------------------
   // Held trial fields, one set per tag
@@ -263,6 +264,27 @@ module rsdec_chien
     for (int i = 0; i < PARITY; i++)
       omega_scaled[i] <= omega_start[i];
 
+  // Omega_h(x) x^17 at every lane, taken in each scan step from the value
+  // the omega registers are about to hold. Only found roots read it, and
+  // they come after a scan step, so a load leaves it stale. The sums over
+  // each quarter of the coefficients are kept apart and added when a root
+  // is picked, which shortens the path into these registers.
+  localparam int PARTS = 4;
+
+  logic [PARTS-1:0][LANES-1:0][7:0] lane_omega;
+  logic [PARTS-1:0][LANES-1:0][7:0] lane_omega_next;
+
+  always_comb
+    for (int h = 0; h < PARTS; h++)
+      for (int l = 0; l < LANES; l++) begin
+        lane_omega_next[h][l] = '0;
+        for (int i = h * PARITY / PARTS; i < (h + 1) * PARITY / PARTS; i++)
+          lane_omega_next[h][l] ^= gf_mul(omega_scaled[i], OMEGA_LANE[l][i]);
+      end
+
+  always_ff @(posedge lane_clk)
+    lane_omega <= lane_omega_next;
+
   // ---------------------------------------------------------------------------
   // Lanes
   // ---------------------------------------------------------------------------
@@ -287,36 +309,43 @@ module rsdec_chien
   // Found stage
   // ---------------------------------------------------------------------------
 
-  // Roots of one scan cycle leave here one per cycle, lowest lane first. The
-  // scan stalls while more than one is left, and the omega registers then
-  // stay one cycle ahead. The next root to leave is kept as a one-hot and
-  // as a lane number, which shortens the path into the omega evaluation.
-  logic                  found_clk;
-  logic [LANES-1:0]      found_mask;
-  logic                  found_end;
-  logic                  found_tag;
-  logic [7:0]            found_position;
-  logic [LANES-1:0][7:0] found_odd;
-  logic [LANES-1:0]      found_first;
-  logic [LANES-1:0]      found_rest;
-  logic [LANE_BITS-1:0]  found_lane;
-  logic [LANE_BITS-1:0]  lane_first_number;
-  logic [LANE_BITS-1:0]  rest_first_number;
-  logic                  found_last_root;
-  logic [LANES-1:0]      lane_first;
-  logic [LANES-1:0]      rest_first;
-  logic                  found_free;
-  logic                  emit;
-  logic                  emit_root;
-  logic                  emit_end;
-  logic                  queue_room;
+  // Roots of one scan cycle leave here two per cycle, lowest lanes first.
+  // The scan stalls while more than two are left, and the omega registers
+  // then stay one cycle ahead. Only the mask of the roots left and whether
+  // it holds two at most are stored, and the two to leave are picked from
+  // the mask, so that the lane evaluation ends at a register.
+  logic                      found_clk;
+  logic [LANES-1:0]          found_mask;
+  logic [1:0][LANES-1:0]     found_pick;
+  logic [1:0][LANE_BITS-1:0] found_lane;
+  logic                      found_end;
+  logic                      found_tag;
+  logic                      found_ctx;
+  logic [4:0]                found_erasures;
+  logic [CYCLE_BITS-1:0]     found_cycle;
+  logic [7:0]                found_position;
+  logic [LANES-1:0][7:0]     found_odd;
+  logic [LANES-1:0]          found_rest;
+  logic                      found_last_pair;
+  logic                      found_free;
+  logic                      emit;
+  logic                      emit_root;
+  logic                      emit_end;
+  logic                      queue_room;
+  logic                      status_pending;
+  logic                      root_end;
+  logic                      value_end;
 
-  assign found_rest      = found_mask & ~found_first;
-  assign lane_first      = lane_root & (~lane_root + 1'b1);
-  assign rest_first      = found_rest & (~found_rest + 1'b1);
-  assign found_last_root = found_rest == '0;
-  assign emit_root       = found_mask != '0;
-  assign emit_end        = found_end && found_last_root;
+  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] mask);
+    return mask & (~mask + 1'b1);
+  endfunction
+
+  function automatic logic two_at_most(input logic [LANES-1:0] mask);
+    logic [LANES-1:0] rest;
+    rest = mask & ~lowest(mask);
+    rest = rest & ~lowest(rest);
+    return rest == '0;
+  endfunction
 
   function automatic logic [LANE_BITS-1:0] lane_number(input logic [LANES-1:0] one_hot);
     lane_number = '0;
@@ -325,38 +354,41 @@ module rsdec_chien
         lane_number = lane_number | LANE_BITS'(l);
   endfunction
 
-  assign lane_first_number = lane_number(lane_first);
-  assign rest_first_number = lane_number(rest_first);
+  assign found_pick[0] = lowest(found_mask);
+  assign found_pick[1] = lowest(found_mask & ~found_pick[0]);
+  assign found_lane[0] = lane_number(found_pick[0]);
+  assign found_lane[1] = lane_number(found_pick[1]);
+  assign found_rest    = found_mask & ~found_pick[0] & ~found_pick[1];
 
-  // The last cycle of a trial waits for a free status register, because
-  // its end reaches the verdict two cycles later.
-  logic status_pending;
+  assign emit_root       = found_mask != '0;
+  assign emit_end        = found_end && found_last_pair;
 
-  assign emit = (emit_root || found_end) && queue_room && !(found_end && status_pending);
+  // Roots wait for room in the correction queue. The end of a trial waits
+  // for a free status register and for the end before it to pass the value
+  // stage, so that one decision at a time is pending.
+  assign emit = (emit_root ? queue_room : found_end)
+             && !(found_end && (status_pending || root_end || value_end));
 
-  assign found_free = (!emit_root && !found_end) || (emit && found_last_root);
+  assign found_free = (!emit_root && !found_end) || (emit && found_last_pair);
   assign advance    = scan_active && found_free;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      found_mask  <= '0;
-      found_first <= '0;
-      found_lane  <= '0;
-      found_end   <= 1'b0;
+      found_mask      <= '0;
+      found_last_pair <= 1'b1;
+      found_end       <= 1'b0;
     end else if (conclude) begin
-      found_mask  <= '0;
-      found_first <= '0;
-      found_end   <= 1'b0;
+      found_mask      <= '0;
+      found_last_pair <= 1'b1;
+      found_end       <= 1'b0;
     end else if (advance) begin
-      found_mask  <= lane_root;
-      found_first <= lane_first;
-      found_lane  <= lane_first_number;
-      found_end   <= scan_last;
+      found_mask      <= lane_root;
+      found_last_pair <= two_at_most(lane_root);
+      found_end       <= scan_last;
     end else if (emit) begin
-      found_mask  <= found_rest;
-      found_first <= rest_first;
-      found_lane  <= rest_first_number;
-      found_end   <= found_end && !emit_end;
+      found_mask      <= found_rest;
+      found_last_pair <= two_at_most(found_rest);
+      found_end       <= found_end && !emit_end;
     end
 
   rsdec_clock_gate u_found_gate (
@@ -368,171 +400,197 @@ module rsdec_chien
 
   always_ff @(posedge found_clk) begin
     found_tag      <= scan_tag;
+    found_ctx      <= held[scan_tag].ctx;
+    found_erasures <= held[scan_tag].erasures;
+    found_cycle    <= scan_cycle;
     found_position <= scan_position;
     found_odd      <= lane_odd;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Picked roots
+  // ---------------------------------------------------------------------------
+
+  // Each lane's omega test for zero and each ranked position's lane in the
+  // found scan cycle are taken from registers, so that the picks only
+  // select them.
+  logic [LANES-1:0]             lane_changed;
+  logic [RANKED-1:0][LANES-1:0] ranked_lane;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      symbol_t sum;
+      sum = '0;
+      for (int h = 0; h < PARTS; h++)
+        sum ^= lane_omega[h][l];
+      lane_changed[l] = sum != '0;
+    end
+
+  always_comb
+    for (int k = 0; k < RANKED; k++) begin
+      logic [7:0] position;
+      position = ctx_positions[found_ctx][k];
+      for (int l = 0; l < LANES; l++)
+        ranked_lane[k][l] = position / 8'(LANES) == 8'(found_cycle)
+                         && position % 8'(LANES) == 8'(l);
+    end
+
+  // Omega value, its test for zero and the entry in the ranked list of
+  // each picked root
+  logic [1:0][7:0] pick_omega;
+  logic [1:0]      pick_changed;
+  logic [1:0][7:0] pick_odd;
+  logic [1:0][7:0] pick_position;
+  logic [1:0]      pick_erased;
+  logic [1:0][3:0] pick_rel;
+
+  for (genvar r = 0; r < 2; r++) begin : g_pick
+    logic [PARTS-1:0][7:0] pick_part;
+    logic [RANKED-1:0]     match;
+
+    assign pick_position[r] = found_position + 8'(found_lane[r]);
+    assign pick_changed[r]  = (lane_changed & found_pick[r]) != '0;
+
+    always_comb begin
+      pick_part   = '0;
+      pick_odd[r] = '0;
+      for (int l = 0; l < LANES; l++)
+        if (found_pick[r][l]) begin
+          for (int h = 0; h < PARTS; h++)
+            pick_part[h] = pick_part[h] | lane_omega[h][l];
+          pick_odd[r] = pick_odd[r] | found_odd[l];
+        end
+      pick_omega[r] = '0;
+      for (int h = 0; h < PARTS; h++)
+        pick_omega[r] ^= pick_part[h];
+    end
+
+    always_comb begin
+      pick_erased[r] = 1'b0;
+      pick_rel[r]    = UNRANKED;
+      for (int k = 0; k < RANKED; k++)
+        match[k] = (ranked_lane[k] & found_pick[r]) != '0;
+      for (int k = 0; k < RANKED; k++)
+        if (match[k]) begin
+          pick_rel[r]    = ctx_rels[found_ctx][k];
+          pick_erased[r] = 5'(k) < found_erasures;
+        end
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Root stage
   // ---------------------------------------------------------------------------
 
-  logic       root_valid;
-  logic       root_end;
-  logic       root_tag;
-  logic [7:0] root_position;
-  symbol_t    root_omega;
-  symbol_t    root_odd;
-  symbol_t    omega_sum;
-  symbol_t    odd_pick;
-
-  // Omega_h(x) x^17 at the first root left, rotated from the omega
-  // registers to its lane
-  logic [ROTATION_BITS-1:0] rotation;
-
-  assign rotation = ROTATION_BITS'(found_lane) + ROTATION_BITS'(PARITY - OMEGA_AHEAD * LANES);
-
-  always_comb begin
-    omega_sum = '0;
-    odd_pick  = '0;
-    for (int i = 0; i < PARITY; i++) begin
-      symbol_t term;
-      term = omega_scaled[i];
-      for (int k = 0; k < ROTATION_BITS; k++)
-        if (rotation[k])
-          term = gf_mul(term, OMEGA_ROTATE[i][k]);
-      omega_sum ^= term;
-    end
-    for (int l = 0; l < LANES; l++)
-      if (found_first[l])
-        odd_pick = odd_pick | found_odd[l];
-  end
+  logic [1:0]      root_valid;
+  logic            root_tag;
+  logic [1:0][7:0] root_position;
+  logic [1:0][7:0] root_omega;
+  logic [1:0][7:0] root_odd;
+  logic [1:0]      root_erased;
+  logic [1:0][3:0] root_rel;
+  logic [1:0][7:0] root_inverse;
+  logic [1:0]      root_changed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      root_valid <= 1'b0;
+      root_valid <= '0;
       root_end   <= 1'b0;
     end else begin
-      root_valid <= emit && emit_root && !conclude;
+      root_valid <= emit && !conclude ? {found_pick[1] != '0, emit_root} : 2'b00;
       root_end   <= emit && emit_end && !conclude;
     end
 
   always_ff @(posedge clk) begin
     root_tag      <= found_tag;
-    root_position <= found_position + 8'(found_lane);
-    root_omega    <= omega_sum;
-    root_odd      <= odd_pick;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Value stage
-  // ---------------------------------------------------------------------------
-
-  logic              value_valid;
-  logic              value_end;
-  logic              value_tag;
-  logic [7:0]        value_position;
-  symbol_t           value_omega;
-  symbol_t           value_inverse;
-  logic              value_changed;
-  logic              value_erased;
-  logic [3:0]        value_rel;
-  symbol_t           root_inverse;
-  logic              root_ctx;
-  logic [RANKED-1:0] root_match;
-  logic [RANKED-1:0] root_erased;
-  logic [3:0]        root_rel;
-  logic              root_changed;
-
-  rsdec_gf_inverse u_inverse (
-    .value   (root_odd),
-    .inverse (root_inverse)
-  );
-
-  // Ranked entry of the root, and whether this trial erased it
-  assign root_ctx = held[root_tag].ctx;
-
-  always_comb begin
-    root_rel = UNRANKED;
-    for (int k = 0; k < RANKED; k++) begin
-      root_match[k]  = ctx_positions[root_ctx][k] == root_position;
-      root_erased[k] = root_match[k] && 5'(k) < held[root_tag].erasures;
-    end
-    for (int k = 0; k < RANKED; k++)
-      if (root_match[k])
-        root_rel = ctx_rels[root_ctx][k];
+    root_position <= pick_position;
+    root_omega    <= pick_omega;
+    root_changed  <= pick_changed;
+    root_odd      <= pick_odd;
+    root_erased   <= pick_erased;
+    root_rel      <= pick_rel;
   end
 
   // A root where the derivative is zero is a repeated one, and its trial
   // fails the root count whatever value it gets.
-  assign root_changed = root_omega != '0;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      value_valid <= 1'b0;
-      value_end   <= 1'b0;
-    end else begin
-      value_valid <= root_valid && !conclude;
-      value_end   <= root_end && !conclude;
-    end
-
-  always_ff @(posedge clk) begin
-    value_tag      <= root_tag;
-    value_position <= root_position;
-    value_omega    <= root_omega;
-    value_inverse  <= root_inverse;
-    value_changed  <= root_changed;
-    value_erased   <= root_erased != '0;
-    value_rel      <= root_changed ? root_rel : '0;
+  for (genvar r = 0; r < 2; r++) begin : g_root
+    rsdec_gf_inverse u_inverse (
+      .value   (root_odd[r]),
+      .inverse (root_inverse[r])
+    );
   end
 
   // ---------------------------------------------------------------------------
-  // Accumulation and verdict
+  // Accumulation and decision
   // ---------------------------------------------------------------------------
 
-  symbol_t     value;
   logic [4:0]  root_count;
   logic [4:0]  correction_count;
   logic [7:0]  distance;
   logic        zero_fault;
+  logic [1:0]  root_correction;
+  logic [1:0]  root_fault;
+  logic [5:0]  root_total;
   logic [4:0]  root_count_next;
   logic [4:0]  correction_count_next;
   logic [7:0]  distance_next;
   logic        zero_fault_next;
-  logic        correction;
   logic        count_match;
+  logic [4:0]  root_distance;
+  logic [9:0]  distance_margin;
+  logic [3:0]  distance_fit;
   logic        distance_pass;
   logic        accept;
   logic [15:0] status_next;
+  logic [31:0] first_mask;
 
-  assign value = gf_mul(value_omega, value_inverse);
+  assign root_correction = root_valid & root_changed;
+  assign root_fault      = root_valid & ~root_changed & ~root_erased;
 
-  assign correction            = value_valid && value_changed;
   // Saturates, so that a Psi of all zeros, a root everywhere, cannot pass.
-  assign root_count_next       = root_count + 5'(value_valid && root_count != 5'h1f);
-  assign correction_count_next = correction_count + 5'(correction);
-  assign distance_next         = distance + (value_valid ? 8'(value_rel) : 8'd0);
-  assign zero_fault_next       = zero_fault || (value_valid && !value_changed && !value_erased);
+  assign root_total            = 6'(root_count) + 6'(root_valid[0]) + 6'(root_valid[1]);
+  assign root_count_next       = root_total > 6'h1f ? 5'h1f : root_total[4:0];
+  assign correction_count_next = correction_count + 5'(root_correction[0])
+                               + 5'(root_correction[1]);
+  assign root_distance         = (root_correction[0] ? 5'(root_rel[0]) : 5'd0)
+                               + (root_correction[1] ? 5'(root_rel[1]) : 5'd0);
+  assign distance_next         = distance + 8'(root_distance);
+  assign zero_fault_next       = zero_fault || root_fault != '0;
 
-  assign count_match   = root_count_next == held[value_tag].degree;
-  assign distance_pass = held[value_tag].skip
-                      || {1'b0, distance_next, 1'b0} <= SLACK + 10'(rank_sum[value_tag]);
-  assign accept        = !held[value_tag].kind && count_match && !zero_fault_next && distance_pass;
+  assign count_match = root_count_next == held[root_tag].degree;
+
+  // The test 2 (D + a + b) <= SLACK + ranked sum is taken as
+  // a + b <= (SLACK + ranked sum) / 2 - D, whose right side comes from
+  // registers alone. It is made for each pair of correction flags, which
+  // come last, and they select the outcome. With more than sixteen roots D
+  // may wrap, but such a trial fails the root count.
+  assign distance_margin = ((SLACK + 10'(rank_sum[root_tag])) >> 1) - 10'(distance);
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      logic [4:0] pair_distance;
+      pair_distance   = (c[0] ? 5'(root_rel[0]) : 5'd0) + (c[1] ? 5'(root_rel[1]) : 5'd0);
+      distance_fit[c] = !distance_margin[9] && 10'(pair_distance) <= distance_margin;
+    end
+
+  assign distance_pass   = held[root_tag].skip || distance_fit[root_correction];
+  assign accept          = !held[root_tag].kind && count_match && !zero_fault_next && distance_pass;
 
   // Accepted, last trial or kind 1: the codeword is finished and anything
   // younger in flight is dropped.
-  assign conclude = value_end
-                 && (accept || held[value_tag].kind || held[value_tag].erasures >= ALL_ERASED);
+  assign conclude = root_end
+                 && (accept || held[root_tag].kind || held[root_tag].erasures >= ALL_ERASED);
 
   always_comb begin
     status_next = '0;
     if (accept) begin
       status_next[STATUS_DECODED]        = 1'b1;
-      status_next[STATUS_TRIAL_LSB +: 4] = held[value_tag].index;
+      status_next[STATUS_TRIAL_LSB +: 4] = held[root_tag].index;
       status_next[STATUS_COUNT_LSB +: 5] = correction_count_next;
-      status_next[STATUS_ERASE_LSB +: 5] = held[value_tag].erasures;
+      status_next[STATUS_ERASE_LSB +: 5] = held[root_tag].erasures;
     end else begin
-      status_next[STATUS_FRAMING]        = held[value_tag].framing;
-      status_next[STATUS_ERASE_LSB +: 5] = held[value_tag].f0;
+      status_next[STATUS_FRAMING]        = held[root_tag].framing;
+      status_next[STATUS_ERASE_LSB +: 5] = held[root_tag].f0;
     end
   end
 
@@ -542,7 +600,7 @@ module rsdec_chien
       correction_count <= '0;
       distance         <= '0;
       zero_fault       <= 1'b0;
-    end else if (value_end) begin
+    end else if (root_end) begin
       root_count       <= '0;
       correction_count <= '0;
       distance         <= '0;
@@ -553,6 +611,85 @@ module rsdec_chien
       distance         <= distance_next;
       zero_fault       <= zero_fault_next;
     end
+
+  // The decision goes to the output at once, with the corrections of the
+  // first beat, so that a codeword can start to leave before its
+  // corrections are in the list memory. The mask register is cleared only
+  // at the end of the decision cycle, so the mask is read from it directly.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      decision_valid  <= 1'b0;
+      decision_slot   <= '0;
+      decision_status <= '0;
+      resolve_valid   <= 1'b0;
+      resolve_ctx     <= 1'b0;
+    end else begin
+      decision_valid <= conclude;
+      resolve_valid  <= conclude;
+      if (conclude) begin
+        decision_slot   <= held[root_tag].slot;
+        decision_status <= status_next;
+        resolve_ctx     <= held[root_tag].ctx;
+      end
+    end
+
+  assign decision_mask = decision_status[STATUS_DECODED] ? first_mask : '0;
+
+  // ---------------------------------------------------------------------------
+  // Value stage
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]      value_push;
+  logic            value_conclude;
+  logic            value_tag;
+  logic [1:0][7:0] value_position;
+  logic [1:0][7:0] value_omega;
+  logic [1:0][7:0] value_inverse;
+  logic [1:0][3:0] value_index;
+  logic [1:0][7:0] value;
+  logic [31:0]     first_mask_next;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      value_push     <= '0;
+      value_end      <= 1'b0;
+      value_conclude <= 1'b0;
+    end else begin
+      value_push     <= root_correction;
+      value_end      <= root_end;
+      value_conclude <= conclude;
+    end
+
+  always_ff @(posedge clk) begin
+    value_tag      <= root_tag;
+    value_position <= root_position;
+    value_omega    <= root_omega;
+    value_inverse  <= root_inverse;
+    value_index[0] <= correction_count[3:0];
+    value_index[1] <= correction_count[3:0] + 4'(root_correction[0]);
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_value
+    assign value[r] = gf_mul(value_omega[r], value_inverse[r]);
+  end
+
+  // Corrections of the first beat. Those of a trial pass this stage long
+  // before its end reaches the decision, because the first beat is in the
+  // first scan cycle.
+  always_comb begin
+    first_mask_next = first_mask;
+    for (int r = 0; r < 2; r++)
+      if (value_push[r] && value_position[r] < 8'd4)
+        first_mask_next[8 * value_position[r][1:0] +: 8] = value[r];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      first_mask <= '0;
+    else if (value_end)
+      first_mask <= '0;
+    else
+      first_mask <= first_mask_next;
 
   // ---------------------------------------------------------------------------
   // Tags
@@ -565,10 +702,12 @@ module rsdec_chien
     if (!rst_n)
       load_tag <= 1'b0;
     else if (conclude)
-      load_tag <= !value_tag;
+      load_tag <= !root_tag;
     else if (take)
       load_tag <= !load_tag;
 
+  // A rejected trial frees its fields when its end leaves the value stage,
+  // a concluded one when its status word is written.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       held_busy <= '0;
@@ -576,9 +715,9 @@ module rsdec_chien
       for (int b = 0; b < 2; b++)
         if (take && load_tag == 1'(b))
           held_busy[b] <= 1'b1;
-        else if (value_end && value_tag == 1'(b) && !conclude)
+        else if (value_end && value_tag == 1'(b) && !value_conclude)
           held_busy[b] <= 1'b0;
-        else if (conclude && value_tag != 1'(b))
+        else if (conclude && root_tag != 1'(b))
           held_busy[b] <= 1'b0;
         else if (status_done && status_tag == 1'(b))
           held_busy[b] <= 1'b0;
@@ -587,36 +726,50 @@ module rsdec_chien
   // Correction queue
   // ---------------------------------------------------------------------------
 
+  // Up to two corrections enter per cycle and one leaves to the list port.
   logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
-  logic [2:0]                             queue_count;
-  logic                                   queue_push;
+  logic [QUEUE_BITS:0]                    queue_count;
+  logic [QUEUE_BITS-1:0]                  queue_write;
+  logic [QUEUE_BITS-1:0]                  queue_read;
+  logic [QUEUE_BITS-1:0]                  queue_second;
   logic                                   queue_pop;
-  logic [ENTRY_BITS-1:0]                  push_entry;
-  logic [2:0]                             queue_after;
+  logic [QUEUE_BITS:0]                    queue_after;
+  logic [1:0][ENTRY_BITS-1:0]             push_entry;
   logic [3:0]                             push_slot;
 
   // Entries that may still arrive from the root and value stages count as taken.
-  assign queue_room = 3'(queue_count) + 3'(root_valid) + 3'(value_valid) < 3'(QUEUE_DEPTH);
+  assign queue_room = ROOM_BITS'(queue_count) + ROOM_BITS'(root_valid[0]) + ROOM_BITS'(root_valid[1])
+                    + ROOM_BITS'(value_push[0]) + ROOM_BITS'(value_push[1])
+                    <= ROOM_BITS'(QUEUE_DEPTH - 2);
 
-  assign push_slot  = held[value_tag].slot;
-  assign queue_push = correction;
-  assign push_entry = {push_slot[0], push_slot[3:1],
-                       5'(WORD_CORRECTIONS) | 5'(correction_count[3:0]),
-                       value, value_position};
+  assign push_slot = held[value_tag].slot;
 
-  assign queue_after = queue_count + 3'(queue_push) - 3'(queue_pop);
+  for (genvar r = 0; r < 2; r++) begin : g_push
+    assign push_entry[r] = {push_slot[0], push_slot[3:1],
+                            5'(WORD_CORRECTIONS) | 5'(value_index[r]),
+                            value[r], value_position[r]};
+  end
+
+  assign queue_second = queue_write + QUEUE_BITS'(value_push[0]);
+  assign queue_after  = queue_count + (QUEUE_BITS + 1)'(value_push[0])
+                      + (QUEUE_BITS + 1)'(value_push[1]) - (QUEUE_BITS + 1)'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue_entry <= '0;
       queue_count <= '0;
+      queue_write <= '0;
+      queue_read  <= '0;
     end else begin
       for (int e = 0; e < QUEUE_DEPTH; e++)
-        if (queue_push && 3'(e) == queue_count - 3'(queue_pop))
-          queue_entry[e] <= push_entry;
-        else if (queue_pop && e < QUEUE_DEPTH - 1)
-          queue_entry[e] <= queue_entry[e + 1];
+        if (value_push[0] && QUEUE_BITS'(e) == queue_write)
+          queue_entry[e] <= push_entry[0];
+        else if (value_push[1] && QUEUE_BITS'(e) == queue_second)
+          queue_entry[e] <= push_entry[1];
       queue_count <= queue_after;
+      queue_write <= queue_write + QUEUE_BITS'(value_push[0]) + QUEUE_BITS'(value_push[1]);
+      if (queue_pop)
+        queue_read <= queue_read + 1'b1;
     end
 
   // ---------------------------------------------------------------------------
@@ -624,30 +777,26 @@ module rsdec_chien
   // ---------------------------------------------------------------------------
 
   // The status waits for the corrections queued ahead of it, then goes
-  // before any younger ones.
+  // before any younger ones. No other decision can come while it waits,
+  // so the word is taken from the decision registers.
   logic                  status_go;
-  logic [2:0]            status_ahead;
-  logic [3:0]            status_slot;
+  logic [QUEUE_BITS:0]   status_ahead;
   logic [ENTRY_BITS-1:0] status_entry;
 
-  assign status_go   = status_pending && status_ahead == '0;
-  assign status_done = status_go && chien_wr_ready;
-  assign queue_pop   = !status_go && queue_count != '0 && chien_wr_ready;
+  assign status_go    = status_pending && status_ahead == '0;
+  assign status_done  = status_go && chien_wr_ready;
+  assign queue_pop    = !status_go && queue_count != '0 && chien_wr_ready;
+  assign status_entry = {decision_slot[0], decision_slot[3:1], 5'(WORD_STATUS), decision_status};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       status_pending <= 1'b0;
       status_ahead   <= '0;
       status_tag     <= 1'b0;
-      status_slot    <= '0;
-      status_entry   <= '0;
-    end else if (conclude) begin
+    end else if (value_end && value_conclude) begin
       status_pending <= 1'b1;
       status_ahead   <= queue_after;
       status_tag     <= value_tag;
-      status_slot    <= held[value_tag].slot;
-      status_entry   <= {held[value_tag].slot[0], held[value_tag].slot[3:1],
-                         5'(WORD_STATUS), status_next};
     end else begin
       if (status_done)
         status_pending <= 1'b0;
@@ -659,15 +808,10 @@ module rsdec_chien
     if (!rst_n) begin
       verdict_valid <= 1'b0;
       verdict_slot  <= '0;
-      resolve_valid <= 1'b0;
-      resolve_ctx   <= 1'b0;
     end else begin
       verdict_valid <= status_done;
       if (status_done)
-        verdict_slot <= status_slot;
-      resolve_valid <= conclude;
-      if (conclude)
-        resolve_ctx <= held[value_tag].ctx;
+        verdict_slot <= decision_slot;
     end
 
   // ---------------------------------------------------------------------------
@@ -675,12 +819,13 @@ module rsdec_chien
   // ---------------------------------------------------------------------------
 
   assign chien_wr_valid = status_go || queue_count != '0;
-  assign {chien_wr_macro, chien_wr_addr, chien_wr_data} = status_go ? status_entry : queue_entry[0];
+  assign {chien_wr_macro, chien_wr_addr, chien_wr_data} = status_go ? status_entry
+                                                                    : queue_entry[queue_read];
 
   // A new trial may load only when no root of the last cycle still needs
-  // the omega registers, and never while a verdict is being resolved.
+  // the omega registers, and never while a decision is being made.
   assign trial_ready = !scan_active && !held_busy[load_tag]
-                    && (!emit_root || (emit && found_last_root))
-                    && !value_end && !resolve_valid;
+                    && (!emit_root || (emit && found_last_pair))
+                    && !root_end && !resolve_valid;
 
 endmodule

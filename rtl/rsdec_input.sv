@@ -236,6 +236,7 @@ module rsdec_input
   logic        write_framing;
   logic [3:0]  write_macro;
   logic [31:0] write_data;
+  logic [31:0] syndrome_data;
   logic [15:0] write_rel;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -256,6 +257,7 @@ module rsdec_input
       write_slot    <= '0;
       write_framing <= 1'b0;
       write_data    <= '0;
+      syndrome_data <= '0;
       write_rel     <= '0;
     end else if (emit_valid) begin
       write_first   <= start;
@@ -264,9 +266,12 @@ module rsdec_input
       write_slot    <= emit_slot;
       write_framing <= emit_framing;
       write_data    <= emit_data;
+      syndrome_data <= emit_data;
       write_rel     <= emit_rel;
     end
 
+  // The syndrome unit has a copy of the write data of its own, as the
+  // ring ports that take write_data sit at the corners of the die.
   rsdec_syndrome u_syndrome (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -274,7 +279,7 @@ module rsdec_input
     .beat_valid (write_valid),
     .beat_first (write_first),
     .beat_last  (write_last),
-    .beat_data  (write_data),
+    .beat_data  (syndrome_data),
     .syndromes  (hold_syndromes)
   );
 
@@ -401,7 +406,7 @@ module rsdec_input
 
   always_comb
     if (word < 4'(WORD_RELS))
-      word_data = {hold_positions[2*word + 1], hold_positions[2*word]};
+      word_data = {hold_positions[2*word[2:0] + 1], hold_positions[2*word[2:0]]};
     else if (word < 4'(WORD_FLAGS))
       word_data = {hold_rels[4*word[1:0] + 3], hold_rels[4*word[1:0] + 2],
                    hold_rels[4*word[1:0] + 1], hold_rels[4*word[1:0]]};

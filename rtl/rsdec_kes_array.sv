@@ -11,6 +11,7 @@ module rsdec_kes_array
 
   // Step command
   input  logic                        load,
+  input  logic                        load_phase,
   input  logic                        erasure,
   input  logic                        error,
   input  logic [PARITY-1:0][7:0]      load_delta,
@@ -19,6 +20,7 @@ module rsdec_kes_array
 
   // Array contents
   output logic [ARRAY_CELLS-1:0][7:0] delta,
+  output logic [ARRAY_CELLS-1:0]      nonzero,
   output logic signed [5:0]           k
 );
 
@@ -34,6 +36,9 @@ module rsdec_kes_array
   // Clock gate
   // ---------------------------------------------------------------------------
 
+  // The load command, which comes late in its cycle, only opens the clock.
+  // The registers take the load values by load_phase, a level that is high
+  // in every cycle where a step can only be a load.
   assign step = load | erasure | error;
 
   rsdec_clock_gate u_gate (
@@ -53,7 +58,7 @@ module rsdec_kes_array
     if (!rst_n) begin
       gamma <= 8'd1;
       k     <= '0;
-    end else if (load) begin
+    end else if (load_phase) begin
       gamma <= 8'd1;
       k     <= '0;
     end else if (error) begin
@@ -96,14 +101,15 @@ module rsdec_kes_array
     rsdec_kes_cell u_cell (
       .clk         (array_clk),
       .rst_n       (rst_n),
-      .load        (load),
+      .load        (load_phase),
       .erasure     (erasure),
       .load_value  (load_value),
       .delta_next  (delta_next),
       .discrepancy (discrepancy),
       .gamma       (gamma),
       .select      (select),
-      .delta       (delta[i])
+      .delta       (delta[i]),
+      .nonzero     (nonzero[i])
     );
   end
 

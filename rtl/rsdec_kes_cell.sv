@@ -14,7 +14,8 @@ module rsdec_kes_cell
   input  logic [7:0] discrepancy,
   input  logic [7:0] gamma,
   input  logic       select,
-  output logic [7:0] delta
+  output logic [7:0] delta,
+  output logic       nonzero
 );
 
   logic [7:0] theta;
@@ -33,16 +34,21 @@ module rsdec_kes_cell
   // Step registers
   // Theta follows delta through load and erasure steps. The second
   // multiplier therefore sees the cell's own delta in an erasure step, and
-  // theta equals delta when the error phase begins.
+  // theta equals delta when the error phase begins. The test of delta for
+  // zero is registered with it, so that the degree check outside the array
+  // starts from a flop in every cell.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      delta <= '0;
-      theta <= '0;
+      delta   <= '0;
+      nonzero <= 1'b0;
+      theta   <= '0;
     end else if (load) begin
-      delta <= load_value;
-      theta <= load_value;
+      delta   <= load_value;
+      nonzero <= load_value != '0;
+      theta   <= load_value;
     end else begin
-      delta <= sum;
+      delta   <= sum;
+      nonzero <= sum != '0;
       if (erasure)
         theta <= sum;
       else if (select)

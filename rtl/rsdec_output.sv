@@ -8,7 +8,13 @@ module rsdec_output
   input  logic        clk,
   input  logic        rst_n,
 
-  // Verdicts from the Chien unit
+  // Slot progress from the Chien unit
+  input  logic        filled_valid,
+  input  logic [3:0]  filled_slot,
+  input  logic        decision_valid,
+  input  logic [3:0]  decision_slot,
+  input  logic [15:0] decision_status,
+  input  logic [31:0] decision_mask,
   input  logic        verdict_valid,
   input  logic [3:0]  verdict_slot,
 
@@ -54,35 +60,63 @@ module rsdec_output
   localparam logic [4:0] EARLY_READS   = 5'd2;
 
   // ---------------------------------------------------------------------------
-  // Slots with a verdict
+  // Slots filled and slots with a verdict
   // ---------------------------------------------------------------------------
 
+  // A slot is filled once a trial of its codeword has been taken, which
+  // happens only after its last ring word is written. Its verdict follows
+  // the writes of its corrections and status word.
+  logic [15:0] slot_filled;
   logic [15:0] slot_done;
   logic [3:0]  merge_slot;
+  logic [3:0]  merge_slot_next;
   logic        merge_fire;
   logic        merge_last;
+  logic        merge_verdict;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      slot_done <= '0;
-    else
-      for (int s = 0; s < SLOTS; s++)
+    if (!rst_n) begin
+      slot_filled <= '0;
+      slot_done   <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (filled_valid && filled_slot == 4'(s))
+          slot_filled[s] <= 1'b1;
+        else if (merge_fire && merge_last && merge_slot == 4'(s))
+          slot_filled[s] <= 1'b0;
+
         if (verdict_valid && verdict_slot == 4'(s))
           slot_done[s] <= 1'b1;
         else if (merge_fire && merge_last && merge_slot == 4'(s))
           slot_done[s] <= 1'b0;
+      end
+    end
+
+  // The last beat waits for the verdict, so that no write of the codeword
+  // is left when its slot is released.
+  assign merge_slot_next = merge_slot + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      merge_verdict <= 1'b0;
+    else if (merge_fire && merge_last)
+      merge_verdict <= slot_done[merge_slot_next]
+                    || (verdict_valid && verdict_slot == merge_slot_next);
+    else if (verdict_valid && verdict_slot == merge_slot)
+      merge_verdict <= 1'b1;
 
   // ---------------------------------------------------------------------------
   // Ring reads
   // ---------------------------------------------------------------------------
 
+  // The first beats of a filled slot are read ahead of its decision.
   logic [3:0] ring_slot;
   logic [3:0] ring_slot_next;
-  logic       ring_slot_done;
+  logic       ring_slot_filled;
   logic [5:0] ring_beat;
   logic [2:0] beat_reserved;
 
-  assign ring_rd_valid  = ring_slot_done && beat_reserved != 3'(BEAT_DEPTH);
+  assign ring_rd_valid  = ring_slot_filled && beat_reserved != 3'(BEAT_DEPTH);
   assign ring_rd_macro  = ring_beat[1:0];
   assign ring_rd_addr   = {ring_slot, ring_beat[5:2]};
   assign ring_slot_next = ring_slot + 4'd1;
@@ -100,16 +134,16 @@ module rsdec_output
       end
     end
 
-  // Verdict of the slot being read, kept beside the pointer so that the
+  // Fill state of the slot being read, kept beside the pointer so that the
   // read request needs no slot decode
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      ring_slot_done <= 1'b0;
+      ring_slot_filled <= 1'b0;
     else if (ring_rd_valid && ring_beat == LAST_BEAT)
-      ring_slot_done <= slot_done[ring_slot_next]
-                     || (verdict_valid && verdict_slot == ring_slot_next);
-    else if (verdict_valid && verdict_slot == ring_slot)
-      ring_slot_done <= 1'b1;
+      ring_slot_filled <= slot_filled[ring_slot_next]
+                       || (filled_valid && filled_slot == ring_slot_next);
+    else if (filled_valid && filled_slot == ring_slot)
+      ring_slot_filled <= 1'b1;
 
   // Entries held or in flight
   always_ff @(posedge clk or negedge rst_n)
@@ -186,8 +220,11 @@ module rsdec_output
   // List reads: status word, then corrections
   // ---------------------------------------------------------------------------
 
-  // The first two correction reads go out before the status word returns,
-  // to save two cycles of latency. Reads beyond the count are dropped.
+  // A decision that finds the reader idle on its slot gives the status word
+  // and the corrections of the first beat, and only the later corrections
+  // are read, after the verdict. Otherwise the status word is read after
+  // the verdict, and the first two correction reads go out before it
+  // returns. Reads beyond the count are dropped.
   logic [3:0]      list_slot;
   logic [3:0]      list_slot_next;
   logic            list_slot_done;
@@ -200,6 +237,12 @@ module rsdec_output
   logic [1:0][4:0] tag_index;
   logic            mailbox_valid;
   logic [15:0]     mailbox_status;
+  logic [31:0]     mailbox_mask;
+  logic            mailbox_direct;
+  logic            decision_here;
+  logic [4:0]      decision_first;
+  logic [4:0]      decision_count;
+  logic            list_verdict;
   logic [2:0]      queue_count;
   logic            builder_valid;
   logic [1:0]      tag_correction;
@@ -217,11 +260,26 @@ module rsdec_output
                         + 4'(tag_correction[1]) < 4'(RECORD_DEPTH + 1);
   assign index_limit    = count_known ? list_count : EARLY_READS;
 
+  // Corrections of the first beat, one non-zero byte each
+  function automatic logic [4:0] byte_count(input logic [31:0] mask);
+    byte_count = '0;
+    for (int k = 0; k < 4; k++)
+      byte_count = byte_count + 5'(mask[8*k +: 8] != 8'd0);
+  endfunction
+
+  // Reads of the codeword before must have returned, since their checks
+  // use the count.
+  assign decision_here  = decision_valid && decision_slot == list_slot && !list_active
+                       && !mailbox_valid && tag_valid == '0;
+  assign decision_first = byte_count(decision_mask);
+  assign decision_count = decision_status[STATUS_COUNT_LSB +: 5];
+
   // The status read starts in the verdict cycle itself.
   assign verdict_here     = verdict_valid && verdict_slot == list_slot;
-  assign status_issue     = !list_active && (list_slot_done || verdict_here)
-                         && !mailbox_valid;
-  assign correction_issue = list_active && list_index < index_limit && record_credit;
+  assign list_verdict     = list_slot_done || verdict_here;
+  assign status_issue     = !list_active && list_verdict && !mailbox_valid;
+  assign correction_issue = list_active && list_verdict && list_index < index_limit
+                         && record_credit;
   assign list_finish      = list_active && count_known && list_index >= list_count;
 
   assign list_rd_valid = status_issue || correction_issue;
@@ -250,6 +308,9 @@ module rsdec_output
       list_slot   <= list_slot_next;
       list_active <= 1'b0;
       list_index  <= '0;
+    end else if (decision_here) begin
+      list_active <= 1'b1;
+      list_index  <= decision_first;
     end else if (list_grant && status_issue) begin
       list_active <= 1'b1;
     end else if (list_grant) begin
@@ -295,17 +356,30 @@ module rsdec_output
     end else if (status_arrival) begin
       count_known <= 1'b1;
       list_count  <= arrival_count > MAX_COUNT ? MAX_COUNT : arrival_count;
+    end else if (decision_here) begin
+      count_known <= 1'b1;
+      list_count  <= decision_count > MAX_COUNT ? MAX_COUNT : decision_count;
     end else if (list_finish) begin
       count_known <= 1'b0;
     end
 
+  // A decision taken by the merge in its own cycle does not stay.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mailbox_valid  <= 1'b0;
       mailbox_status <= '0;
+      mailbox_mask   <= '0;
+      mailbox_direct <= 1'b0;
     end else if (status_arrival) begin
       mailbox_valid  <= 1'b1;
       mailbox_status <= list_rd_data;
+      mailbox_mask   <= '0;
+      mailbox_direct <= 1'b0;
+    end else if (decision_here) begin
+      mailbox_valid  <= !merge_take_status;
+      mailbox_status <= decision_status;
+      mailbox_mask   <= decision_mask;
+      mailbox_direct <= 1'b1;
     end else if (merge_take_status) begin
       mailbox_valid  <= 1'b0;
     end
@@ -376,6 +450,10 @@ module rsdec_output
   // ---------------------------------------------------------------------------
 
   logic [5:0]  merge_beat;
+  logic        first_known;
+  logic [15:0] first_status;
+  logic [31:0] first_mask;
+  logic        first_direct;
   logic        records_done;
   logic        no_records;
   logic        codeword_correct;
@@ -385,30 +463,46 @@ module rsdec_output
   logic        head_hit;
   logic        apply;
   logic        skid_valid;
+  logic [31:0] hit_mask;
+  logic [31:0] beat_mask;
   logic [31:0] merged_data;
+
+  // Status and first-beat corrections of the next codeword, from the
+  // mailbox or straight from a decision
+  assign first_known  = mailbox_valid || decision_here;
+  assign first_status = mailbox_valid ? mailbox_status : decision_status;
+  assign first_mask   = mailbox_valid ? mailbox_mask : decision_mask;
+
+  // With the first-beat corrections given, its records hold only later
+  // beats.
+  assign first_direct = mailbox_valid ? mailbox_direct : 1'b1;
 
   // Once a codeword's last record is used, the queue head belongs to the
   // next codeword.
   assign no_records   = records_done
-                     || (merge_beat == 6'd0 && mailbox_status[STATUS_COUNT_LSB +: 5] == 5'd0);
+                     || (merge_beat == 6'd0
+                         && first_status[STATUS_COUNT_LSB +: 5] == byte_count(first_mask));
   assign merge_last   = merge_beat == LAST_BEAT;
   assign head_present = queue_count != 3'd0;
   assign head_hit     = !no_records && head_present && queue_beat[0] == merge_beat;
 
   // Beats ahead of the record being built, or of a first correction just
   // returned, need no correction.
-  assign corrections_known = no_records || head_present
+  assign corrections_known = no_records || head_present || (merge_beat == 6'd0 && first_direct)
                           || (builder_valid && builder_beat > merge_beat)
                           || (!builder_valid && item_valid && item_beat > merge_beat);
 
   assign merge_fire = head_valid && corrections_known && !skid_valid
-                   && (merge_beat != 6'd0 || mailbox_valid);
+                   && (merge_beat != 6'd0 || first_known)
+                   && (!merge_last || merge_verdict);
 
   assign merge_take_status = merge_fire && merge_beat == 6'd0;
   assign queue_pop         = merge_fire && head_hit;
 
   assign apply       = merge_beat == 6'd0 ? correct_enable : codeword_correct;
-  assign merged_data = head_hit && apply ? head_data ^ queue_mask[0] : head_data;
+  assign hit_mask    = head_hit ? queue_mask[0] : 32'd0;
+  assign beat_mask   = merge_beat == 6'd0 ? first_mask | hit_mask : hit_mask;
+  assign merged_data = apply ? head_data ^ beat_mask : head_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -419,7 +513,7 @@ module rsdec_output
       merge_status     <= '0;
     end else if (merge_fire) begin
       if (merge_last) begin
-        merge_slot   <= merge_slot + 4'd1;
+        merge_slot   <= merge_slot_next;
         merge_beat   <= '0;
         records_done <= 1'b0;
       end else begin
@@ -428,7 +522,7 @@ module rsdec_output
       end
       if (merge_beat == 6'd0) begin
         codeword_correct <= correct_enable;
-        merge_status     <= mailbox_status;
+        merge_status     <= first_status;
       end
     end
 
@@ -475,7 +569,7 @@ module rsdec_output
         out_rel    <= head_rel;
         out_sop    <= merge_beat == 6'd0;
         out_eop    <= merge_last;
-        out_status <= merge_beat == 6'd0 ? mailbox_status : 16'd0;
+        out_status <= merge_beat == 6'd0 ? first_status : 16'd0;
       end
     end
 
@@ -495,6 +589,22 @@ module rsdec_output
       skid_sop   <= merge_beat == 6'd0;
       skid_eop   <= merge_last;
     end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------------------
+  // Decision rules
+  // ---------------------------------------------------------------------------
+
+  // A slot's status comes from its decision or from a read after its
+  // verdict, never from both, and a decision taken by the merge in its own
+  // cycle is that of the codeword being merged.
+  assert property (@(posedge clk) disable iff (!rst_n) !(decision_here && status_issue))
+    else $error("decision and status read of slot %0d together", list_slot);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   merge_take_status && !mailbox_valid |-> decision_slot == merge_slot)
+    else $error("decision of slot %0d merged into slot %0d", decision_slot, merge_slot);
+`endif
 
   // ---------------------------------------------------------------------------
   // Counter event, first beat accepted

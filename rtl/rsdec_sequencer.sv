@@ -107,6 +107,7 @@ module rsdec_sequencer
   logic [1:0][3:0]                 ctx_slot;
   logic [1:0][3:0]                 ctx_next_trial;
   logic [1:0][4:0]                 ctx_erased;
+  logic [1:0][RANKED-1:0]          ctx_erased_cell;
   logic [1:0]                      ctx_fail_queued;
   logic [1:0][3:0]                 ctx_last_trial;
   logic [1:0][4:0]                 ctx_f0;
@@ -135,20 +136,23 @@ module rsdec_sequencer
   logic                            read_complete;
   logic                            open_now;
   logic                            open_ctx;
+  logic                            none_open;
+  logic                            hold_exhausted;
+  logic                            direct;
   logic [3:0]                      list_word;
 
   // Trial engine
   state_t                          state;
   logic                            active_ctx;
+  logic [3:0]                      locator_ctx;
   logic                            active_fail;
   logic [3:0]                      active_index;
   logic [4:0]                      active_erasures;
   logic [4:0]                      erase_left;
-  logic [3:0]                      erase_index;
+  logic [RANKED-1:0]               erase_cell;
   logic [4:0]                      error_left;
   logic                            save_pending;
   logic [3:0]                      length;
-  logic [4:0]                      sigma_cell;
   logic [3:0]                      psi_left;
   logic [7:0]                      operand;
   logic                            abort;
@@ -165,7 +169,7 @@ module rsdec_sequencer
   logic                            psi_clear;
   logic                            psi_load;
   logic                            psi_step;
-  logic [PARITY:0][7:0]            psi;
+  logic [PARITY:0][7:0]            psi_next;
 
   // Queue
   logic                            queue_insert;
@@ -227,7 +231,11 @@ module rsdec_sequencer
   // ---------------------------------------------------------------------------
 
   assign ctx_spare = !(&ctx_open);
-  assign open_ctx  = ctx_open[0];
+  assign none_open = ctx_open == 2'b00;
+
+  // With both contexts free the oldest one opens, which the choice of the
+  // next trial names by default.
+  assign open_ctx  = none_open ? oldest : ctx_open[0];
 
   // The hold register gives a waiting codeword at once. Otherwise the
   // descriptor is read back only after desc_done, when all its words are in
@@ -236,6 +244,15 @@ module rsdec_sequencer
   assign bypass_load   = !load_busy && ctx_spare && hold_match;
   assign read_start    = !load_busy && ctx_spare && !hold_match && done_pending > 6'sd0;
   assign open_now      = bypass_load || read_start;
+
+  // A codeword that meets an idle sequencer with no context open starts
+  // trial 0 from the hold register in the cycle its context opens, a cycle
+  // early. No other trial can start then, so its operands are selected by
+  // none_open, a register, and the late hold match drives only the start.
+  // A closed context keeps zero trial and erasure counts for it.
+  assign hold_exhausted = hold_framing || (rsdec_rev_pkg::FINAL && hold_f0 > CERTAIN_LIMIT);
+  assign direct         = bypass_load && none_open && state == IDLE && !resolve_valid
+                       && !hold_exhausted;
 
   // The flags word is read first, so that with the syndromes from the ring
   // trial 0 can start long before the ranked list is in.
@@ -307,6 +324,7 @@ module rsdec_sequencer
   logic       choose_fail;
   logic [3:0] start_index;
   logic [4:0] erased_before;
+  logic [4:0] first_erasures;
   logic [4:0] erasures_after;
   logic [4:0] new_erasures;
 
@@ -327,14 +345,18 @@ module rsdec_sequencer
   // speculative trial is needed only when the oldest fails its trial.
   assign young_loading = open_now || (load_busy && !ctx_head_ready[load_ctx]);
 
-  assign go          = state == IDLE && !resolve_valid && (fail_old || start_young || trial_old);
+  assign go          = direct
+                    || (state == IDLE && !resolve_valid && (fail_old || start_young || trial_old));
   assign choose_ctx  = fail_old ? oldest : start_young ? young : oldest;
-  assign choose_fail = fail_old || (start_young && ctx_exhausted[young]);
+  assign choose_fail = !direct && (fail_old || (start_young && ctx_exhausted[young]));
   assign go_trial    = go && !choose_fail;
 
   assign start_index    = ctx_next_trial[choose_ctx];
   assign erased_before  = ctx_erased[choose_ctx];
-  assign erasures_after = start_index == 4'd0 ? ctx_first_erasures[choose_ctx]
+  assign first_erasures = !none_open             ? ctx_first_erasures[choose_ctx]
+                        : rsdec_rev_pkg::FINAL   ? hold_f0
+                        :                          5'd0;
+  assign erasures_after = start_index == 4'd0 ? first_erasures
                         : erased_before >= ALL_ERASED - 5'd2 ? ALL_ERASED
                         : erased_before + 5'd2;
   assign new_erasures   = erasures_after - erased_before;
@@ -344,28 +366,137 @@ module rsdec_sequencer
   // ---------------------------------------------------------------------------
 
   logic [7:0]             next_locator;
-  logic                   locator_ctx;
-  logic [3:0]             locator_index;
+  logic [7:0]             older_position;
+  logic [7:0]             younger_position;
+  logic                   younger_locator;
   logic [ARRAY_CELLS-1:0] nonzero;
+  logic                   check_negative;
   logic [3:0]             length_value;
-  logic [4:0]             top_cell;
+  logic [ARRAY_CELLS-1:0] top_above;
+  logic                   psi_forming;
+  logic [ARRAY_CELLS-1:0] sigma_cell;
   logic                   check_pass;
 
-  // Locator of the next erasure, ahead of its step
-  assign locator_ctx   = state == IDLE ? choose_ctx : active_ctx;
-  assign locator_index = state == IDLE ? erased_before[3:0] : erase_index;
-  assign next_locator  = LOCATORS[ctx_positions[locator_ctx][locator_index]];
+  // Locator of the next erasure, ahead of its step. In IDLE both codewords
+  // have their locator looked up from registers, and the choice of the
+  // trial selects one only at the end. The ranked entries are selected by
+  // one-hot copies of the erasure counts and of the erasure index.
+  function automatic logic [7:0] position_at(input logic [RANKED-1:0][7:0] positions,
+                                             input logic [RANKED-1:0]      entry);
+    position_at = '0;
+    for (int n = 0; n < RANKED; n++)
+      if (entry[n])
+        position_at = position_at | positions[n];
+  endfunction
+
+  logic [1:0][7:0] erase_position;
+  logic [1:0][7:0] first_position;
+
+  for (genvar c = 0; c < 2; c++) begin : g_position
+    assign erase_position[c] = position_at(ctx_positions[c], erase_cell);
+    assign first_position[c] = position_at(ctx_positions[c], ctx_erased_cell[c]);
+  end
+
+  assign older_position   = state != IDLE ? erase_position[active_ctx]
+                          : none_open     ? hold_positions[0]
+                          :                 first_position[oldest];
+  assign younger_position = first_position[young];
+  assign younger_locator  = state == IDLE && !none_open && !fail_old && start_young;
+  assign next_locator     = younger_locator ? LOCATORS[younger_position] : LOCATORS[older_position];
 
   // Check of deg sigma = L and 2L + E <= 16. With k >= 0, 2L + E = 16 - k
-  // holds, and sigma_L sits in cell 8 + E + L.
-  always_comb
-    for (int i = 0; i < ARRAY_CELLS; i++)
-      nonzero[i] = delta[i] != 8'd0;
+  // holds, and sigma_L sits in cell 8 + E + L. L, that cell as a one-hot
+  // and the cells above it are registered from k after each step, so that
+  // the check in FINISH, a queue insert on it and the pick of sigma_L
+  // start from flops.
+  typedef struct packed {
+    logic                   negative;
+    logic [3:0]             length;
+    logic [ARRAY_CELLS-1:0] top;
+    logic [ARRAY_CELLS-1:0] above;
+  } degree_t;
 
-  assign length_value     = k[5] ? 4'd0
-                          : 4'((6'(PARITY) - {1'b0, active_erasures} - k) >> 1);
-  assign top_cell         = 5'd8 + active_erasures + {1'b0, length_value};
-  assign check_pass       = !k[5] && (nonzero >> top_cell) == ARRAY_CELLS'(1);
+  function automatic degree_t degree_of(input logic signed [5:0] k_value,
+                                        input logic [4:0]        erasures);
+    logic [4:0] top_index;
+    degree_of.negative = k_value[5];
+    degree_of.length   = k_value[5] ? 4'd0 : 4'((6'(PARITY) - {1'b0, erasures} - k_value) >> 1);
+    top_index          = 5'd8 + erasures + {1'b0, degree_of.length};
+    for (int i = 0; i < ARRAY_CELLS; i++) begin
+      degree_of.top[i]   = 5'(i) == top_index;
+      degree_of.above[i] = 5'(i) > top_index;
+    end
+  endfunction
+
+  // Step of k by the array's own rule. The outcomes are decoded from the
+  // k register ahead of the step, and the discrepancy only selects one.
+  // A swap, taken only with k >= 0, always leaves k negative.
+  degree_t degree_hold;
+  degree_t degree_swap;
+  degree_t degree_up;
+  degree_t degree_after;
+
+  assign degree_hold  = degree_of(k, active_erasures);
+  assign degree_swap  = degree_of(-6'sd1, active_erasures);
+  assign degree_up    = degree_of(k + 6'sd1, active_erasures);
+  assign degree_after = !array_error                ? degree_hold
+                      : delta[0] != 8'd0 && !k[5] ? degree_swap
+                      :                             degree_up;
+
+  // The sigma cell is the top cell up to FINISH, and then steps down one
+  // cell per Psi step.
+  assign psi_forming = state == PSI || (state == FINISH && active_erasures != 5'd0);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      check_negative <= 1'b0;
+      length_value   <= '0;
+      top_above      <= '0;
+      sigma_cell     <= '0;
+    end else begin
+      check_negative <= degree_after.negative;
+      length_value   <= degree_after.length;
+      top_above      <= degree_after.above;
+      sigma_cell     <= psi_forming ? sigma_cell >> 1 : degree_after.top;
+    end
+
+  assign check_pass = !check_negative && (nonzero & sigma_cell) != '0
+                   && (nonzero & top_above) == '0;
+
+  // Coefficient of sigma for the next Psi step. The cells are gathered in
+  // groups into registers, and the groups are combined where the locator
+  // unit takes its operand, because no single cycle holds the gather across
+  // the whole array. The array does not step from FINISH until Psi is
+  // formed.
+  localparam int GROUPS     = 5;
+  localparam int GROUP_SIZE = (ARRAY_CELLS + GROUPS - 1) / GROUPS;
+
+  logic [GROUPS-1:0][7:0] coefficient_part;
+  logic [GROUPS-1:0][7:0] coefficient_part_next;
+  logic [7:0]             coefficient;
+  logic [7:0]             locator_operand;
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      coefficient_part_next[g] = '0;
+      for (int i = g * GROUP_SIZE; i < (g + 1) * GROUP_SIZE && i < ARRAY_CELLS; i++)
+        if (sigma_cell[i])
+          coefficient_part_next[g] = coefficient_part_next[g] | delta[i];
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      coefficient_part <= '0;
+    else if (state == FINISH || (state == PSI && psi_left != 4'd0))
+      coefficient_part <= coefficient_part_next;
+
+  always_comb begin
+    coefficient = '0;
+    for (int g = 0; g < GROUPS; g++)
+      coefficient = coefficient | coefficient_part[g];
+  end
+
+  assign locator_operand = state == PSI ? coefficient : operand;
 
   assign abort    = resolve_valid && resolve_ctx == active_ctx && state != IDLE;
   assign save_now = save_pending && !abort;
@@ -374,15 +505,15 @@ module rsdec_sequencer
     if (!rst_n) begin
       state           <= IDLE;
       active_ctx      <= 1'b0;
+      locator_ctx     <= '0;
       active_fail     <= 1'b0;
       active_index    <= '0;
       active_erasures <= '0;
       erase_left      <= '0;
-      erase_index     <= '0;
+      erase_cell      <= RANKED'(1);
       error_left      <= '0;
       save_pending    <= 1'b0;
       length          <= '0;
-      sigma_cell      <= '0;
       psi_left        <= '0;
       operand         <= '0;
     end else begin
@@ -390,9 +521,14 @@ module rsdec_sequencer
         save_pending <= 1'b0;
 
       unique case (state)
-        IDLE:
+        // The operand is used only once a trial has started, so it is
+        // loaded in every idle cycle and the choice of the trial stays off
+        // its enable.
+        IDLE: begin
+          operand <= next_locator;
           if (go) begin
             active_ctx   <= choose_ctx;
+            locator_ctx  <= {4{choose_ctx}};
             active_fail  <= choose_fail;
             active_index <= start_index;
             if (choose_fail) begin
@@ -401,16 +537,17 @@ module rsdec_sequencer
             end else begin
               active_erasures <= erasures_after;
               erase_left      <= new_erasures;
-              erase_index     <= erased_before[3:0] + 4'd1;
+              erase_cell      <= {ctx_erased_cell[choose_ctx][RANKED-2:0],
+                                  ctx_erased_cell[choose_ctx][RANKED-1]};
               error_left      <= 5'(PARITY) - erasures_after;
-              operand         <= next_locator;
               state           <= new_erasures != 5'd0 ? ERASE : ERROR;
             end
           end
+        end
 
         ERASE: begin
           erase_left  <= erase_left - 5'd1;
-          erase_index <= erase_index + 4'd1;
+          erase_cell  <= {erase_cell[RANKED-2:0], erase_cell[RANKED-1]};
           operand     <= next_locator;
           if (erase_left == 5'd1) begin
             save_pending <= 1'b1;
@@ -427,21 +564,19 @@ module rsdec_sequencer
         FINISH:
           if (!check_pass) begin
             state <= IDLE;
-          end else begin
-            length     <= length_value;
-            psi_left   <= length_value;
-            operand    <= delta[top_cell];
-            sigma_cell <= top_cell - 5'd1;
-            state      <= active_erasures == 5'd0 ? INSERT : PSI;
+          end else if (active_erasures != 5'd0) begin
+            length   <= length_value;
+            psi_left <= length_value;
+            state    <= PSI;
+          end else if (queue_insert) begin
+            state    <= IDLE;
           end
 
-        PSI: begin
-          psi_left   <= psi_left - 4'd1;
-          sigma_cell <= sigma_cell - 5'd1;
-          operand    <= delta[sigma_cell];
-          if (psi_left == 4'd0)
-            state <= INSERT;
-        end
+        PSI:
+          if (psi_left != 4'd0)
+            psi_left <= psi_left - 4'd1;
+          else if (queue_insert)
+            state <= IDLE;
 
         INSERT:
           if (queue_insert)
@@ -469,6 +604,7 @@ module rsdec_sequencer
       ctx_slot        <= '0;
       ctx_next_trial  <= '0;
       ctx_erased      <= '0;
+      ctx_erased_cell <= {2{RANKED'(1)}};
       ctx_fail_queued <= '0;
       ctx_last_trial  <= '0;
       oldest          <= 1'b0;
@@ -476,8 +612,10 @@ module rsdec_sequencer
       if (go_trial)
         ctx_next_trial[choose_ctx] <= start_index + 4'd1;
 
-      if (save_now)
-        ctx_erased[active_ctx] <= active_erasures;
+      if (save_now) begin
+        ctx_erased[active_ctx]      <= active_erasures;
+        ctx_erased_cell[active_ctx] <= RANKED'(1) << active_erasures[3:0];
+      end
 
       if (queue_insert && active_fail)
         ctx_fail_queued[active_ctx] <= 1'b1;
@@ -489,9 +627,12 @@ module rsdec_sequencer
         ctx_listed[load_ctx] <= 1'b1;
 
       if (resolve_valid) begin
-        ctx_open[resolve_ctx]       <= 1'b0;
-        ctx_head_ready[resolve_ctx] <= 1'b0;
-        ctx_listed[resolve_ctx]     <= 1'b0;
+        ctx_open[resolve_ctx]        <= 1'b0;
+        ctx_head_ready[resolve_ctx]  <= 1'b0;
+        ctx_listed[resolve_ctx]      <= 1'b0;
+        ctx_next_trial[resolve_ctx]  <= '0;
+        ctx_erased[resolve_ctx]      <= '0;
+        ctx_erased_cell[resolve_ctx] <= RANKED'(1);
       end
 
       // CONTROL's last_trial takes effect from the next codeword opened.
@@ -500,8 +641,9 @@ module rsdec_sequencer
         ctx_head_ready[open_ctx]  <= bypass_load;
         ctx_listed[open_ctx]      <= bypass_load;
         ctx_slot[open_ctx]        <= next_slot;
-        ctx_next_trial[open_ctx]  <= '0;
+        ctx_next_trial[open_ctx]  <= {3'd0, direct};
         ctx_erased[open_ctx]      <= '0;
+        ctx_erased_cell[open_ctx] <= RANKED'(1);
         ctx_fail_queued[open_ctx] <= 1'b0;
         ctx_last_trial[open_ctx]  <= last_trial;
       end
@@ -520,7 +662,7 @@ module rsdec_sequencer
   assign array_load    = go_trial;
   assign array_erasure = state == ERASE;
   assign array_error   = state == ERROR;
-  assign load_delta    = ctx_saved[choose_ctx];
+  assign load_delta    = none_open ? hold_syndromes : ctx_saved[choose_ctx];
   assign top_one       = state == IDLE ? new_erasures == 5'd0 : state == ERASE && erase_left == 5'd1;
 
   rsdec_kes_array u_array (
@@ -528,12 +670,14 @@ module rsdec_sequencer
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .load       (array_load),
+    .load_phase (state == IDLE),
     .erasure    (array_erasure),
     .error      (array_error),
     .load_delta (load_delta),
     .top_one    (top_one),
     .locator    (operand),
     .delta      (delta),
+    .nonzero    (nonzero),
     .k          (k)
   );
 
@@ -541,9 +685,11 @@ module rsdec_sequencer
   // Locator unit
   // ---------------------------------------------------------------------------
 
-  assign psi_clear = state == FINISH && check_pass && active_erasures != 5'd0;
-  assign psi_load  = state == FINISH && check_pass && active_erasures == 5'd0;
-  assign psi_step  = state == PSI;
+  // Psi is cleared or loaded in FINISH whatever the check gives, so that
+  // the check drives only the insert and the state.
+  assign psi_clear = state == FINISH && active_erasures != 5'd0;
+  assign psi_load  = state == FINISH && active_erasures == 5'd0;
+  assign psi_step  = state == PSI && psi_left != 4'd0;
 
   rsdec_locator u_locator (
     .clk       (clk),
@@ -552,12 +698,13 @@ module rsdec_sequencer
     .clear     ({open_now && open_ctx, open_now && !open_ctx}),
     .extend    (array_erasure),
     .active    (active_ctx),
-    .operand   (operand),
+    .select    (locator_ctx),
+    .operand   (locator_operand),
     .psi_clear (psi_clear),
     .psi_load  (psi_load),
     .psi_value (delta[ARRAY_CELLS-1:8]),
     .psi_step  (psi_step),
-    .psi       (psi)
+    .psi_next  (psi_next)
   );
 
   // ---------------------------------------------------------------------------
@@ -566,15 +713,27 @@ module rsdec_sequencer
 
   logic [PARITY-1:0][7:0] omega;
   logic [4:0]             psi_degree;
+  logic                   insert_check;
+  logic                   insert_step;
+  logic [3:0]             insert_length;
 
   // Omega_h ends below cell 8 + E, where sigma begins.
   always_comb
     for (int i = 0; i < PARITY; i++)
       omega[i] = 5'(i) <= active_erasures + 5'd7 ? delta[i] : 8'd0;
 
-  assign psi_degree   = {1'b0, length} + active_erasures;
-  assign insert_entry = {active_fail, active_index, active_erasures, psi_degree, psi, omega};
-  assign queue_insert = state == INSERT && queue_count < 2'd2 && !resolve_valid;
+  // A trial without erasures goes to the queue from its check and one with
+  // erasures from its last Psi step, both with the value Psi is about to
+  // take. A full queue holds the trial in that state. INSERT serves fail
+  // entries, whose Psi is not used.
+  assign insert_check  = state == FINISH && check_pass && active_erasures == 5'd0;
+  assign insert_step   = state == PSI && psi_left == 4'd0;
+  assign insert_length = state == FINISH ? length_value : length;
+
+  assign psi_degree   = {1'b0, insert_length} + active_erasures;
+  assign insert_entry = {active_fail, active_index, active_erasures, psi_degree, psi_next, omega};
+  assign queue_insert = (state == INSERT || insert_check || insert_step)
+                     && queue_count < 2'd2 && !resolve_valid;
   assign pop          = trial_valid && trial_ready;
 
   rsdec_seq_queue #(

@@ -20,3 +20,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/rsdec_apb.sv" -match "*apb_wdata*"
 
 // Scan chains are stitched after synthesis
 lint_off -rule UNUSEDSIGNAL -file "*/rsdec.sv" -match "*scan_in*"
+
+// Assertions are disabled in reset, which also resets the flops asynchronously
+lint_off -rule SYNCASYNCNET -file "*/rsdec_output.sv" -match "*rst_n*"

@@ -11,6 +11,7 @@ module rsdec_output_tb;
   localparam int RANDOM_WORDS   = 300;
   localparam int BURST_WORDS    = 12;
   localparam int LATENCY_LIMIT  = 4;
+  localparam int DECISION_LIMIT = 1;
   localparam int WATCHDOG       = 400000;
 
   logic clk = 1'b0;
@@ -22,6 +23,12 @@ module rsdec_output_tb;
   // Device under test with its arbiters and memories
   // ---------------------------------------------------------------------------
 
+  logic             filled_valid = 1'b0;
+  logic [3:0]       filled_slot = '0;
+  logic             decision_valid = 1'b0;
+  logic [3:0]       decision_slot = '0;
+  logic [15:0]      decision_status = '0;
+  logic [31:0]      decision_mask = '0;
   logic             verdict_valid = 1'b0;
   logic [3:0]       verdict_slot = '0;
   logic             correct_enable = 1'b1;
@@ -92,6 +99,12 @@ module rsdec_output_tb;
   rsdec_output u_dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .filled_valid       (filled_valid),
+    .filled_slot        (filled_slot),
+    .decision_valid     (decision_valid),
+    .decision_slot      (decision_slot),
+    .decision_status    (decision_status),
+    .decision_mask      (decision_mask),
     .verdict_valid      (verdict_valid),
     .verdict_slot       (verdict_slot),
     .list_rd_valid      (list_rd_valid),
@@ -229,6 +242,7 @@ module rsdec_output_tb;
   int        produced = 0;
   int        released = 0;
   int        verdicts = 0;
+  bit        verdict_seen [SLOTS];
   int        received = 0;
   int        pattern_seen [8];
   int        stall_cycles = 0;
@@ -238,6 +252,11 @@ module rsdec_output_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // The last beat of a codeword leaves only after its verdict.
+  always @(posedge clk)
+    if (verdict_valid)
+      verdict_seen[verdict_slot] <= 1'b1;
 
   function automatic codeword_t make_codeword(int number, int pattern);
     codeword_t word;
@@ -293,6 +312,8 @@ module rsdec_output_tb;
   // Producer: ring writes through port A
   // ---------------------------------------------------------------------------
 
+  // The slot counts as filled, as at the first trial taken, once its last
+  // ring word is written.
   task automatic write_ring(codeword_t word);
     for (int b = 0; b < BEATS; b++) begin
       @(negedge clk);
@@ -303,6 +324,30 @@ module rsdec_output_tb;
     end
     @(negedge clk);
     ring_write_enable <= '0;
+    filled_valid      <= 1'b1;
+    filled_slot       <= 4'(word.slot);
+    @(negedge clk);
+    filled_valid      <= 1'b0;
+  endtask
+
+  // Corrections of the first beat, as the decision carries them
+  function automatic logic [31:0] first_beat_mask(codeword_t word);
+    logic [31:0] mask;
+    mask = '0;
+    for (int i = 0; i < word.count; i++)
+      if (word.position[i] < 8'd4)
+        mask[8 * word.position[i][1:0] +: 8] = word.value[i];
+    return mask;
+  endfunction
+
+  task automatic send_decision(codeword_t word);
+    @(negedge clk);
+    decision_valid  <= 1'b1;
+    decision_slot   <= 4'(word.slot);
+    decision_status <= word.status;
+    decision_mask   <= word.status[0] ? first_beat_mask(word) : 32'd0;
+    @(negedge clk);
+    decision_valid  <= 1'b0;
   endtask
 
   task automatic write_list(int slot, int word_number, logic [15:0] value);
@@ -321,13 +366,23 @@ module rsdec_output_tb;
     chien_wr_valid <= 1'b0;
   endtask
 
-  // Corrections, unused entries filled with noise, then the status word
+  // Noise from rejected trials, the corrections written before the
+  // decision, the decision, the rest of the corrections, then the status
+  // word. The output may read nothing of the list before the verdict.
+  int decision_percent = 100;
+
   task automatic write_verdict(codeword_t word, int spacing);
+    int early;
+    early = $urandom_range(word.count);
     for (int i = 0; i < 16; i++)
-      if (i < word.count)
-        write_list(word.slot, 16 + i, {word.value[i], word.position[i]});
-      else if ($urandom_range(3) == 0)
+      if (i >= early && $urandom_range(3) == 0)
         write_list(word.slot, 16 + i, 16'($urandom));
+    for (int i = 0; i < early; i++)
+      write_list(word.slot, 16 + i, {word.value[i], word.position[i]});
+    if ($urandom_range(99) < decision_percent)
+      send_decision(word);
+    for (int i = early; i < word.count; i++)
+      write_list(word.slot, 16 + i, {word.value[i], word.position[i]});
     write_list(word.slot, 13, word.status);
     repeat ($urandom_range(spacing)) @(negedge clk);
     @(negedge clk);
@@ -424,6 +479,11 @@ module rsdec_output_tb;
                      out_status, data_expected, current.rel[beat], current.status);
         end
         if (beat == BEATS - 1) begin
+          if (!verdict_seen[current.slot]) begin
+            errors++;
+            $display("cycle %0d: codeword %0d left before its verdict", cycle, current.number);
+          end
+          verdict_seen[current.slot] <= 1'b0;
           beat = 0;
           received++;
         end else begin
@@ -514,20 +574,38 @@ module rsdec_output_tb;
     repeat (4) @(negedge clk);
   endtask
 
-  task automatic run_latency(int pattern);
+  // Latency from the decision when one is given, else from the verdict.
+  // With a decision, the corrections are written after it.
+  task automatic run_latency(int pattern, bit decided, int verdict_delay = 0);
     codeword_t word;
     word = make_codeword(produced, pattern);
     write_ring(word);
     expected.push_back(word);
     produced++;
+    for (int i = 0; i < 16; i++)
+      write_list(word.slot, 16 + i, 16'($urandom));
+    repeat (5) @(negedge clk);
+    if (decided) begin
+      decision_valid  <= 1'b1;
+      decision_slot   <= 4'(word.slot);
+      decision_status <= word.status;
+      decision_mask   <= word.status[0] ? first_beat_mask(word) : 32'd0;
+      latency_pending = 1'b1;
+      latency_start   = cycle;
+      @(negedge clk);
+      decision_valid  <= 1'b0;
+    end
     for (int i = 0; i < word.count; i++)
       write_list(word.slot, 16 + i, {word.value[i], word.position[i]});
     write_list(word.slot, 13, word.status);
-    repeat (5) @(negedge clk);
+    repeat (verdict_delay) @(negedge clk);
+    @(negedge clk);
     verdict_valid   <= 1'b1;
     verdict_slot    <= 4'(word.slot);
-    latency_pending = 1'b1;
-    latency_start   = cycle;
+    if (!decided) begin
+      latency_pending = 1'b1;
+      latency_start   = cycle;
+    end
     @(negedge clk);
     verdict_valid   <= 1'b0;
     wait_idle();
@@ -551,12 +629,21 @@ module rsdec_output_tb;
     end
   endtask
 
-  task automatic judge(int count, int spacing);
-    for (int n = 0; n < count; n++) begin
+  // The judge gives verdicts on produced codewords while the producer
+  // goes on.
+  int judge_spacing = 40;
+
+  initial
+    forever begin
       codeword_t word;
       ready_words.get(word);
-      write_verdict(word, spacing);
+      write_verdict(word, judge_spacing);
     end
+
+  task automatic run_random(int count, int spacing);
+    judge_spacing = spacing;
+    produce(count, 7);
+    wait_idle();
   endtask
 
   int burst_start;
@@ -577,14 +664,23 @@ module rsdec_output_tb;
       write_list(word.slot, 13, word.status);
       burst.push_back(word);
     end
+    // Each verdict comes a cycle after its decision, beside the next one.
     @(negedge clk);
     burst_start = cycle;
-    foreach (burst[n]) begin
-      verdict_valid <= 1'b1;
-      verdict_slot  <= 4'(burst[n].slot);
+    for (int n = 0; n <= BURST_WORDS; n++) begin
+      decision_valid <= n < BURST_WORDS;
+      if (n < BURST_WORDS) begin
+        decision_slot   <= 4'(burst[n].slot);
+        decision_status <= burst[n].status;
+        decision_mask   <= burst[n].status[0] ? first_beat_mask(burst[n]) : 32'd0;
+      end
+      verdict_valid <= n > 0;
+      if (n > 0)
+        verdict_slot <= 4'(burst[n - 1].slot);
       @(negedge clk);
     end
-    verdict_valid <= 1'b0;
+    decision_valid <= 1'b0;
+    verdict_valid  <= 1'b0;
     wait (received == produced);
     burst_end = cycle;
     $display("burst of %0d codewords (%s) left in %0d cycles, limit %0d", BURST_WORDS,
@@ -602,18 +698,38 @@ module rsdec_output_tb;
     rst_n <= 1'b1;
     repeat (4) @(negedge clk);
 
-    // Latency on an idle decoder
-    run_latency(0);
-    run_latency(4);
-    run_latency(5);
-    run_latency(1);
-    run_latency(2);
+    // Latency on an idle decoder, from the verdict alone and from a
+    // decision that comes before the corrections are written
+    decision_percent = 0;
+    run_latency(0, 1'b0);
+    run_latency(4, 1'b0);
+    run_latency(5, 1'b0);
+    run_latency(1, 1'b0);
+    run_latency(2, 1'b0);
     $display("verdict to first beat: %p cycles", latency_seen);
     if (latency_seen.size() != 5 || latency_seen[0] > LATENCY_LIMIT
         || latency_seen[1] > LATENCY_LIMIT || latency_seen[2] > LATENCY_LIMIT + 2) begin
       errors++;
       $display("latency above the limit");
     end
+    latency_seen.delete();
+    for (int pattern = 0; pattern < 8; pattern++)
+      run_latency(pattern, 1'b1);
+
+    // A verdict long after the decision holds the last beat back.
+    run_latency(0, 1'b1, 2 * BEATS);
+    run_latency(5, 1'b1, 2 * BEATS);
+    $display("decision to first beat: %p cycles", latency_seen);
+    if (latency_seen.size() != 10) begin
+      errors++;
+      $display("latency runs missing");
+    end
+    for (int n = 0; n < latency_seen.size(); n++)
+      if (latency_seen[n] > DECISION_LIMIT) begin
+        errors++;
+        $display("latency above the limit");
+      end
+    decision_percent = 100;
 
     // Verdicts back to back, output always ready. Random positions must
     // leave at one beat per cycle. Sixteen corrections packed into four
@@ -621,26 +737,20 @@ module rsdec_output_tb;
     run_burst(1'b0, BURST_WORDS * BEATS + 10);
     run_burst(1'b1, BURST_WORDS * (BEATS + 2));
 
-    // Random traffic under backpressure and contention
+    // Random traffic under backpressure and contention, some of it without
+    // decisions
     contend = 1'b1;
     for (int mode = 0; mode < 4; mode++) begin
       ready_mode = mode;
-      fork
-        produce(RANDOM_WORDS / 4, 7);
-        judge(RANDOM_WORDS / 4, 40);
-      join
-      wait_idle();
+      decision_percent = mode == 3 ? 50 : 100;
+      run_random(RANDOM_WORDS / 4, 40);
     end
 
     // Correction enable changes between codewords
     ready_mode = 1;
     toggle_enable = 1'b1;
-    fork
-      produce(40, 7);
-      judge(40, 10);
-    join
+    run_random(40, 10);
     toggle_enable = 1'b0;
-    wait_idle();
 
     $display("codewords %0d, verdicts %0d, released %0d, stalled cycles %0d, syndrome reads %0d",
              received, verdicts, released, stall_cycles, synd_grants);

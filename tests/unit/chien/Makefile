@@ -38,7 +38,10 @@ cases:
 	  python3 $(HERE)chien_cases.py $(COUNT) $$seed $(BUILD)/final_$$seed.hex --final || exit 1; \
 	done
 
-# Every lane count on every case file, with random grants and gaps
+# Every lane count on every case file, with random grants and gaps. With
+# every grant at once and no list write pending at the handshake, a decision
+# takes at most 13 cycles more than the scan. Sixteen roots in two scan
+# cycles, drained two per cycle behind the correction queue, take that.
 run: cases
 	for lanes in $(LANES); do \
 	  $(VERILATE) -GLANES=$$lanes -F $(HERE)rsdec_chien_tb.f --top-module rsdec_chien_tb \
@@ -48,7 +51,7 @@ run: cases
 	      $(BUILD)/obj_$$lanes/chien_tb +cases=$(BUILD)/$${revision}_$$seed.hex \
 	        +verilator+seed+$$seed || exit 1; \
 	      $(BUILD)/obj_$$lanes/chien_tb +cases=$(BUILD)/$${revision}_$$seed.hex \
-	        +ready=100 +stall=0 +gap=0 || exit 1; \
+	        +ready=100 +stall=0 +gap=0 +decision_limit=$$((240 / lanes + 13)) || exit 1; \
 	    done; \
 	  done; \
 	done

@@ -45,6 +45,10 @@ module rsdec_chien_tb;
   logic                         chien_wr_macro;
   logic [7:0]                   chien_wr_addr;
   logic [15:0]                  chien_wr_data;
+  logic                         decision_valid;
+  logic [3:0]                   decision_slot;
+  logic [15:0]                  decision_status;
+  logic [31:0]                  decision_mask;
   logic                         verdict_valid;
   logic [3:0]                   verdict_slot;
   logic                         resolve_valid;
@@ -77,6 +81,10 @@ module rsdec_chien_tb;
     .chien_wr_macro      (chien_wr_macro),
     .chien_wr_addr       (chien_wr_addr),
     .chien_wr_data       (chien_wr_data),
+    .decision_valid      (decision_valid),
+    .decision_slot       (decision_slot),
+    .decision_status     (decision_status),
+    .decision_mask       (decision_mask),
     .verdict_valid       (verdict_valid),
     .verdict_slot        (verdict_slot),
     .resolve_valid       (resolve_valid),
@@ -93,6 +101,7 @@ module rsdec_chien_tb;
   int         ready_percent = 75;
   int         stall_percent = 2;
   int         max_gap = 3;
+  longint     decision_limit = 0;
   bit         verbose = 1'b0;
   int         errors = 0;
   int         passed = 0;
@@ -144,6 +153,7 @@ module rsdec_chien_tb;
   int gap = 0;
   int resolved = 0;
   longint take_cycle [MAX_CODEWORDS][MAX_ENTRIES];
+  bit     take_idle [MAX_CODEWORDS][MAX_ENTRIES];
 
   task automatic load_context(input int ctx, input int number);
     for (int k = 0; k < RANKED; k++) begin
@@ -180,6 +190,7 @@ module rsdec_chien_tb;
 
       if (trial_valid && trial_ready) begin
         take_cycle[codeword][entry] = cycle;
+        take_idle[codeword][entry]  = !chien_wr_valid;
         if (entry > at(codeword, 3) + 1)
           miss($sformatf("codeword %0d: entry %0d taken after the concluding one",
                          codeword, entry));
@@ -265,6 +276,55 @@ module rsdec_chien_tb;
     end
 
   // ---------------------------------------------------------------------------
+  // Decisions
+  // ---------------------------------------------------------------------------
+
+  // The decision carries the status word and the corrections of the first
+  // beat, and comes before the verdict of the same codeword. Its latency is
+  // held to the limit for trials taken with no list write pending.
+  int     decisions = 0;
+  longint decision_best = 0;
+  longint decision_worst = 0;
+
+  function automatic logic [31:0] expected_mask(input int codeword);
+    logic [31:0] mask;
+    mask = '0;
+    if (expected_status(codeword)[STATUS_DECODED])
+      for (int i = 0; i < at(codeword, 6); i++)
+        if (at(codeword, 40 + 2 * i) < 4)
+          mask[8 * at(codeword, 40 + 2 * i) +: 8] = 8'(at(codeword, 41 + 2 * i));
+    return mask;
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && decision_valid) begin
+      int concluding;
+      if (decisions >= count) begin
+        miss("decision without an open codeword");
+      end else begin
+        if (int'(decision_slot) != decisions % SLOTS)
+          miss($sformatf("codeword %0d: decision slot %0d", decisions, decision_slot));
+        if (decision_status !== expected_status(decisions))
+          miss($sformatf("codeword %0d: decision status %h, expected %h", decisions,
+                         decision_status, expected_status(decisions)));
+        if (decision_mask !== expected_mask(decisions))
+          miss($sformatf("codeword %0d: first-beat corrections %h, expected %h", decisions,
+                         decision_mask, expected_mask(decisions)));
+        if (decisions != verdicts)
+          miss($sformatf("decision of codeword %0d with %0d verdicts given", decisions, verdicts));
+        concluding = at(decisions, 3);
+        if (entry_at(decisions, concluding, 0) == 0) begin
+          note(decision_best, decision_worst, cycle - take_cycle[decisions][concluding]);
+          if (decision_limit > 0 && take_idle[decisions][concluding]
+              && cycle - take_cycle[decisions][concluding] > decision_limit)
+            miss($sformatf("codeword %0d: decision %0d cycles after its handshake, limit %0d",
+                           decisions, cycle - take_cycle[decisions][concluding], decision_limit));
+        end
+      end
+      decisions <= decisions + 1;
+    end
+
+  // ---------------------------------------------------------------------------
   // Verdicts
   // ---------------------------------------------------------------------------
 
@@ -297,6 +357,10 @@ module rsdec_chien_tb;
       base = {3'(slot >> 1), 5'd0};
       if (verdicts >= resolved) begin
         miss($sformatf("verdict for codeword %0d before its resolve", verdicts));
+        good = 1'b0;
+      end
+      if (verdicts >= decisions) begin
+        miss($sformatf("verdict for codeword %0d before its decision", verdicts));
         good = 1'b0;
       end
       if (int'(verdict_slot) != slot) begin
@@ -359,8 +423,10 @@ module rsdec_chien_tb;
 
   always @(posedge clk)
     if (rst_n) begin
-      if ($isunknown({trial_ready, chien_wr_valid, verdict_valid, resolve_valid}))
+      if ($isunknown({trial_ready, chien_wr_valid, decision_valid, verdict_valid, resolve_valid}))
         miss("unknown control output");
+      if (decision_valid && $isunknown({decision_slot, decision_status, decision_mask}))
+        miss("unknown decision");
       if (chien_wr_valid && $isunknown({chien_wr_macro, chien_wr_addr}))
         miss("unknown write address");
       if (verdict_valid && $isunknown(verdict_slot))
@@ -383,6 +449,7 @@ module rsdec_chien_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("gap=%d", max_gap));
+    void'($value$plusargs("decision_limit=%d", decision_limit));
     verbose = $test$plusargs("verbose");
     count = header_count(path);
     if (count == 0 || count > MAX_CODEWORDS) begin
@@ -413,6 +480,7 @@ module rsdec_chien_tb;
       miss("activity after the last verdict");
 
     $display("lanes %0d, %0d codewords from %s", LANES, count, path);
+    $display("handshake to decision %0d to %0d cycles", decision_best, decision_worst);
     $display("handshake to verdict %0d to %0d cycles", latency_best, latency_worst);
     $display("handshake to next handshake after a reject %0d to %0d cycles",
              period_best, period_worst);

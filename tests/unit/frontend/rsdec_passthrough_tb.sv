@@ -16,11 +16,13 @@ module rsdec_passthrough_tb;
 
   always #3.012 pt_clk = ~pt_clk;
 
+  // Both registers are released together, as from the one reset port.
   rsdec_passthrough u_dut (
-    .pt_clk        (pt_clk),
-    .pt_rst_n_sync (pt_rst_n_sync),
-    .pt_in_data    (pt_in_data),
-    .pt_out_data   (pt_out_data)
+    .pt_clk             (pt_clk),
+    .pt_west_rst_n_sync (pt_rst_n_sync),
+    .pt_east_rst_n_sync (pt_rst_n_sync),
+    .pt_in_data         (pt_in_data),
+    .pt_out_data        (pt_out_data)
   );
 
   // Input history, newest first, cleared by reset

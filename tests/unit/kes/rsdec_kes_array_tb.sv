@@ -17,6 +17,7 @@ module rsdec_kes_array_tb;
   logic                top_one = 1'b0;
   logic [7:0]          locator = '0;
   logic [24:0][7:0]    delta;
+  logic [24:0]         nonzero;
   logic signed [5:0]   k;
 
   logic [599:0]        cases [MAX_CASES];
@@ -32,14 +33,25 @@ module rsdec_kes_array_tb;
     .rst_n      (rst_n),
     .scan_en    (1'b0),
     .load       (load),
+    .load_phase (!erasure && !error),
     .erasure    (erasure),
     .error      (error),
     .load_delta (load_delta),
     .top_one    (top_one),
     .locator    (locator),
     .delta      (delta),
+    .nonzero    (nonzero),
     .k          (k)
   );
+
+  // The registered zero test follows delta in every cycle.
+  int nonzero_misses = 0;
+
+  always @(negedge clk)
+    if (rst_n)
+      for (int i = 0; i < 25; i++)
+        if (nonzero[i] !== (delta[i] != '0))
+          nonzero_misses++;
 
   // Count from the first line, "// cases N"
   function automatic int header_count(input string file_path);
@@ -131,9 +143,14 @@ module rsdec_kes_array_tb;
       run_case(cases[i]);
 
     $display("kes array: %0d cases", count);
+    // A zero test that ever differs from delta counts as one more failure.
+    if (nonzero_misses != 0) begin
+      failed++;
+      $display("zero test differs from delta in %0d cell cycles", nonzero_misses);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
-      $error("kes array: %0d cases differ from the model", failed);
+      $error("kes array: %0d checks failed", failed);
     $finish;
   end
 

@@ -162,6 +162,8 @@ module rsdec_sequencer_tb;
   bit  instant_output;
   int  chien_cycles = 36;
   int  hold_off_percent = 20;
+  int  spacing = 0;
+  int  latency_base = 18;
   int  ready_percent = 80;
   int  cycle = 0;
   int  errors = 0;
@@ -235,6 +237,8 @@ module rsdec_sequencer_tb;
         arrived++;
         if (workload)
           next_gap = workload_gap;
+        else if (spacing > 0)
+          next_gap = spacing;
         else if ($urandom_range(3) == 0)
           next_gap = $urandom_range(4, 1);
         else
@@ -405,8 +409,11 @@ module rsdec_sequencer_tb;
       aborts        += int'(u_dut.abort);
       bypass_loads  += int'(u_dut.bypass_load);
       read_loads    += int'(u_dut.read_start);
-      front_inserts += int'(u_dut.u_queue.front);
-      held_results  += int'(u_dut.state == u_dut.INSERT && !u_dut.queue_insert);
+      front_inserts += int'(u_dut.u_queue.insert
+                             && (u_dut.u_queue.keep_head || u_dut.u_queue.keep_tail)
+                             && u_dut.u_queue.head_next == u_dut.u_queue.target);
+      held_results  += int'((u_dut.state == u_dut.INSERT || u_dut.insert_check || u_dut.insert_step)
+                             && !u_dut.queue_insert);
     end
 
   // No control output is unknown after reset.
@@ -438,7 +445,7 @@ module rsdec_sequencer_tb;
         trial_start  = cycle;
         trial_in_run = int'(u_dut.start_index);
       end
-      if (u_dut.state == u_dut.INSERT && !u_dut.active_fail && trial_start >= 0) begin
+      if (u_dut.queue_insert && !u_dut.active_fail && trial_start >= 0) begin
         cycles_sum[trial_in_run]  += cycle - trial_start + 1;
         cycles_runs[trial_in_run] += 1;
         if (cycle - trial_start + 1 > cycles_max[trial_in_run])
@@ -449,16 +456,26 @@ module rsdec_sequencer_tb;
 
   // Latency of trial 0 for a codeword that meets an idle sequencer, from
   // the first cycle of its hold register contents to the first cycle of
-  // trial_valid
+  // trial_valid. Psi formation adds deg sigma + 1 steps when there are
+  // certain erasures.
 
   always @(posedge clk)
     if (rst_n) begin
       if (current < count && trial_valid && !presented[current]) begin
         presented[current] = 1'b1;
         if (idle_at_arrival[current] && held[current] && trial_index == 4'd0 && !trial_kind) begin
+          int allowed;
+          allowed = latency_base;
+          if (trial_erasures != 5'd0)
+            allowed += int'(trial_psi_degree) - int'(trial_erasures) + 1;
           latency_runs++;
           if (cycle - arrival[current] - 1 > latency_max)
             latency_max = cycle - arrival[current] - 1;
+          if (cycle - arrival[current] - 1 > allowed) begin
+            $display("codeword %0d: trial 0 reaches the Chien unit %0d cycles after the hold register, limit %0d",
+                     current, cycle - arrival[current] - 1, allowed);
+            errors++;
+          end
         end
       end
     end
@@ -482,6 +499,8 @@ module rsdec_sequencer_tb;
     void'($value$plusargs("chien_cycles=%d", chien_cycles));
     void'($value$plusargs("gap=%d", workload_gap));
     void'($value$plusargs("hold_off=%d", hold_off_percent));
+    void'($value$plusargs("spacing=%d", spacing));
+    void'($value$plusargs("latency_base=%d", latency_base));
     void'($value$plusargs("ready=%d", ready_percent));
 
     count       = header_count({prefix, ".codewords.hex"}, "codewords");
