@@ -11,8 +11,8 @@ MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM
 # Level settings
 design_rsdec        := design.json
 design_rsdec_final  := designs/rsdec_final.json
-outline_rsdec       :=
-outline_rsdec_final := $(BUILD)/rsdec/outline.tcl
+outline_rsdec       := flow/outline.tcl
+outline_rsdec_final := flow/outline.tcl
 
 DESIGN    := $(design_$(LEVEL))
 OUTLINE   := $(outline_$(LEVEL))
@@ -74,11 +74,6 @@ $(OUT)/2_floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/p
 $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.sum
 	$(call layout,floorplan,2_floorplan)
 
-# The final revision keeps the outline that the base netlist set.
-ifneq ($(LEVEL),rsdec)
-$(OUTLINE): FORCE
-	$(MAKE) LEVEL=rsdec floorplan
-endif
 
 $(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl tools/port_repair.tcl $(FLOW_SETUP) FORCE
 	$(digest)
@@ -153,10 +148,10 @@ signoff:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The bench with its mutants, then the flow of each level through placement
+# The bench with its mutants and coverage, then the flow of each level through placement
 # with its floorplan check, equivalence and early sign-off.
 ci:
-	signoff run signoff/rsdec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec.ci
+	signoff run signoff/rsdec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rsdec.ci
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
 
 clean:

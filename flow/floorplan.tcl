@@ -139,7 +139,8 @@ proc core_box {die_height} {
   list $x0 $y0 $x1 $y1
 }
 
-# The final revision keeps the outline that the base netlist set.
+# Both revisions take the frozen outline. Without one, the die is sized so
+# that the netlist fills the target share of the placement rows.
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
   source $::env(OUTLINE)
 } else {
