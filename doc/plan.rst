@@ -555,7 +555,7 @@ lanes, the syndrome accumulators, the ranker and the APB registers.
 The outline is a rectangle twice as wide as it is tall. Utilization is the standard-cell
 area of the synthesized base netlist, scan flops included, over the area of the
 placement rows. The rows cover the core less the macros and their halos. Utilization is
-50% for the base netlist and about 54% for the final one, in the same rows. The outline
+50% for the base netlist, and the final netlist is placed in the same rows. The outline
 is fixed at RTL freeze.
 
 The macros and the area they block are given in the next table. Halos are 40 um, and 20
@@ -578,8 +578,21 @@ twice the height.
 
 The first estimate of A is about 570,000 um^2. The 3,640 scan flops take 3,640 x 63.5
 um^2 = 231,000 um^2 of it, and the other 25,360 cells average about 13.4 um^2. This
-gives a core of about 2.13 mm^2, or about 2,060 x 1,030 um. The final numbers are taken
-from the first synthesis, see runs/.
+gives a core of about 2.13 mm^2, or about 2,060 x 1,030 um.
+
+The outline was frozen with the RTL in run r03. The base netlist then covers 758,807
+um^2 with scan flops, which is 50.0% of 1,517,900 um^2 of placement rows, and the final
+netlist 762,398 um^2 (50.2%). The frozen sizes are given in the next table.
+
+=====  ======================  =================
+item   size (um)               area (mm^2)
+=====  ======================  =================
+die    2,274.66 x 1,137.33     2.587
+core   2,254.56 x 1,115.10     2.514
+=====  ======================  =================
+
+The RTL is frozen with it. A later RTL change needs a reason from a report, a review or
+a failing test, and is recorded in runs/.
 
 The outline must also pass three checks, listed here with their values at the first
 estimate:
@@ -687,6 +700,14 @@ The final revision adds the f0 count, trial 0 with an erasure phase and its Psi
 formation, and the odd last trial. P is set after the first synthesis to the value of 8,
 10 or 12 whose cell count is nearest 29,000. A value below 8 misses the throughput
 target (section 5.2).
+
+The first synthesis (run r01) gave 38,669 cells, so P is 8, the smallest value that
+meets the throughput target. The frozen RTL (run r03) gives 42,793 cells with 5,899
+registers in the base revision and 42,999 cells in the final one. The final revision
+adds only 0.5%, not the 8% estimated, because its trial schedule and certain-erasure
+count were designed into the base RTL and only the revision package switches them. The
+sequencer is the largest excess over the estimate, with its two saved contexts, two
+erasure locators and the payload of the trial queue.
 
 11 Figures
 ==========
