@@ -46,9 +46,10 @@ module reset_x_tb;
   // ---------------------------------------------------------------------------
   // Design
   // ---------------------------------------------------------------------------
-  logic         rst_n      = 1'b1;
-  logic         pt_rst_n   = 1'b1;
-  logic         presetn    = 1'b1;
+  // Resets are asserted from power-on, as the chip drives them.
+  logic         rst_n      = 1'b0;
+  logic         pt_rst_n   = 1'b0;
+  logic         presetn    = 1'b0;
   logic         in_valid   = 1'b0;
   logic         in_ready;
   logic [31:0]  in_data    = '0;
