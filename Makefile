@@ -140,10 +140,11 @@ vectors:
 bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
 
-# Every level from its RTL to GDS, then the whole sign-off run
+# Every level from its RTL to GDS, the whole sign-off run and the own checks
 signoff:
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level final check-floorplan || exit 1; done
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -D build=$(BUILD) || exit 1; done
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks || exit 1; done
 
 # ---------------------------------------------------------------------------
 # Continuous integration
