@@ -102,12 +102,19 @@ $(OUT)/6_final.def: $(OUT)/6_final.sum
 $(OUT)/6_final.gds: $(OUT)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(OUT)/logs/6_final_gds.log 2>&1
 
-# Layout picture of the placed design
-picture: $(OUT)/3_place.png
+# Layout pictures of the placed and routed design, and the README's copy
+picture: $(OUT)/3_place.png $(OUT)/6_final.png
 
 $(OUT)/3_place.png: $(OUT)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(OUT)/3_place.def IMAGE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl > $(OUT)/logs/picture.log 2>&1
+
+$(OUT)/6_final.png: $(OUT)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl > $(OUT)/logs/picture_final.log 2>&1
+
+doc/layout.png: $(BUILD)/rsdec/6_final.png
+	convert $< -resize 1000x -colors 64 $@
 
 # ---------------------------------------------------------------------------
 # Checks
