@@ -17,8 +17,17 @@ and ideal clocks. Area is the standard-cell area with scan flops over the
 placement rows. The records beside this file give the paths, the diagnosis and
 the fix.
 
-=====  ========  ===============  ========  ==========  ========  =========  =====  ==============
-run    commit    stage reached    WNS (ns)  TNS (ns)    hold      overflow   DRC    area (um2, %)
-=====  ========  ===============  ========  ==========  ========  =========  =====  ==============
-r01    bf61291   global placement -1.236    -26.94      not run   not run    n/a    675,400, 50.0
-=====  ========  ===============  ========  ==========  ========  =========  =====  ==============
+===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
+run  level        commit    stage reached     WNS (ns)  TNS (ns)  hold(ns)  overflow  DRC  area (um2, %)
+===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
+r01  rsdec        bf61291   global placement  -1.236    -26.94    not run   not run   n/a  675,400, 50.0
+r01  rsdec_final  bf61291   global placement  -1.409    -20.25    not run   not run   n/a  677,637, 50.2
+r02  rsdec        none      sign-off          +0.480    0         +0.109    0         0    812,924, 60.7
+r03  rsdec        c7741aa   sign-off          +0.399    0         +0.119    0         0    850,017, 56.0
+r03  rsdec_final  c7741aa   sign-off          +0.443    0         +0.118    0         0    851,492, 56.1
+===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
+
+Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
+at the fast one), the router's overflow and sign-off's DRC count. In routed rows the area
+includes clock buffers, hold buffers and antenna diodes. Run r02 ran on a working tree that no commit holds. Placed rows give the synthesized
+cell area with scan flops over the rows, routed rows the placed area over the rows.
