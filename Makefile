@@ -9,10 +9,14 @@ PYTHON_EXE ?= python3
 MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # Level settings
-design_rsdec        := design.json
-design_rsdec_final  := designs/rsdec_final.json
-outline_rsdec       := flow/outline.tcl
-outline_rsdec_final := flow/outline.tcl
+design_rsdec             := design.json
+design_rsdec_final       := designs/rsdec_final.json
+design_rsdec_eco1        := designs/rsdec_eco1.json
+design_rsdec_final_eco1  := designs/rsdec_final_eco1.json
+outline_rsdec            := flow/outline.tcl
+outline_rsdec_final      := flow/outline.tcl
+outline_rsdec_eco1       := flow/outline.tcl
+outline_rsdec_final_eco1 := flow/outline.tcl
 
 DESIGN    := $(design_$(LEVEL))
 OUTLINE   := $(outline_$(LEVEL))
@@ -185,3 +189,4 @@ FORCE:
 
 include mk/checks.mk
 include mk/views.mk
+include mk/eco.mk
