@@ -18,7 +18,12 @@ outline_rsdec_final      := flow/outline.tcl
 outline_rsdec_eco1       := flow/outline.tcl
 outline_rsdec_final_eco1 := flow/outline.tcl
 
+# ECO levels start from the routed layout of a release 1.0 level.
+eco_from_rsdec_eco1       := rsdec
+eco_from_rsdec_final_eco1 := rsdec_final
+
 DESIGN    := $(design_$(LEVEL))
+ECO_FROM  := $(eco_from_$(LEVEL))
 OUTLINE   := $(outline_$(LEVEL))
 OUT       := $(BUILD)/$(LEVEL)
 json_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
@@ -45,13 +50,13 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(1) stage script, $(2) stage name
+# $(1) stage script, $(2) stage name, $(3) more environment
 define layout
 	@mkdir -p $(OUT)/logs $(OUT)/reports
-	STAGE_DIR=$(OUT) SDC_FILES="$(SDC_FILES)" NETLIST=$(OUT)/1_synth.v OUTLINE=$(OUTLINE) \
+	STAGE_DIR=$(OUT) SDC_FILES="$(SDC_FILES)" NETLIST=$(OUT)/1_synth.v OUTLINE=$(OUTLINE) $(3) \
 	  $(call LAYOUT,$(1),$(2)) > $(OUT)/logs/$(2).log 2>&1 \
 	  || { grep -v PPL-0070 $(OUT)/logs/$(2).log | tail -30; exit 1; }
-	@grep -h '^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:' $(OUT)/logs/$(2).log || true
+	@grep -h '^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:\|^eco' $(OUT)/logs/$(2).log || true
 endef
 
 FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl
@@ -72,6 +77,7 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.sum
 	  $(SYNTHESIZE) > $(OUT)/logs/1_synth.log 2>&1 || { tail -30 $(OUT)/logs/1_synth.log; exit 1; }
 	@grep -h 'cells, .* registers' $(OUT)/logs/1_synth.log || true
 
+ifeq ($(ECO_FROM),)
 $(OUT)/2_floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FLOW_SETUP) $(OUTLINE) FORCE
 	$(digest)
 
@@ -102,6 +108,7 @@ $(OUT)/6_final.sum: $(OUT)/5_route.odb flow/eco.tcl $(FLOW_SETUP) FORCE
 
 $(OUT)/6_final.def: $(OUT)/6_final.sum
 	$(call layout,eco,6_final)
+endif
 
 $(OUT)/6_final.gds: $(OUT)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(OUT)/logs/6_final_gds.log 2>&1

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# rsdec_eco1.toml  Sign-off configuration of the base revision
+# rsdec_eco1.toml  Sign-off configuration of the base revision with the check reserve
 # ---------------------------------------------------------------------------
 include = "signoff/rsdec_eco1.limits.toml"
 design  = "designs/rsdec_eco1.json"
@@ -12,6 +12,19 @@ build = "build"
 synth = "$build/rsdec_eco1/1_synth.v"
 def   = "$build/rsdec_eco1/6_final.def"
 gds   = "$build/rsdec_eco1/6_final.gds"
+
+# The ECO keeps the pins, the outline and every placed cell of release 1.0.
+# The cells under except are those that flow/eco_reserve.tcl removes, as
+# listed in its build/LEVEL/eco/removed.txt.
+[frozen]
+start  = "$build/rsdec/6_final.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+except = [
+  "_31170_", "_31171_", "_31172_", "_31173_", "_31174_", "_31175_", "_31176_", "_31177_",
+  "_31178_", "_31180_", "_31181_", "_31182_", "_31185_", "_31188_", "_31189_", "_31190_",
+  "_55535_", "_55536_", "rebuffer12206",
+]
+reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 
 # ---------------------------------------------------------------------------
 # Kit views
@@ -104,11 +117,12 @@ reason = "held constant in each mode by the tester"
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
-# The patterns name write data bits 1 to 3 and 8 to 31.
+# The patterns name write data bits 1 to 3 and 12 to 31.
 [[allow]]
 what   = "unread_input"
-names  = ["apb_wdata[1*]", "apb_wdata[2*]", "apb_wdata[3*]", "apb_wdata[8]", "apb_wdata[9]"]
-reason = "CONTROL stores write data bits 0 and 7:4 only, and the other registers are read-only"
+names  = ["apb_wdata[1]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]",
+          "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[2*]", "apb_wdata[3*]"]
+reason = "CONTROL stores write data bits 0, 7:4 and 11:8 only, and the other registers are read-only"
 
 # ---------------------------------------------------------------------------
 # Scan

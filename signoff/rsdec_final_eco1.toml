@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# rsdec_final_eco1.toml  Sign-off configuration of the final revision
+# rsdec_final_eco1.toml  Sign-off configuration of the final revision with the check reserve
 # ---------------------------------------------------------------------------
 include = "signoff/rsdec_final_eco1.limits.toml"
 design  = "designs/rsdec_final_eco1.json"
@@ -13,11 +13,18 @@ synth = "$build/rsdec_final_eco1/1_synth.v"
 def   = "$build/rsdec_final_eco1/6_final.def"
 gds   = "$build/rsdec_final_eco1/6_final.gds"
 
-# The final revision replaces the base one in the same place of the chip.
+# The ECO keeps the pins, the outline and every placed cell of release 1.0.
+# The cells under except are those that flow/eco_reserve.tcl removes, as
+# listed in its build/LEVEL/eco/removed.txt.
 [frozen]
-start  = "$build/rsdec/6_final.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "either revision must fit the chip's floorplan unchanged, so the pins and the outline are those of the base revision's routed layout"
+start  = "$build/rsdec_final/6_final.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+except = [
+  "_30265_", "_30268_", "_30269_", "_30270_", "_30271_", "_30272_", "_30273_", "_30274_",
+  "_30275_", "_30276_", "_30277_", "_30278_", "_30279_", "_30280_", "_30281_", "_30282_",
+  "_55786_",
+]
+reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 
 # ---------------------------------------------------------------------------
 # Kit views
@@ -110,11 +117,12 @@ reason = "held constant in each mode by the tester"
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
-# The patterns name write data bits 1 to 3 and 8 to 31.
+# The patterns name write data bits 1 to 3 and 12 to 31.
 [[allow]]
 what   = "unread_input"
-names  = ["apb_wdata[1*]", "apb_wdata[2*]", "apb_wdata[3*]", "apb_wdata[8]", "apb_wdata[9]"]
-reason = "CONTROL stores write data bits 0 and 7:4 only, and the other registers are read-only"
+names  = ["apb_wdata[1]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]",
+          "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[2*]", "apb_wdata[3*]"]
+reason = "CONTROL stores write data bits 0, 7:4 and 11:8 only, and the other registers are read-only"
 
 # ---------------------------------------------------------------------------
 # Scan
