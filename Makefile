@@ -4,7 +4,9 @@
 
 BUILD      ?= build
 LEVEL      ?= rsdec
-LEVELS     := rsdec rsdec_final
+BASE_LEVELS := rsdec rsdec_final
+ECO_LEVELS  := rsdec_eco1 rsdec_final_eco1
+LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS)
 PYTHON_EXE ?= python3
 MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
@@ -144,9 +146,12 @@ $(OUT)/equiv/report.json: $(OUT)/3_place.odb $(RTL_FILES) tools/tools.mk tools/r
 early: $(OUT)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(OUT)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 
-# Outline, utilization, keep-outs, pins, macros, scan chains and layers
-check-floorplan: $(OUT)/3_place.odb $(OUTLINE)
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(OUT)/3_place.def \
+# Outline, utilization, keep-outs, pins, macros, scan chains and layers, on the
+# placed layout or, for an ECO level, on its routed one
+FLOORPLAN_DEF := $(if $(ECO_FROM),$(OUT)/6_final.def,$(OUT)/3_place.def)
+
+check-floorplan: $(FLOORPLAN_DEF) $(OUTLINE)
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_DEF) \
 	  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def
 
 # ---------------------------------------------------------------------------
@@ -158,15 +163,19 @@ vectors:
 bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
 
-# Every level from its RTL to GDS, the whole sign-off run of both levels side by
-# side, the own checks, and the hand-off views with their read-back. Each
-# level's verdict is kept in its log.
+# Every level from its RTL to GDS, the ECO levels from the routed layouts of
+# release 1.0, the whole sign-off run of two levels at a time, the own checks,
+# and the hand-off views with their read-back. Each level's verdict is kept in
+# its log.
 SIGNOFF_JOBS ?= 7
 
 signoff:
-	$(MAKE) -j 2 $(addprefix flow-,$(LEVELS))
+	$(MAKE) -j 2 $(addprefix flow-,$(BASE_LEVELS))
+	$(MAKE) eco-src
+	$(MAKE) -j 2 $(addprefix flow-,$(ECO_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan || exit 1; done
-	$(MAKE) -j 2 $(addprefix signoff-,$(LEVELS))
+	$(MAKE) -j 2 $(addprefix signoff-,$(BASE_LEVELS))
+	$(MAKE) -j 2 $(addprefix signoff-,$(ECO_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks check-negatives || exit 1; done
 	$(MAKE) views views-check
 
@@ -181,16 +190,21 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The bench of both revisions with their mutants, coverage of the base one, then the
-# flow of each level through placement with its floorplan check, equivalence and early
-# sign-off.
+# The bench of both revisions with their mutants, coverage of the base one, the
+# bench of both ECO levels, then the flow of each release 1.0 level through
+# placement with its floorplan check, equivalence and early sign-off.
+CI_ECO_CHECKS ?= ,mutants
 ci:
 	signoff run signoff/rsdec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rsdec.ci
 	signoff run signoff/rsdec_final.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec_final.ci
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
+	$(MAKE) eco-src
+	for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench$(CI_ECO_CHECKS) --out $(BUILD)/signoff/$$level.ci \
+	  || exit 1; done
+	for level in $(BASE_LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
 
 clean:
-	rm -rf $(BUILD)/rsdec $(BUILD)/rsdec_final $(BUILD)/signoff
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/eco $(BUILD)/signoff
 
 FORCE:
 

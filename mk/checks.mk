@@ -38,8 +38,10 @@ check_corners := --corner slow $(call check_liberty,slow_1p08V_125C,slow_1p08V_1
                  --corner fast $(call check_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
 
 # First codeword of each level's latency vectors
-check_codeword_rsdec       := tests/cases/latency.in.hex
-check_codeword_rsdec_final := tests/cases/final_latency.in.hex
+check_codeword_rsdec            := tests/cases/latency.in.hex
+check_codeword_rsdec_final      := tests/cases/final_latency.in.hex
+check_codeword_rsdec_eco1       := tests/cases/latency.in.hex
+check_codeword_rsdec_final_eco1 := tests/cases/final_latency.in.hex
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -80,8 +82,13 @@ break_input   := python3 scripts/break_input.py
 
 # Macro moved by one site: the final revision is held to the base layout,
 # the base one to the rows that abut its halos.
-negative_macro_rsdec       := FAIL  no row reaches into a halo
-negative_macro_rsdec_final := FAIL  macros placed as in the base revision
+negative_macro_rsdec            := FAIL  no row reaches into a halo
+negative_macro_rsdec_final      := FAIL  macros placed as in the base revision
+negative_macro_rsdec_eco1       := FAIL  macros placed as in the base revision
+negative_macro_rsdec_final_eco1 := FAIL  macros placed as in the base revision
+
+# The output unit's RTL, from release 1.0 or from the ECO's copy
+negative_output_rtl := $(filter %rtl/rsdec_output.sv,$(RTL_FILES))
 
 # $(1) case, $(2) expected line, $(3) check command
 define expect_failure
@@ -103,24 +110,25 @@ negative_floorplan = python3 scripts/check_floorplan.py --level $(LEVEL) --def $
 check-negatives:
 	@rm -rf $(NEGATIVE_OUT)
 	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,floorplan_macro floorplan_pin floorplan_layer floorplan_chain \
-	  scan_cut scan_swap scan_enable scan_last reset_netlist reset_rtl/rtl clock_cut)
+	  scan_cut scan_swap scan_enable scan_last reset_netlist clock_cut \
+	  $(dir $(NEGATIVE_OUT)/reset_rtl/$(negative_output_rtl)))
 
-	@$(break_input) --input $(OUT)/3_place.def --out $(NEGATIVE_OUT)/floorplan_macro/3_place.def \
+	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/floorplan_macro/3_place.def \
 	  move-macro --wrapper u_list_0 --sites 1
 	$(call expect_failure,floorplan_macro,$(negative_macro_$(LEVEL)),\
 	  $(call negative_floorplan,$(NEGATIVE_OUT)/floorplan_macro/3_place.def))
 
-	@$(break_input) --input $(OUT)/3_place.def --out $(NEGATIVE_OUT)/floorplan_pin/3_place.def \
+	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/floorplan_pin/3_place.def \
 	  move-pin --pin 'pt_out_data[0]' --side west
 	$(call expect_failure,floorplan_pin,FAIL  every signal pin is on its side.*pt_out_data\[0\],\
 	  $(call negative_floorplan,$(NEGATIVE_OUT)/floorplan_pin/3_place.def))
 
-	@$(break_input) --input $(OUT)/3_place.def --out $(NEGATIVE_OUT)/floorplan_layer/3_place.def \
+	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/floorplan_layer/3_place.def \
 	  pin-layer --pin 'in_data[0]' --layer TopMetal1
 	$(call expect_failure,floorplan_layer,FAIL  every signal pin is on its side.*in_data\[0\],\
 	  $(call negative_floorplan,$(NEGATIVE_OUT)/floorplan_layer/3_place.def))
 
-	@$(break_input) --input $(OUT)/3_place.def --out $(NEGATIVE_OUT)/floorplan_chain/3_place.def \
+	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/floorplan_chain/3_place.def \
 	  cut-net --instance '$(negative_flop)' --pin SCD
 	$(call expect_failure,floorplan_chain,FAIL  chain [0-7] runs from scan_in,\
 	  $(call negative_floorplan,$(NEGATIVE_OUT)/floorplan_chain/3_place.def))
@@ -154,7 +162,7 @@ check-negatives:
 
 	@cp --parents $(RTL_FILES) $(NEGATIVE_OUT)/reset_rtl
 	@cp $(DESIGN) $(NEGATIVE_OUT)/reset_rtl/design.json
-	@$(break_input) --input rtl/rsdec_output.sv --out $(NEGATIVE_OUT)/reset_rtl/rtl/rsdec_output.sv \
+	@$(break_input) --input $(negative_output_rtl) --out $(NEGATIVE_OUT)/reset_rtl/$(negative_output_rtl) \
 	  drop-line --pattern "^ *out_valid *<= 1'b0;"
 	$(call expect_failure,reset_rtl,out_valid is x at [0-9]+ ps. power-on,\
 	  python3 scripts/reset_x.py --design $(NEGATIVE_OUT)/reset_rtl/design.json --root $(NEGATIVE_OUT)/reset_rtl \

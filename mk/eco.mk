@@ -55,3 +55,41 @@ $(OUT)/6_final.sum: $(ECO_START)/6_final.odb $(OUT)/eco/edits.tcl flow/eco_reser
 $(OUT)/6_final.def: $(OUT)/6_final.sum
 	$(call layout,eco_reserve,6_final,ECO_START_DB=$(ECO_START)/6_final.odb $(ECO_LAYOUT_ENV))
 endif
+
+# ---------------------------------------------------------------------------
+# ECO record
+# ---------------------------------------------------------------------------
+.PHONY: eco-report
+
+eco-report: $(OUT)/eco/changes.txt $(OUT)/eco/region.png
+
+$(OUT)/eco/changes.txt: $(ECO_START)/6_final.def $(OUT)/6_final.def scripts/eco_changes.py
+	python3 scripts/eco_changes.py --start $(ECO_START)/6_final.def --final $(OUT)/6_final.def \
+	  --added $(OUT)/eco/added.txt > $@
+
+$(OUT)/eco/region.png: $(OUT)/eco/changes.txt scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(OUT)/6_final.def CELLS=$(OUT)/eco/added.txt IMAGE=$@ \
+	  openroad -gui -no_splash -exit scripts/eco_picture.tcl > $(OUT)/logs/eco_picture.log 2>&1
+
+doc/eco_region.png: $(BUILD)/rsdec_eco1/eco/region.png
+	convert $< -resize 1000x -colors 64 $@
+
+# Slack at the new and changed registers' data pins and at the memory enable
+# of the list port, before and after the ECO, on sign-off's parasitics
+eco_slack_run = CORNER=$(2) DEF=$(1)/6_final.def SPEF=$(BUILD)/signoff/$(notdir $(1))/parasitics/$(2).spef \
+  SDC_FILES="$(SDC_FILES)" PINS=eco/endpoints.txt OUT=$@ openroad -no_splash -exit scripts/eco_endpoints.tcl \
+  > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+eco-report: $(OUT)/eco/slack.txt
+
+$(OUT)/eco/slack_start_%.txt: $(ECO_START)/6_final.def scripts/eco_endpoints.tcl eco/endpoints.txt
+	$(call eco_slack_run,$(ECO_START),$*)
+
+$(OUT)/eco/slack_eco_%.txt: $(OUT)/6_final.def scripts/eco_endpoints.tcl eco/endpoints.txt
+	$(call eco_slack_run,$(OUT),$*)
+
+$(OUT)/eco/slack.txt: $(foreach side,start eco,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
+    $(OUT)/eco/slack_$(side)_$(corner).txt)) scripts/eco_slack.py
+	python3 scripts/eco_slack.py --start-slow $(OUT)/eco/slack_start_slow_1p08V_125C.txt \
+	  --start-fast $(OUT)/eco/slack_start_fast_1p32V_m40C.txt --eco-slow $(OUT)/eco/slack_eco_slow_1p08V_125C.txt \
+	  --eco-fast $(OUT)/eco/slack_eco_fast_1p32V_m40C.txt > $@

@@ -13,7 +13,8 @@ import sys
 # Targets
 # ---------------------------------------------------------------------------
 DIE_ASPECT       = 2.0
-UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60)}
+UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60),
+                    "rsdec_eco1": (0.49, 0.51), "rsdec_final_eco1": (0.45, 0.60)}
 PLACED_MAX       = 0.62
 SET_IN           = 120.0
 HALO             = 40.0
@@ -131,7 +132,8 @@ def read_def(path):
     design["nets"] = {}
     for entry in statements(sections["NETS"]):
         name = clean(entry.split()[1])
-        design["nets"][name] = [(clean(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+        connections = entry.split("+ ROUTED")[0].split("+ USE")[0]
+        design["nets"][name] = [(clean(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
 
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+) [1-9]\d*", sections["SPECIALNETS"]))
 
@@ -217,7 +219,7 @@ def check_outline(report, design):
 def check_utilization(report, design, sizes, level, netlist):
     row_area = sum(length * sizes["sg13g2_inv_1"][1] for _, _, length in design["rows"])
     placed = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values()
-                 if master.startswith("sg13g2_") and not master.startswith("sg13g2_fill"))
+                 if master.startswith("sg13g2_") and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     low, high = UTILIZATION[level]
     if netlist:
         area, _ = netlist_area(netlist, sizes)

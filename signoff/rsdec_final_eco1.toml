@@ -26,6 +26,23 @@ except = [
 ]
 reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 
+# Size of the ECO, with the bounds that doc/plan.rst section 13 derives
+[[goal]]
+figure = "cells_added"
+max    = 450
+
+[[goal]]
+figure = "cells_removed"
+max    = 25
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1100
+
 # ---------------------------------------------------------------------------
 # Kit views
 # ---------------------------------------------------------------------------
