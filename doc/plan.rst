@@ -829,3 +829,102 @@ model, which decodes with the same f0 rules. Sign-off of the final level holds t
 latency figure to 40 + 240/P (``signoff/rsdec_final.limits.toml``). The final-revision
 cases are tabulated, with the set and codeword that covers each, in
 ``tests/cases/final_coverage.txt``, which is generated from the model.
+
+13 Check reserve (release 1.1)
+==============================
+
+13.1 Function
+-------------
+
+Release 1.0 accepts a candidate that uses every check symbol (2L + E = 16). Such a
+candidate has no check left over, so a 16-erasure trial can pass the distance test on
+another codeword, and in the final revision 16 certain erasures with one more wrong
+symbol are decoded to another codeword and reported as decoded. Release 1.1 lets the
+system trade decoding reach for fewer miscorrections with the CONTROL field
+``check_reserve`` R in bits [11:8], reset 0. A candidate is accepted only when, beyond
+the checks of section 3.3, 2L + E <= 16 - R.
+
+Since 2L + E = 16 - k for the array's final k, the rule is k >= R, which belongs to check
+(a). A trial that fails it is rejected in the sequencer and never costs the Chien unit a
+scan. With R = 0 the decoder is release 1.0. With R >= 1 no 16-erasure trial is
+accepted, so the base revision never accepts trial 8, and a final-revision codeword with
+f0 > 16 - R is not decoded (status as for any codeword that is not decoded, erasures
+field f0). When E is even, 2L + E is even, so an odd R acts as the next even value. The
+base revision always has even E.
+
+R takes effect as ``last_trial`` does. The APB side stores it, the configuration
+transfer carries it, the core applies it at a codeword boundary, and each codeword takes
+the value in force when its context opens and keeps it through all of its trials.
+Release 1.0 ignored writes to CONTROL[11:8]. Release 1.1 stores them, so a driver that
+writes ones there sets a reserve (interface document, section 6.4).
+
+13.2 Logic
+----------
+
+The reserve is folded into the flag that the sequencer already registers from k after
+every array step. "k after the step is negative" becomes "k after the step is below the
+context's R". The state machine, the trial queue, the locator unit and their clock gates
+keep their cones, because they read only that flag. The ECO adds the registers of the
+next table.
+
+============================  ======  =====  ==============================================
+register                      clock   flops  contents
+============================  ======  =====  ==============================================
+``u_apb.wdata_reserve_q``     pclk    4      write data bits [11:8], port register
+``u_apb.control_reserve``     pclk    4      CONTROL[11:8]
+``u_apb.config_hold[8:5]``    pclk    4      R in the configuration holding register
+``u_core_regs.pending_value`` clk     4      R received, bits [8:5]
+``u_core_regs.check_reserve`` clk     4      R applied at a codeword boundary
+``u_sequencer.ctx_reserve``   clk     8      R of each of the two saved contexts
+============================  ======  =====  ==============================================
+
+These are 12 flops on ``pclk`` and 16 on ``clk``, as the estimate of the specification
+gives. Five registers of release 1.0 change their next state: the check flag
+``u_sequencer.check_negative`` and the read data bits ``u_apb.apb_rdata[11:8]``, which now
+return R when CONTROL is read. The read-back bits were left out of the specification's
+list of changed registers. Every other register keeps its next-state function, which
+sign-off's equivalence check proves against the synthesized patched copy.
+
+13.3 ECO
+--------
+
+Release 1.0's RTL, bench, model, constraints and flow stay unchanged, and make still
+rebuilds both of its layouts. The change is a set of patches (``eco/rtl.patch``,
+``eco/model.patch``, ``eco/tb.patch``) that ``make eco-src`` applies to a copy under the
+build folder. Each ECO level synthesizes the copy with the flow's own script, and
+``flow/eco_reserve.tcl`` then edits release 1.0's routed database of the same revision:
+
+1. ``scripts/eco_cone.py`` walks back from the data pins of the new and changed
+   registers through the patched netlist until it meets a register of release 1.0, a
+   port or a macro pin, and lists the gates on the way. Registers match by name. Gate and
+   net names do not, so the gates are copied, not looked up.
+2. The copied gates and the new registers are created as scan flops, and the changed
+   registers are moved onto their new next-state nets. The gates that no longer drive a
+   load are removed, back along their inputs.
+3. Every cell of the start layout is locked. The new cells start at the mean place of
+   the cells they connect to and are then legalized, with fill giving way.
+4. A new register takes its clock, reset and scan enable from the nets of a register of
+   release 1.0 on the same clock and reset. Where such a net already holds eight loads,
+   the cells' fanout limit, its buffer or inverter is cloned beside the new register
+   onto the net ahead of it.
+5. The new registers of each unit are spliced into the nearest link between two
+   registers of a chain of their own clock, so no chain gains or loses an end.
+6. The touched nets are routed again, timing is repaired on extracted wires with the
+   flow's margins, and the gaps are filled.
+
+Sign-off holds each ECO level to the routed DEF of its release 1.0 level with
+``[frozen]``, keeping pins, pin order, outline and placement. The gates removed in step
+2 are listed under ``except``. The size of the ECO is bounded by goals, which are derived
+from the patch and from a trial run of the ECO on commit 4c89e47, as follows.
+
+==================  =====  ================================================================
+figure              bound  derivation
+==================  =====  ================================================================
+``cells_added``     450    copied gates and registers, 264 at most, clones 21 at most, and
+                           room for 1.5 times the trial's largest repair (95 cells)
+``cells_removed``   25     the gates that read only the changed registers' old cones,
+                           19 and 17, with room for a different synthesis of those cones
+``cells_moved``     0      every cell of release 1.0 is locked
+``nets_rerouted``   1,100  1.5 times the trial's largest count (705), since the router
+                           also moves neighbouring nets and clock branches
+==================  =====  ================================================================

@@ -111,7 +111,7 @@ check-negatives:
 	@rm -rf $(NEGATIVE_OUT)
 	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,floorplan_macro floorplan_pin floorplan_layer floorplan_chain \
 	  scan_cut scan_swap scan_enable scan_last reset_netlist clock_cut \
-	  $(dir $(NEGATIVE_OUT)/reset_rtl/$(negative_output_rtl)))
+	  $(dir reset_rtl/$(negative_output_rtl)))
 
 	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/floorplan_macro/3_place.def \
 	  move-macro --wrapper u_list_0 --sites 1

@@ -31,7 +31,11 @@ foreach pattern [split [string trim [read [open $::env(PINS)]]] \n] {
     set line [format "%-58s" $name]
     foreach delay {max min} {
       set path [find_timing_paths -to $pin -path_delay $delay]
-      append line [expr {$path eq "" ? "         -" : [format "  %8.3f" [get_property [lindex $path 0] slack]]}]
+      if {$path eq ""} {
+        append line "         -"
+      } else {
+        append line [format "  %8.3f" [get_property [lindex $path 0] slack]]
+      }
     }
     puts $out $line
   }
