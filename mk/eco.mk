@@ -27,3 +27,13 @@ $(ECO_SRC)/applied: $(BUILD)/eco/src.sum
 
 # The patched RTL files of an ECO level come from the copy.
 $(filter $(ECO_SRC)/%,$(RTL_FILES)): $(ECO_SRC)/applied
+
+# ---------------------------------------------------------------------------
+# Vectors
+# ---------------------------------------------------------------------------
+# The reserve sets come from the patched model in the copy, so that release
+# 1.0's generator and tests/cases stay as they are.
+.PHONY: eco-vectors
+
+eco-vectors: $(ECO_SRC)/applied
+	python3 $(ECO_SRC)/model/gen_vectors.py --reserve eco/cases
