@@ -83,11 +83,11 @@
       "+test=gaps",
       "+test=resets",
       "+test=apb",
-      "+test=passthrough",
       "+test=stalls",
       "+test=bypass",
       "+test=workload",
-      "+test=latency"
+      "+test=passthrough,latency",
+      "+test=reserve"
     ]
   },
   "spec": "doc/plan.rst",
