@@ -11,6 +11,11 @@ have the same ports in the same places. Every input is registered in the first c
 after it arrives, and every output comes from a flop. The code, the trials and the
 decoding rules are defined in the specification (plan), sections 2 and 3.
 
+The document covers release 1.0 (levels ``rsdec`` and ``rsdec_final``) and release 1.1
+(levels ``rsdec_eco1`` and ``rsdec_final_eco1``). Release 1.1 adds the CONTROL field
+``check_reserve`` (section 6.4) and changes nothing else at the ports. Text marked
+release 1.1 does not apply to release 1.0, in which ``check_reserve`` is 0.
+
 2 Ports
 =======
 
@@ -149,6 +154,22 @@ its error value e_j, a bitwise exclusive or (specification, section 3.4). With
 ``correct_enable`` = 0 the data leave unchanged and the status word is the same as with
 correction.
 
+3.5 First-trial latency
+-----------------------
+
+The latency is counted in rising edges of ``clk`` from the edge that transfers the last
+input beat of a codeword to the first edge at which ``out_valid`` is 1 for it, with
+``out_ready`` held at 1. It is given here for a codeword that reaches an idle decoder (no
+codeword ahead of it in the block), is accepted at trial 0 and has no certain erasure
+(f0 = 0), at P = 8.
+
+Such a codeword leaves after exactly 55 + S cycles. The Chien unit tests the eight
+positions 8g to 8g + 7 in one scan cycle and passes two roots per cycle to the Forney
+stage, so a group g that holds n >= 3 changed symbols stalls the scan for ceil(n / 2) - 1
+cycles, and S is the sum over the 30 groups. A codeword with at most two changed symbols
+in every group therefore leaves after 55 cycles, and one with eight changed symbols in
+one group after 58. The check reserve does not change the latency (release 1.1).
+
 4 Status word
 =============
 
@@ -168,7 +189,9 @@ bits        field            decoded                     not decoded            
 ==========  ===============  ==========================  ========================  ========================
 
 In the base revision f0 is always 0. A codeword is not decoded when no trial's candidate
-is accepted, when ``last_trial`` stops the trials first, or when f0 is above 16.
+is accepted, when ``last_trial`` stops the trials first, or when f0 is above 16. In
+release 1.1 a candidate must also leave the checks that ``check_reserve`` asks for
+(section 6.4).
 
 5 Pass-through
 ==============
@@ -205,7 +228,8 @@ address  register     access  reset value         contents
 =======  ===========  ======  ==================  ===============================================
 0x00     ID           RO      0x5244_0008 base,   {16'h5244, 7'd0, FINAL, ROOTS_PER_CYCLE[7:0]}
                               0x5244_0108 final
-0x04     CONTROL      RW      0x0000_0081         ``correct_enable``, ``last_trial``
+0x04     CONTROL      RW      0x0000_0081         ``correct_enable``, ``last_trial``,
+                                                  ``check_reserve`` (release 1.1)
 0x08     STATUS       RO      0x0000_0002 or      ``core_ready``, ``config_pending``
                               0x0000_0003
 0x10     DECODED      RO      0 after ``rst_n``   codewords decoded
@@ -216,15 +240,20 @@ address  register     access  reset value         contents
 
 The ID value is given for P = 8. The fields of CONTROL and STATUS are given in the next
 table. Bits that are not listed read as 0, and writes to them are ignored.
+``check_reserve`` is a field of release 1.1 only. Release 1.0 ignores writes to
+CONTROL[11:8] and reads them as 0, while release 1.1 stores them, so a driver written
+for release 1.0 that writes ones there sets a reserve. A write of 0xFFFF_FFFF reads back
+as 0x0000_0FF1 in release 1.1 and 0x0000_00F1 in release 1.0.
 
-============  =====  ===================  =====  ==================================================
-register      bits   field                reset  meaning
-============  =====  ===================  =====  ==================================================
-CONTROL       [0]    ``correct_enable``   1      1 applies the corrections, 0 is detect only
-CONTROL       [7:4]  ``last_trial``       8      highest trial index run, 9 to 15 act as 8
-STATUS        [0]    ``core_ready``       core   the core is out of reset and configured
-STATUS        [1]    ``config_pending``   1      a configuration transfer is due or in flight
-============  =====  ===================  =====  ==================================================
+============  ======  ===================  =====  ==================================================
+register      bits    field                reset  meaning
+============  ======  ===================  =====  ==================================================
+CONTROL       [0]     ``correct_enable``   1      1 applies the corrections, 0 is detect only
+CONTROL       [7:4]   ``last_trial``       8      highest trial index run, 9 to 15 act as 8
+CONTROL       [11:8]  ``check_reserve``    0      checks left unused, R (release 1.1, section 6.4)
+STATUS        [0]     ``core_ready``       core   the core is out of reset and configured
+STATUS        [1]     ``config_pending``   1      a configuration transfer is due or in flight
+============  ======  ===================  =====  ==================================================
 
 ``core_ready`` follows the core through a synchronizer and is not set by ``presetn``.
 ``config_pending`` is 1 from a write to CONTROL, from the release of ``presetn`` and
@@ -268,6 +297,37 @@ Every counter read takes a new snapshot of all four counters at one ``clk`` edge
 the setup cycle of the read and its completion, and returns the requested counter from
 it. Reads of two counters therefore come from two snapshots.
 
+6.4 Check reserve (release 1.1)
+-------------------------------
+
+A trial's candidate has 2L + E = 16 - k, where L is the degree of its error locator, E
+its erasures and k the final value of the array's k. With ``check_reserve`` = R a
+candidate is accepted only if, beyond the checks of release 1.0, 2L + E <= 16 - R, so
+that R check equations stay unused to detect a wrong candidate. A trial that fails this
+is rejected like any other and the next trial runs. With R = 0 the decoder behaves
+exactly as in release 1.0.
+
+Both sides of the comparison have the parity of E, so with E even an odd R acts as the
+next even value (R = 1 admits at most 14, as R = 2 does). The base revision always has E
+even. The effect of R >= 1 on the trials of 16 erasures is listed in the next table.
+
+=========================================  ================================================
+case                                       outcome with R >= 1
+=========================================  ================================================
+base revision, trial 8 (16 erasures)       never accepted, so a codeword that release 1.0
+                                           takes at trial 8 is not decoded
+final revision, f0 > 16 - R                not decoded, with the status of any codeword
+                                           that is not decoded (erasures field f0, or 17
+                                           above 16)
+final revision, last trial of an odd f0    never accepted, since it erases 16
+=========================================  ================================================
+
+The field takes effect as ``last_trial`` does. It travels with the other fields in the
+configuration transfer (section 8.3), and a codeword takes the value in force when its
+decoding opens, which is also when it takes ``last_trial``. A codeword that is being
+decoded when a new value arrives, for example one running all nine trials, keeps the
+value of its open, while a codeword opened after the change uses the new one.
+
 7 Resets
 ========
 
@@ -296,6 +356,13 @@ reset         while asserted                                after release
 
 An access or a beat that is offered in the first cycle after a release waits until the
 domain is ready, as ``apb_ready`` or ``in_ready`` shows, and is then served normally.
+
+In release 1.1 the check reserve follows the same rules. After ``rst_n`` alone the
+transfer that the core requests carries the whole of CONTROL, ``check_reserve``
+included, so every codeword accepted after ``in_ready`` rises uses the programmed R and
+CONTROL reads it back unchanged. After ``presetn`` alone CONTROL reads 0x0000_0081, so
+R returns to 0, and the core takes that at its next codeword boundary. A codeword inside
+the block at that time may use the earlier R or 0.
 
 8 Shared resources and simultaneous requests
 ============================================
@@ -333,11 +400,12 @@ A write and a read of the same address therefore never meet in one cycle.
 --------------------------
 
 A new configuration is applied at a codeword boundary. Every codeword whose ``in_sop``
-is accepted after ``config_pending`` has returned to 0 uses the new value of both
-fields. A codeword already inside the block may use the old or the new value of each
-field, and the two fields may differ for it, but a field never changes while one
-codeword is being decoded or leaving. The cases in which requests meet are listed in the
-next table.
+is accepted after ``config_pending`` has returned to 0 uses the new value of every
+field. A codeword already inside the block may use the old or the new value of each
+field, and the fields may differ for it, but a field never changes while one codeword
+is being decoded or leaving. ``last_trial`` and ``check_reserve`` (release 1.1) are
+taken together when the codeword's decoding opens, so they always come from one
+configuration. The cases in which requests meet are listed in the next table.
 
 =============================================  ================================================
 case                                           outcome
