@@ -31,6 +31,16 @@ $(ECO_SRC)/applied: $(BUILD)/eco/src.sum
 $(filter $(ECO_SRC)/%,$(RTL_FILES)): $(ECO_SRC)/applied
 
 # ---------------------------------------------------------------------------
+# Vectors
+# ---------------------------------------------------------------------------
+# The reserve sets come from the patched model in the copy, so that release
+# 1.0's generator and tests/cases stay as they are.
+.PHONY: eco-vectors
+
+eco-vectors: $(ECO_SRC)/applied
+	python3 $(ECO_SRC)/model/gen_vectors.py --reserve eco/cases
+
+# ---------------------------------------------------------------------------
 # ECO layout
 # ---------------------------------------------------------------------------
 # The cones of the new and changed registers come from the level's own
