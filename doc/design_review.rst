@@ -182,3 +182,79 @@ The findings of the second review are listed in the next table.
      - Framing rules define one 60-beat codeword with a framing error for each case,
        discard beats before a start mark, and wait for a start mark after a reset.
      - ``test=framing``, ``test=resets``
+
+4 Check reserve review
+======================
+
+The check reserve of release 1.1 (plan, section 13) was reviewed in one pass against
+the requirements, the plan and the interface of release 1.0, for ordinary operation,
+limits and mode changes, and budgets. The acceptance rule held in every case worked
+(R = 0, 1, 2, 8 and 15 with f0 = 1, 6, 15 and 16). The findings are listed in the next
+table. The bench runs named here run on the ECO levels ``rsdec_eco1`` and
+``rsdec_final_eco1``, whose bench is the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The register-map run writes 0xFFFF_FFFF to CONTROL and expects 0x0000_00F1,
+       then writes 0x0000_0A5E and expects 0x0000_0050. With the field in bits [11:8]
+       it reads 0x0000_0FF1 and 0x0000_0A50, so the release 1.0 bench does not pass
+       unchanged, and a driver of release 1.0 that writes ones to the ignored bits now
+       sets a reserve.
+     - medium
+     - The exception is named. The patched bench has the new mask and read value, and
+       the interface says that bits [11:8] are now stored.
+     - ``test=apb`` on the ECO levels, interface document section 6
+   * - E2
+     - A new compare 2L + E <= limit on the check after the registered flags changes the
+       next-state cones of the sequencer state, the trial queue and, through its clock
+       gates, 2 x 279 entry flops whose cones hold the 17 multipliers of Psi
+       formation: thousands of copied cells, placed with the rest frozen, on paths that
+       had failed before repair at the first placement.
+     - medium
+     - R is folded into the flag registered from k after each step (k < R in place of
+       k < 0), so only that flag, the CONTROL read-back bits and the new registers
+       change.
+     - cone list and cells added in ``runs/r08_eco_reserve.rst``, the goals of the
+       frozen check, sign-off slack and equivalence on the ECO levels
+   * - E3
+     - In the base revision E = 2t and k is even, so 2L + E is even. R = 1 admits at
+       most 14, as R = 2 does, and cases at exactly 16 - R or one above cannot be made
+       for five of the ten pairs of R and revision.
+     - low
+     - Boundary cases lie at the largest reachable 2L + E not above 16 - R and at the
+       next reachable value above it. An odd R acts as the next even value when E is
+       even, which the interface states.
+     - ``test=reserve``, with the cases listed in ``eco/cases/reserve_coverage.txt``
+   * - E4
+     - The write data bits [11:8] need a port register of their own, and the core needs
+       a pending and an applied copy, so the ECO adds 12 flops on ``pclk`` and 16 on
+       ``clk``, not 8 and 14.
+     - low
+     - The estimate is restated.
+     - register count of the ECO in ``runs/r08_eco_reserve.rst``
+   * - E5
+     - The router also moves neighbouring nets and clock branches, and the ECO stage
+       runs a whole detailed route, so a bound on rerouted nets taken from the touched
+       nets fails.
+     - low
+     - The bound on rerouted nets is taken from a trial run of the ECO, and the reason
+       is recorded.
+     - goal on ``nets_rerouted`` (plan, section 13.3)
+
+The pass also found these sound: k >= R keeps R check equations unused, R = 0 is release
+1.0, 16-erasure trials are rejected for R >= 1 (base trial 8, final f0 = 16 and the last
+trial of an odd f0), f0 > 16 - R leaves the codeword not decoded with f0 reported, the
+capture of R when a context opens with the trial started from the hold register,
+speculative trials with their own context's R, a write during a nine-trial decode
+applied at the output's boundary, each reset alone and both together, the holding bits
+under the crossing schemes of release 1.0, the throughput at R = 2 (about 780 of 960
+cycles a window), the unchanged latency, the cell ceiling of the limits, and scan
+stitching by clock domain.
