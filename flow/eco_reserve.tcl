@@ -245,55 +245,169 @@ while {[llength $unplaced]} {
 # ---------------------------------------------------------------------------
 # Clock, reset and scan enable of the new registers
 # ---------------------------------------------------------------------------
-# A new register takes these three from the nets of its sibling. Where such
-# a net has no load to spare under the cells' fanout limit, its driver, a
-# buffer or an inverter, is cloned beside the new register onto the net
-# ahead of it, which may need a clone of its own.
+# A new register takes each of these from the buffer tree that feeds the
+# same pin of its sibling, at the nearest net of that tree which drives such
+# pins, has the same polarity and a load to spare under the cells' fanout
+# limit. Where the nearest such net is full and the next one with room lies
+# farther than the reach below, the full net's driver, a buffer, inverter or
+# tie cell, is cloned beside the new register onto the net ahead of it.
 set max_fanout 8
-set taps {}
-set tap_count 0
+set tap_reach  50.0
+set trees       {}
+set clones      {}
+set clone_count 0
 
-proc tap {net x y} {
-  global max_fanout taps tap_count added
-  set block [ord::get_db_block]
-  set key [$net getName]
-  if {[dict exists $taps $key]} {
-    set net [dict get $taps $key]
+proc buffer_kind {inst} {
+  if {[regexp {^sg13g2_(buf|inv|tiehi|tielo)(_[0-9]+)?$} [[$inst getMaster] getName] - kind]} {
+    return $kind
   }
-  if {[loads $net] < $max_fanout} {
-    return $net
+  return ""
+}
+
+# Root of a net's buffer tree and the inversions on the way
+proc tree_source {net} {
+  set parity 0
+  while {[set driver [driver_of $net]] ne "" && [buffer_kind $driver] in {buf inv}} {
+    if {[buffer_kind $driver] eq "inv"} {
+      set parity [expr {!$parity}]
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  list $net $parity
+}
+
+# Every net of the tree below a root, with its polarity
+proc tree_nets {root} {
+  global trees
+  set key [$root getName]
+  if {![dict exists $trees $key]} {
+    set found [list [list $root 0]]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+      lassign [lindex $found $index] net parity
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [buffer_kind $inst] ni {buf inv}} continue
+        set flip [expr {[buffer_kind $inst] eq "inv" ? !$parity : $parity}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found [list [$output getNet] $flip]
+          }
+        }
+      }
+    }
+    dict set trees $key $found
+  }
+  dict get $trees $key
+}
+
+proc drives_pin {net pin} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_distance {net x y} {
   set driver [driver_of $net]
-  set master [$driver getMaster]
-  if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
-    error "[$net getName] is full and driven by [$driver getName], which is no buffer"
+  if {$driver eq ""} {
+    return Inf
   }
-  set parent [tap [[$driver findITerm A] getNet] $x $y]
-  set clone [odb::dbInst_create $block $master "eco_tap_$tap_count"]
-  set output [odb::dbNet_create $block "eco_tap_net_$tap_count"]
+  lassign [$driver getLocation] dx dy
+  expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}
+}
+
+# A copy of a net's driver beside (x, y), onto a net with room ahead of it
+proc clone_driver {net x y} {
+  global clones added max_fanout clone_count
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  if {$driver eq "" || [buffer_kind $driver] eq ""} {
+    error "eco: [$net getName] is full and has no buffer, inverter or tie cell to clone"
+  }
+  set clone [odb::dbInst_create $block [$driver getMaster] "eco_tap_$clone_count"]
+  set output [odb::dbNet_create $block "eco_tap_net_$clone_count"]
+  incr clone_count
   $output setSigType [$net getSigType]
   foreach iterm [$clone getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
       $iterm connect $output
+    } elseif {[$iterm isInputSignal]} {
+      set parent [[$driver findITerm A] getNet]
+      if {[loads $parent] >= $max_fanout} {
+        set parent [clone_driver $parent $x $y]
+      }
+      $iterm connect $parent
     }
   }
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
   lappend added $clone
-  dict set taps $key $output
-  incr tap_count
+  lappend clones $clone
+  return $output
+}
+
+proc tap {inst pin twin} {
+  global trees max_fanout tap_reach
+  lassign [$inst getLocation] x y
+  lassign [tree_source [[$twin findITerm $pin] getNet]] root parity
+  set wanted [lindex [lsearch -inline -index 0 [tree_nets $root] [[$twin findITerm $pin] getNet]] 1]
+  set nearest ""
+  set nearest_distance Inf
+  set open ""
+  set open_distance Inf
+  foreach entry [tree_nets $root] {
+    lassign $entry net polarity
+    if {$polarity != $wanted || ![drives_pin $net $pin]} continue
+    set distance [net_distance $net $x $y]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {[loads $net] < $max_fanout && $distance < $open_distance} {
+      set open $net
+      set open_distance $distance
+    }
+  }
+  if {$open ne "" && $open_distance <= $nearest_distance + $tap_reach} {
+    return $open
+  }
+  if {$nearest eq ""} {
+    error "eco: no net of the tree of [$root getName] drives a $pin pin, for [$inst getName]"
+  }
+  set output [clone_driver $nearest $x $y]
+  dict lappend trees [$root getName] [list $output $wanted]
   return $output
 }
 
 dict for {inst twin} $siblings {
-  lassign [$inst getLocation] x y
   foreach pin {CLK RESET_B SCE} {
-    [$inst findITerm $pin] connect [tap [[$twin findITerm $pin] getNet] $x $y]
+    set net [tap $inst $pin $twin]
+    [$inst findITerm $pin] connect $net
   }
 }
-puts "eco: $tap_count clock, reset and scan enable buffers cloned"
+
+# Each clone stands amid the registers it drives.
+foreach clone $clones {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+    incr count
+  }
+  $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+}
+puts "eco: [llength $clones] clock, reset and scan enable buffers cloned"
 
 # ---------------------------------------------------------------------------
 # Scan
