@@ -75,10 +75,10 @@ eco-report: $(OUT)/eco/changes.txt $(OUT)/eco/region.png
 
 $(OUT)/eco/changes.txt: $(ECO_START)/6_final.def $(OUT)/6_final.def scripts/eco_changes.py
 	python3 scripts/eco_changes.py --start $(ECO_START)/6_final.def --final $(OUT)/6_final.def \
-	  --added $(OUT)/eco/added.txt > $@
+	  --added $(OUT)/eco/added.txt --edit $(OUT)/eco/edit.txt > $@
 
 $(OUT)/eco/region.png: $(OUT)/eco/changes.txt scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(OUT)/6_final.def CELLS=$(OUT)/eco/added.txt IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF=$(OUT)/6_final.def CELLS=$(OUT)/eco/added.txt FRAME=$(OUT)/eco/edit.txt IMAGE=$@ \
 	  openroad -gui -no_splash -exit scripts/eco_picture.tcl > $(OUT)/logs/eco_picture.log 2>&1
 
 doc/eco_region.png: $(BUILD)/rsdec_eco1/eco/region.png
@@ -103,3 +103,13 @@ $(OUT)/eco/slack.txt: $(foreach side,start eco,$(foreach corner,slow_1p08V_125C 
 	python3 scripts/eco_slack.py --start-slow $(OUT)/eco/slack_start_slow_1p08V_125C.txt \
 	  --start-fast $(OUT)/eco/slack_start_fast_1p32V_m40C.txt --eco-slow $(OUT)/eco/slack_eco_slow_1p08V_125C.txt \
 	  --eco-fast $(OUT)/eco/slack_eco_fast_1p32V_m40C.txt > $@
+
+# ---------------------------------------------------------------------------
+# Equivalence of the ECO netlist with the patched RTL
+# ---------------------------------------------------------------------------
+.PHONY: eco-equiv
+
+eco-equiv: $(OUT)/eco/equiv/report.json
+
+$(OUT)/eco/equiv/report.json: $(OUT)/6_final.v $(RTL_FILES) tools/tools.mk tools/remove_port.py
+	$(call equivalence,$(OUT)/6_final.v,$(OUT)/synth_stages,$(OUT)/eco/equiv)

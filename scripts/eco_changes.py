@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--added", help="file for the names of the added cells, fill left out")
+    parser.add_argument("--edit", help="file for the names of the cells that the edit itself added")
     arguments = parser.parse_args()
 
     start = components(arguments.start)
@@ -63,6 +64,11 @@ def main():
     print("  %-36s %6d" % ("removed, logic", sum(1 for name in removed if not start[name][0].startswith("sg13g2_fill"))))
     print("  %-36s %6d" % ("moved, fill left out", len(moved)))
     print("  %-36s %6d" % ("resized, fill left out", len(resized)))
+    if arguments.edit:
+        with open(arguments.edit, "w") as out:
+            for name in added:
+                if kind(name, final[name][0]) in ("register", "copied gate", "clock, reset or scan enable buffer"):
+                    out.write("%s\n" % name)
     if arguments.added:
         with open(arguments.added, "w") as out:
             for name in added:

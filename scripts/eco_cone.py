@@ -44,7 +44,8 @@ class Cone:
         self.nets = {}
         self.connections = []
         self.boundary = set()
-        self.clock_gates = set()
+        self.target = None
+        self.owners = {}
 
     # Reference in the routed database for a net of the new netlist
     def source(self, net):
@@ -84,6 +85,7 @@ class Cone:
         if cell.latch or cell.clock_gate:
             raise ReadError("cone reaches %s (%s)" % (instance.name, instance.master))
         self.copied[instance.name] = "eco_%d" % len(self.copied)
+        self.owners[instance.name] = self.target
         name = self.copied[instance.name]
         for pin in cell.outputs():
             net = self.new.pin_net(instance, pin)
@@ -170,12 +172,14 @@ def main():
             sys.exit("eco_cone: %s is a %s, which has no scan twin here" % (name, instance.master))
         sibling = sibling_of(name, instance, new, old_registers, new_registers)
         flops.append((instance.name, master, sibling))
+        cone.target = re.sub(r"\[\d+\]$", "", name)
         cone.connections.append((instance.name, "Q", ("net", cone.net_name(new.pin_net(instance, "Q")))))
         cone.connections.append((instance.name, "D", cone.source(new.pin_net(instance, "D"))))
     changed = []
     for name in arguments.changed:
         instance = new_registers[name]
         changed.append(name)
+        cone.target = re.sub(r"\[\d+\]$", "", name)
         cone.connections.append((name, "D", cone.source(new.pin_net(instance, "D"))))
 
     # Edit list
@@ -211,6 +215,12 @@ def main():
         out.write("\nChanged registers:\n")
         for name in changed:
             out.write("  %s\n" % name)
+        out.write("\nCopied gates by the register whose cone reached them first:\n")
+        owned = {}
+        for owner in cone.owners.values():
+            owned[owner] = owned.get(owner, 0) + 1
+        for owner in sorted(owned):
+            out.write("  %-36s %d\n" % (owner, owned[owner]))
         out.write("\nCopied gates by cell:\n")
         for master in sorted(kinds):
             out.write("  %-24s %d\n" % (master, kinds[master]))

@@ -15,27 +15,39 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# New cells highlighted, the picture framed on them with a margin
+# Every new cell highlighted, the picture framed with a margin on those that
+# the edit itself placed
 set block [ord::get_db_block]
-set names [split [string trim [read [open $::env(CELLS)]]] \n]
+
+proc named_cells {path} {
+  set cells {}
+  foreach name [split [string trim [read [open $path]]] \n] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [regsub -all {[][]} $name {\\&}]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell $name in $::env(DEF)"
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+foreach inst [named_cells $::env(CELLS)] {
+  gui::highlight_inst [$inst getName] 0
+}
 set x0 Inf
 set y0 Inf
 set x1 -Inf
 set y1 -Inf
-foreach name $names {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [regsub -all {[][]} $name {\\&}]]
-  }
-  if {$inst eq "NULL"} {
-    error "no cell $name in $::env(DEF)"
-  }
+set names [named_cells $::env(FRAME)]
+foreach inst $names {
   set box [$inst getBBox]
   set x0 [expr {min($x0, [$box xMin])}]
   set y0 [expr {min($y0, [$box yMin])}]
   set x1 [expr {max($x1, [$box xMax])}]
   set y1 [expr {max($y1, [$box yMax])}]
-  gui::highlight_inst [$inst getName] 0
 }
 set unit [$block getDbUnitsPerMicron]
 set margin 20.0
