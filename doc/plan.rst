@@ -867,16 +867,16 @@ context's R". The state machine, the trial queue, the locator unit and their clo
 keep their cones, because they read only that flag. The ECO adds the registers of the
 next table.
 
-============================  ======  =====  ==============================================
-register                      clock   flops  contents
-============================  ======  =====  ==============================================
-``u_apb.wdata_reserve_q``     pclk    4      write data bits [11:8], port register
-``u_apb.control_reserve``     pclk    4      CONTROL[11:8]
-``u_apb.config_hold[8:5]``    pclk    4      R in the configuration holding register
-``u_core_regs.pending_value`` clk     4      R received, bits [8:5]
-``u_core_regs.check_reserve`` clk     4      R applied at a codeword boundary
-``u_sequencer.ctx_reserve``   clk     8      R of each of the two saved contexts
-============================  ======  =====  ==============================================
+=================================  ======  =====  ==============================================
+register                           clock   flops  contents
+=================================  ======  =====  ==============================================
+``u_apb.wdata_reserve_q``          pclk    4      write data bits [11:8], port register
+``u_apb.control_reserve``          pclk    4      CONTROL[11:8]
+``u_apb.config_hold[8:5]``         pclk    4      R in the configuration holding register
+``u_core_regs.pending_value``      clk     4      R received, bits [8:5]
+``u_core_regs.check_reserve``      clk     4      R applied at a codeword boundary
+``u_sequencer.ctx_reserve``        clk     8      R of each of the two saved contexts
+=================================  ======  =====  ==============================================
 
 These are 12 flops on ``pclk`` and 16 on ``clk``, as the estimate of the specification
 gives. Five registers of release 1.0 change their next state: the check flag
@@ -928,3 +928,45 @@ figure              bound  derivation
 ``nets_rerouted``   1,100  1.5 times the trial's largest count (705), since the router
                            also moves neighbouring nets and clock branches
 ==================  =====  ================================================================
+
+13.4 Size
+---------
+
+The ECO adds the cells of the next table to each level, as run r08 measured them
+(``runs/r08_eco_reserve.rst``). The edit itself, copied gates and registers, is 245
+and 264 cells, where 150 to 250 were estimated. Clones of clock, reset and scan enable
+buffers keep every net within the cells' fanout limit of eight. The repair pads hold
+paths under the flow's margin of 0.05 ns, most of them scan paths of release 1.0 in
+the base level.
+
+==================================  ==============  ====================
+cells                               ``rsdec_eco1``  ``rsdec_final_eco1``
+==================================  ==============  ====================
+copied gates                        217             236
+new registers                       28              28
+clock, reset, scan enable clones    13              6
+repair buffers                      95              28
+removed gates                       19              17
+==================================  ==============  ====================
+
+13.5 Verification
+-----------------
+
+The bench of the ECO levels is the patched copy of the bench. With R = 0 every run of
+release 1.0 passes on it, except that the register-map run (``test=apb``) expects the
+CONTROL mask 0x0000_0FF1 and the read value 0x0000_0A50 (review row E1). The run
+``test=reserve`` compares every codeword at R = 0, 1, 2, 8 and 15 with the model's
+output for that R. Its sets hold candidates at the largest reachable 2L + E not above
+16 - R and at the next reachable value above it, odd and even R against even and odd E,
+base trial 8 under R = 1, and final f0 = 16 - R and 17 - R, as
+``eco/cases/reserve_coverage.txt`` lists. The run also changes R in mid-traffic and
+during a nine-trial decode, pulses ``rst_n`` alone and ``presetn`` alone with R = 8
+programmed, with an access in the first cycle after each, writes CONTROL twice in a
+row, and checks the idle first-trial latency of the interface document (section 3.5)
+exactly. A workload at R = 2 runs on a set of its own, because the stock workload set
+has 79 of 512 codewords (83 in the final revision) that run all nine trials at R = 2,
+which breaks the workload's load condition. It gives 60.00 cycles per codeword, as
+R = 0 does, and the first-trial latency stays 58 and 66 cycles.
+
+The reserve sets are generated from the patched model (``make eco-vectors``), which
+reproduces ``tests/cases`` of release 1.0 unchanged when run without the reserve.

@@ -16,6 +16,23 @@ rsdec,setup_slack_ns,0.438374
 rsdec,synth_cells,42808
 rsdec,timed_endpoints,34572
 rsdec,wire_length_um,3.50399e+06
+rsdec_eco1,bench_cycles_per_codeword,60
+rsdec_eco1,bench_first_trial_latency,58
+rsdec_eco1,bench_roots_per_cycle,8
+rsdec_eco1,cell_area_um2,836366
+rsdec_eco1,core_area_um2,2.51406e+06
+rsdec_eco1,die_area_um2,2.58704e+06
+rsdec_eco1,excepted_endpoints,9904
+rsdec_eco1,exceptions,14
+rsdec_eco1,first_trial_latency_margin,-4
+rsdec_eco1,hold_slack_ns,0.070257
+rsdec_eco1,max_delays_ns,7.142
+rsdec_eco1,period_ns,7.142
+rsdec_eco1,power_mw,59.1888
+rsdec_eco1,setup_slack_ns,0.438376
+rsdec_eco1,synth_cells,42881
+rsdec_eco1,timed_endpoints,34732
+rsdec_eco1,wire_length_um,3.53502e+06
 rsdec_final,bench_cycles_per_codeword,60
 rsdec_final,bench_first_trial_latency,66
 rsdec_final,bench_roots_per_cycle,8
@@ -33,3 +50,20 @@ rsdec_final,setup_slack_ns,0.309374
 rsdec_final,synth_cells,42951
 rsdec_final,timed_endpoints,34730
 rsdec_final,wire_length_um,3.46541e+06
+rsdec_final_eco1,bench_cycles_per_codeword,60
+rsdec_final_eco1,bench_first_trial_latency,66
+rsdec_final_eco1,bench_roots_per_cycle,8
+rsdec_final_eco1,cell_area_um2,839497
+rsdec_final_eco1,core_area_um2,2.51406e+06
+rsdec_final_eco1,die_area_um2,2.58704e+06
+rsdec_final_eco1,excepted_endpoints,9950
+rsdec_final_eco1,exceptions,14
+rsdec_final_eco1,first_trial_latency_margin,-4
+rsdec_final_eco1,hold_slack_ns,0.077588
+rsdec_final_eco1,max_delays_ns,7.142
+rsdec_final_eco1,period_ns,7.142
+rsdec_final_eco1,power_mw,59.7936
+rsdec_final_eco1,setup_slack_ns,0.309374
+rsdec_final_eco1,synth_cells,42952
+rsdec_final_eco1,timed_endpoints,34890
+rsdec_final_eco1,wire_length_um,3.51632e+06

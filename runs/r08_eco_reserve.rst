@@ -1,0 +1,189 @@
+..
+   ---------------------------------------------------------------------------
+   r08_eco_reserve.rst  Check reserve ECO on the routed layouts
+   ---------------------------------------------------------------------------
+
+=====================================
+r08 Check reserve ECO (release 1.1)
+=====================================
+
+1 Runs
+======
+
+The ECO levels ``rsdec_eco1`` and ``rsdec_final_eco1`` were built with ``make
+LEVEL=... final`` from the routed databases of release 1.0, which ``make`` rebuilt
+unchanged from their committed inputs (every stage digest matched). The trial run on
+commit 4c89e47 set the bounds of the size goals (plan, section 13.3), and its
+sign-off of the final level failed the clock slew limit, which commit 3012554 mended.
+Run r08 is ``make signoff SIGNOFF_ARGS=--record`` for the two levels of release 1.0 on
+commit 5c1b6f3, which repeated every figure of run r06, followed by ``make -j 2
+signoff-rsdec_eco1 signoff-rsdec_final_eco1 SIGNOFF_ARGS=--record`` on commit
+f0259ce (with the pending row that commit 86ddbc2 adds) for the ECO levels, with 4 threads a flow and ``-j 7`` for sign-off. The
+figures below are those of r08 unless a line names the trial.
+
+2 Cones
+=======
+
+``scripts/eco_cone.py`` lists the registers of the patched copy's netlist that
+release 1.0 lacks, and walks back from their data pins and from those of the changed
+registers until it meets a register of release 1.0, a port or a macro pin. Its report
+is ``build/LEVEL/eco/cones.txt``. Both levels have the same 28 new registers, 12 on
+``pclk`` and 16 on ``clk``, which matches the restated estimate of review row E4, and
+the same five changed registers. The read data bits ``u_apb.apb_rdata[11:8]`` were not
+in the specification's list of changed registers, because it took CONTROL's read-back
+for granted. The copied gates are given in the next table by the register whose cone
+reached them first.
+
+==================================  ==============  ====================
+cone of                             ``rsdec_eco1``  ``rsdec_final_eco1``
+==================================  ==============  ====================
+``u_sequencer.check_negative``      62              63
+``u_sequencer.ctx_reserve``         45              51
+``u_apb.apb_rdata[11:8]``           51              65
+``u_apb.control_reserve``           20              19
+``u_core_regs.check_reserve``       17              18
+``u_apb.config_hold[8:5]``          15              15
+``u_core_regs.pending_value[8:5]``  7               5
+total copied gates                  217             236
+==================================  ==============  ====================
+
+The cones end at 95 signals of release 1.0 in each level: the four write data ports
+``apb_wdata[11:8]``, the array's ``k`` and cell 0's discrepancy, the sequencer's state,
+context and load registers, the input's hold register, the output's beat count, the APB
+port registers, synchronizers and snapshot bits 11 to 8 of the four counters. The gates
+that the old next states of the changed registers alone had used were removed: 19 in
+the base level (9 a22oi, 4 nand2, 4 nand3, an inverter and an or2) and 17 in the final
+level (8 a22oi, 4 nand2, 4 nand3 and an a221oi).
+
+3 Cells
+=======
+
+``scripts/eco_changes.py`` compares the start and final DEF files
+(``build/LEVEL/eco/changes.txt``). The ECO added the cells of the next table and
+removed the gates named above. Fill is counted apart, because the cells were placed
+into the fill of release 1.0.
+
+=========================================  ==============  ====================
+cells                                      ``rsdec_eco1``  ``rsdec_final_eco1``
+=========================================  ==============  ====================
+copied gates                               217             236
+new registers (scan flops)                 28              28
+clock, reset and scan enable buffers       13              6
+repair: hold buffers                       85              19
+repair: fanout, slew and load buffers      10              9
+total added, sign-off's cells_added        353             298
+removed gates, sign-off's cells_removed    19              17
+cells of release 1.0 moved or resized      0               0
+fill cells removed and added               854, 570        698, 414
+=========================================  ==============  ====================
+
+The edit itself, copied gates and registers, is 245 and 264 cells, where the
+specification estimated 150 to 250 cells a level. The copied gates include the
+synthesis' buffers and inverters on the cones (98 of 217 in the base level).
+
+A new register takes its clock, reset and scan enable from the nearest net of the tree
+that feeds the same pin of a release 1.0 register on the same clock and reset. The
+trial run instead hung every new register of one sibling on a single clone of the
+sibling's full leaf buffer, so that one clock clone of the final level drove
+``ctx_reserve`` flops 600 um apart, and sign-off read 165 ps of clock slew at the
+typical corner against its limit of 150 ps (``clocks``, two pins). Run r08 used 13 and
+6 clones, each beside its loads.
+
+Most hold buffers of the base level pad paths of release 1.0, not new ones. The ECO
+repairs with the flow's hold margin of 0.05 ns on its own extraction, which read 44
+scan paths into the queue entries (``u_sequencer.u_queue.g_entry[*].stored``) and a
+few others, among them the memory enable ``A_MEN`` of ``u_list_1``, just under that
+margin. Four hold buffers delay the new write data registers ``wdata_reserve_q`` behind
+their input ports, as release 1.0 does for the other write data bits.
+
+4 Placement and scan
+====================
+
+Every cell of release 1.0 was locked while the new cells were placed, and placed again
+with its own status after the fill. Each new cell started at the mean place of the
+cells it connects to and was then legalized into the fill beside it. The picture
+``doc/eco_region.png`` shows the base level with every added cell highlighted, framed on
+the edit's own cells (``make LEVEL=rsdec_eco1 eco-report``). The new registers lie in the
+south half near the middle, the APB and core registers at x = 810 to 1,040 um between
+the south data macro and the list pair (the write data registers at the APB pins on the
+south edge), and the context registers at x = 890 to 1,090 um below the array fence.
+The copied gates stand near the registers of release 1.0 that their cones read.
+
+.. image:: ../doc/eco_region.png
+
+The registers of each unit were spliced into the nearest link of a chain of their own
+clock, so the chains keep their ends. The 12 APB registers join chain 7 (``pclk``, 81
+to 93 flops), and the two groups of 8 core registers join two ``clk`` chains (base 0
+and 2, final 1 and 3, each from 921 or 925 to 929 or 933 flops). The scan shift check
+flushed all eight chains of both levels with no mismatch.
+
+5 Timing
+========
+
+Sign-off's slack of the ECO levels is compared with release 1.0 (run r06) in the next
+table.
+
+==========================  =========  ==============  ===============  ====================
+figure                      ``rsdec``  ``rsdec_eco1``  ``rsdec_final``  ``rsdec_final_eco1``
+==========================  =========  ==============  ===============  ====================
+worst setup slack, slow     +0.438     +0.438          +0.309           +0.309
+setup slack of ``clk``      +0.438     +0.438          +0.408           +0.408
+worst hold slack, fast      +0.049     +0.070          +0.081           +0.078
+setup slack, shift, slow    +5.521     +5.516          +5.718           +5.226
+==========================  =========  ==============  ===============  ====================
+
+The worst setup path of both final levels is the output budget of ``pt_out_data[86]``.
+The worst hold end of the base level moved from ``A_MEN`` of ``u_list_1`` to the write
+data port register ``u_apb.wdata_correct_q``, and that of the final level to
+``u_apb.addr_q[0]``, both behind input ports.
+
+The slack at the changed and new endpoints, before and after the ECO, comes from
+``scripts/eco_endpoints.tcl`` on sign-off's own extracted parasitics
+(``build/LEVEL/eco/slack.txt``). Excerpts of the base level are given below, setup at
+the slow corner and hold at the fast one, in ns.
+
+.. code-block:: text
+
+     pin                                                 setup    setup     hold     hold
+                                                        before    after   before    after
+     u_sequencer.check_negative$_DFF_PN0_/D              3.024    2.161    0.392    0.320
+     u_apb.apb_rdata[8]$_DFFE_PN0P_/D                    5.993    5.957    0.412    0.581
+     u_apb.config_hold[5]$_DFFE_PP_/D                        -   17.290        -    0.292
+     u_apb.control_reserve[0]$_DFFE_PN0P_/D                  -   15.976        -    0.298
+     u_apb.wdata_reserve_q[0]$_DFF_PN0_/D                    -   10.175        -    0.085
+     u_core_regs.check_reserve[0]$_DFFE_PN0P_/D              -    3.509        -    0.330
+     u_core_regs.pending_value[5]$_DFFE_PN0P_/D              -    6.086        -    0.312
+     u_sequencer.ctx_reserve[0]$_DFFE_PN0P_/D                -    2.705        -    0.408
+     u_list_1.u_macro/A_MEN                              2.481    2.325    0.049    0.102
+
+The check flag keeps 2.2 ns of setup slack after the comparison with R, where it had
+3.0. ``A_MEN`` of ``u_list_1``, release 1.0's worst hold end, went from +0.049 to
++0.102 ns by the hold buffer named in section 3.
+
+6 Routing and checks
+====================
+
+The ECO stage routed the touched nets again on the routed database. Sign-off counted
+708 and 594 rerouted nets, against the bound of 1,100 that the trial's 705 and 593
+set (review row E5), since the router also moves neighbouring wires. DRC with the kit's
+deck, LVS, antennas, the grid, IR drop and the frozen check passed on both levels:
+pins, pin order, outline and placement of release 1.0 are kept, with the removed gates
+under ``except``.
+
+The equivalence of the final level's netlist with the synthesized copy leaves 7
+registers of ``u_chien`` undecided (``found_mask[7:5]``, ``found_last_pair`` and three
+``lane_omega`` bits). The ECO keeps release 1.0's Chien logic, whose XOR trees the new
+synthesis built in another shape, and the check stops at its fixed SAT conflict limit
+of 50,000. A run with ``patience = 4`` stopped at the same limit with the same 7
+points. The team's equivalence checker proves the ECO netlist of each level equal to
+the patched RTL (``make LEVEL=... eco-equiv``, verdict EQUIVALENT), and sign-off's own
+RTL comparison passes on both levels. The row stands in ``signoff/pending`` with the
+reason ``tool:``. The base level's equivalence check decided every point.
+
+7 Not checked
+=============
+
+Sign-off judges neither metal density nor current density, and the ECO adds no metal
+fill. The region picture is of the base level only. The hold buffers on release 1.0
+paths were not looked at one by one beyond the table of section 3, and no path was
+timed at corners other than sign-off's three.
