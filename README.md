@@ -18,74 +18,111 @@ data macros along the north and south edges, reliability pairs at the west and e
 list pair in the south gap, the array fence in the middle, and the TopMetal1 supply
 straps.
 
+Release 1.1 adds the CONTROL field `check_reserve` (bits [11:8]) to both revisions, so
+that a candidate is accepted only when it leaves R check symbols unused. It is an ECO on
+the routed layouts of release 1.0, which gives the levels `rsdec_eco1` and
+`rsdec_final_eco1` with the outline, pins, macros and every placed cell of release 1.0
+(doc/plan.rst, section 13). The change to RTL, model and bench is a set of patches in
+`eco/` that make applies to a copy, so release 1.0 stays as it is and is still built.
+
 ## Targets and results
 
 The table gives each target of the specification against the result of run r06 on commit
-f71035f (`make signoff SIGNOFF_ARGS=--record`), which the release run r07 on commit 89d75bf
-repeated figure for figure (section Release 1.0). Sign-off figures come from the installed
-`signoff` command, the others from the project's own scripts in `scripts/` and
-`mk/checks.mk`.
+f71035f (`make signoff SIGNOFF_ARGS=--record`) for release 1.0, which the release run r07
+on commit 89d75bf repeated figure for figure, and of run r08 for the ECO levels of release
+1.1 (`runs/r08_eco_reserve.rst`). Sign-off figures come from the installed `signoff`
+command, the others from the project's own scripts in `scripts/` and `mk/checks.mk`.
 
-| target | specification | rsdec | rsdec_final | source |
-|---|---|---|---|---|
-| core clock `clk` | 140 MHz (7.142 ns), 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.438 ns (slow), hold +0.049 ns (fast) | +0.408, +0.081 ns | signoff slack |
-| pass-through `pt_clk`, APB `pclk` | 166 MHz and 50 MHz, asynchronous | met at every corner | met, worst +0.309 ns at `pt_out_data[86]` | signoff slack, crossings |
-| scan shift | 25 MHz, all clocks | setup +5.52 ns, hold +0.049 ns | +5.72, +0.081 ns | signoff slack (mode shift) |
-| port budgets | 2.9 / 3.6 / 3.0 / 3.3 / 9 ns | met, port skew at most 0.074 ns | met, 0.071 ns | signoff sdc, slack, clocks |
-| outline | 2:1 at 50% of the rows | 2274.66 x 1137.33 um, 50.0% | same outline, 50.2% | `make check-floorplan` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified | as specified | `make check-floorplan` |
-| static IR drop | 3% per rail | VDD 0.68%, VSS 0.58% | VDD 0.64%, VSS 0.55% | signoff ir |
-| DRC, LVS | clean | 0 markers, LVS clean | 0, clean | signoff drc, lvs |
-| throughput | at most 60 cycles per codeword | 60.00 (input never stalls) | 60.00 | `FIGURE cycles_per_codeword` |
-| first-trial latency | 32 + 240/P = 62 (final 40 + 240/P = 70) | 58 | 66 | `FIGURE first_trial_latency` |
-| roots per cycle P | 6 to 12 | 8 | 8 | `FIGURE roots_per_cycle` |
-| pass-through latency | exactly two `pt_clk` cycles | 2 | 2 | bench `test=passthrough` |
-| size | about 29,000 cells (final 31,500) | 42,808 synthesized, 51,009 routed | 42,951, 51,436 | signoff size, `scripts/cell_kinds.py` |
-| decoupling | (reported) | 9,366 decap cells, 110,051 um2 | 9,389, 110,081 um2 | `runs/r05_cells_decap.rst` |
-| coverage | 90% of lines and branches | 99.9%, 99.1% | 99.9%, 99.3% | signoff coverage |
-| mutants | 85% drawn, 70% control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | signoff mutants |
-| scan | full scan, 8 chains | 5,899 flops on 8 chains, shift passes | 5,922 flops, passes | `make checks` (scan-shift) |
-| pin and macro placement | identical between revisions | reference | identical | signoff frozen, `make check-floorplan` |
-| power | (reported) | 58.9 mW, workload, typical | 59.5 mW | signoff power |
+| target | specification | rsdec | rsdec_final | rsdec_eco1 | rsdec_final_eco1 | source |
+|---|---|---|---|---|---|---|
+| core clock `clk` | 140 MHz (7.142 ns), 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.438 ns (slow), hold +0.049 ns (fast) | +0.408, +0.081 ns | +0.438, +0.070 ns | +0.408, +0.078 ns | signoff slack |
+| pass-through `pt_clk`, APB `pclk` | 166 MHz and 50 MHz, asynchronous | met at every corner | met, worst +0.309 ns at `pt_out_data[86]` | met | met, worst +0.309 ns | signoff slack, crossings |
+| scan shift | 25 MHz, all clocks | setup +5.52 ns, hold +0.049 ns | +5.72, +0.081 ns | +5.52, +0.070 ns | +5.23, +0.078 ns | signoff slack (mode shift) |
+| port budgets | 2.9 / 3.6 / 3.0 / 3.3 / 9 ns | met, port skew at most 0.074 ns | met, 0.071 ns | met | met | signoff sdc, slack, clocks |
+| outline | 2:1 at 50% of the rows | 2274.66 x 1137.33 um, 50.0% | same outline, 50.2% | same outline and cells | same outline and cells | `make check-floorplan`, signoff frozen |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified | as specified | as specified | as specified | `make check-floorplan` |
+| static IR drop | 3% per rail | VDD 0.68%, VSS 0.58% | VDD 0.64%, VSS 0.55% | 0.68%, 0.58% | 0.64%, 0.55% | signoff ir |
+| DRC, LVS | clean | 0 markers, LVS clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
+| throughput | at most 60 cycles per codeword | 60.00 (input never stalls) | 60.00 | 60.00 at R = 0 and R = 2 | 60.00 at R = 0 and R = 2 | `FIGURE cycles_per_codeword` |
+| first-trial latency | 32 + 240/P = 62 (final 40 + 240/P = 70) | 58 | 66 | 58 | 66 | `FIGURE first_trial_latency` |
+| roots per cycle P | 6 to 12 | 8 | 8 | 8 | 8 | `FIGURE roots_per_cycle` |
+| pass-through latency | exactly two `pt_clk` cycles | 2 | 2 | 2 | 2 | bench `test=passthrough` |
+| size | about 29,000 cells (final 31,500) | 42,808 synthesized, 51,009 routed | 42,951, 51,436 | ECO adds 353, removes 19 | adds 298, removes 17 | signoff size, frozen; `scripts/cell_kinds.py` |
+| decoupling | (reported) | 9,366 decap cells, 110,051 um2 | 9,389, 110,081 um2 | kept | kept | `runs/r05_cells_decap.rst` |
+| coverage | 90% of lines and branches | 99.9%, 99.1% | 99.9%, 99.3% | 99.9%, 99.1% | 99.9%, 99.3% | signoff coverage |
+| mutants | 85% drawn, 70% control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff mutants |
+| scan | full scan, 8 chains | 5,899 flops on 8 chains, shift passes | 5,922 flops, passes | 5,927 flops, passes | 5,950 flops, passes | `make checks` (scan-shift) |
+| pin and macro placement | identical between revisions | reference | identical | identical, every cell kept | identical, every cell kept | signoff frozen, `make check-floorplan` |
+| power | (reported) | 58.9 mW, workload, typical | 59.5 mW | 59.2 mW | 59.8 mW | signoff power |
 
 Synthesized cell counts are those of the sign-off size check, which leaves out the ten
 macros. Routed counts leave out decap and fill cells. The design is larger than the
 specification's estimate of 29,000 cells, because every flop is a scan flop with a reset
 pin and the repairs add buffers (doc/plan.rst, section 12, and `runs/r05_cells_decap.rst`).
+The ECO levels keep every placed cell of release 1.0 (sign-off's frozen check, 0 cells
+moved) and add the cells of the check reserve, clones of full clock, reset and scan
+enable buffers, and repair buffers (doc/plan.rst, section 13.4).
 
 ## Status
 
-Both levels are signed off. Run r06 gave SIGNOFF PASS on `rsdec` (29 checks) and
-`rsdec_final` (30 checks, the frozen check among them) with the locked limits compared,
-and recorded its figures in `runs/signoff.csv`. The release run r07, from a fresh clone of
-commit 89d75bf with an empty build folder, gave SIGNOFF PASS on both levels with the
-release bars and the record check comparing every figure. The project's own checks
-(floorplan, scan shift, four-state reset, clock report) passed on both routed levels, and
-each of them failed on its faulty inputs (`make check-negatives`,
-`runs/r05_own_checks.rst`). No item is open, so `signoff/pending` is gone. CI (`.ci/run`,
-which runs `make ci` with an empty HOME) passed on commit 05ee1df in 7.4 minutes.
+Release 1.0 is signed off on both of its levels. Run r06 gave SIGNOFF PASS on `rsdec` (29
+checks) and `rsdec_final` (30 checks, the frozen check among them) with the locked limits
+compared, and recorded its figures in `runs/signoff.csv`. The release run r07, from a
+fresh clone of commit 89d75bf with an empty build folder, gave SIGNOFF PASS on both levels
+with the release bars and the record check comparing every figure. Run r08 repeated every
+figure of both levels on the current flow.
+
+Release 1.1 is signed off on `rsdec_eco1` and not on `rsdec_final_eco1`. In run r08
+`rsdec_eco1` gave SIGNOFF PASS (30 checks) and `rsdec_final_eco1` gave SIGNOFF OPEN: 29
+checks passed, and the equivalence check of its ECO netlist with the resynthesized copy
+stands in `signoff/pending` with a `tool:` reason. That check leaves 7 registers of
+`u_chien` undecided at its fixed SAT conflict limit, because the ECO keeps release 1.0's
+Chien logic and the new synthesis built the same functions in another shape. In its
+place, the team's equivalence checker proves the ECO netlist equal to the patched RTL
+(`make LEVEL=rsdec_final_eco1 eco-equiv`, verdict EQUIVALENT), and sign-off's own RTL
+comparison of that netlist passes, with 33 of 20,228 points resting on random cycles as
+in every level. Both ECO levels keep the pins, pin order, outline and
+every placed cell of release 1.0 (frozen check, 0 changes beyond the removed gates), and
+meet the size goals of doc/plan.rst, section 13.3.
+
+The project's own checks (floorplan, scan shift, four-state reset, clock report) passed
+on all four routed levels, and each of them failed on its faulty inputs (`make
+check-negatives`, `runs/r05_own_checks.rst`). CI (`.ci/run`, which runs `make ci` with an
+empty HOME) passed on commit 05ee1df in 7.4 minutes for release 1.0, and on commit 86ddbc2 in
+13.6 minutes with the bench and mutants of all four levels.
 
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
-revision, the hand-off views with their read-back, and the decap cells before detailed
-routing.
+revision, the hand-off views with their read-back, the decap cells before detailed
+routing, and for release 1.1 the check reserve with its bench run, the ECO on both
+routed layouts and every sign-off check of `rsdec_eco1`.
 
 Open and not checked here:
 
+- `rsdec_final_eco1:equiv` stands open with the `tool:` reason above, so that level is
+  not signed off (SIGNOFF OPEN). Its stand-in is `make LEVEL=rsdec_final_eco1 eco-equiv`.
 - Metal density and current density are not checked by sign-off, and no metal fill is in
   the GDS. Dynamic IR drop was not analysed. The chip must do these (doc/integration.rst,
   section 9).
-- Three drawn mutants survive on each level (`runs/r04_mutation_reading.rst`, section 5).
-  No specified behaviour was found that tells them from the design, and none is proven
-  equivalent.
-- Hold at the fast corner has 0.049 ns to spare in the base revision, at a memory enable.
-- Sign-off's RTL equivalence rests for 27 of 20,075 compare points (in `u_chien`) on
-  20,000 random cycles rather than a proof. Its crossings check does not search the
-  `shift` mode. At a release of over 10,000 cells its DRC check leaves out the kit's
-  extra rules, which run r06 ran on the same GDS with no marker.
+- Surviving mutants. Release 1.0's levels keep six each: drawn 15 (`trial_ready` stuck
+  at 1), 22 (context words never reset) and 28 or 29 (`held_busy` inverted), and
+  control 92 (`u_core_regs.snapshot_ack` never reset), 94 (`config_ack`) and 98
+  (`u_sequencer.direct` stuck at 0). The ECO levels' bench catches 98 by the exact
+  idle-decoder latency, 92 is proved equivalent on `rsdec_eco1` and set aside by the
+  check on `rsdec_final_eco1`, and drawn 15, 22, 28 or 29 and control 94 survive there.
+  94 only changes the pacing of the configuration handshake, which the interface does
+  not fix (`runs/r04_mutation_reading.rst`, section 5, and `runs/r08_eco_reserve.rst`).
+- Hold at the fast corner has 0.049 ns to spare in release 1.0's base revision, at a
+  memory enable, and 0.070 ns in `rsdec_eco1`.
+- Sign-off's RTL equivalence rests for 27 (release 1.0), 40 (`rsdec_eco1`) and 33
+  (`rsdec_final_eco1`) of some 20,000 compare points, all in `u_chien`, on 20,000 random
+  cycles rather than a proof. Its crossings check does not
+  search the `shift` mode. At a release of over 10,000 cells its DRC check leaves out the
+  kit's extra rules, which runs r06 and r08 ran on the same GDS with no marker.
 - In the final revision a codeword with 16 certain erasures and one more wrong symbol is
-  accepted as another codeword and reported as decoded. This is the specified decoding,
-  and doc/integration.rst, section 12, lists it with the other known limitations.
+  accepted as another codeword and reported as decoded at R = 0. This is the specified
+  decoding, and doc/integration.rst, section 12, lists it with the other known
+  limitations. Release 1.1 lets software trade reach for this with `check_reserve`.
 
 The RTL and the outline are frozen (doc/plan.rst, section 9.1). Runs, their records and
 the before-and-after figures are in `runs/` (table in `runs/runs.rst`), and
@@ -111,17 +148,23 @@ the locked limits when they lie beside the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with mutants of both levels, coverage, flow through global placement of both levels, equivalence, early sign-off and the floorplan check (run by `.ci/run`) |
+| `make ci` | the test command: bench with mutants of all four levels, coverage of the base level, flow through global placement of both release 1.0 levels, equivalence, early sign-off and the floorplan check (run by `.ci/run`) |
 | `make LEVEL=rsdec place` | synthesis, floorplan, scan and global placement of one level |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the own checks with their faulty inputs, and the hand-off views with their read-back |
+| `make LEVEL=rsdec_eco1 final` | the patched copy's synthesis and the check reserve ECO on release 1.0's routed layout (`rsdec_final_eco1` likewise) |
+| `make signoff` | all four levels to GDS, the sign-off command on each, the own checks with their faulty inputs, and the hand-off views with their read-back; fails unless every level gives SIGNOFF PASS |
+| `make eco-src` | the copy of RTL, model and bench with the patches of `eco/` applied, under `build/eco/src` |
+| `make LEVEL=rsdec_eco1 eco-report` | the ECO's cells by kind, the picture of its cells and the slack at its endpoints before and after |
+| `make LEVEL=rsdec_eco1 eco-equiv` | the ECO netlist against the patched RTL in the team's equivalence checker |
+| `make eco-vectors` | regenerates `eco/cases/` and its coverage listing from the patched model |
 | `make checks` | scan shift, reset and clock checks on the routed level |
 | `make check-negatives` | each own check run on faulty copies of its input, which it must fail |
-| `make views` | the hand-off views of both levels in `build/LEVEL/views/` |
+| `make views` | the hand-off views of the four levels in `build/LEVEL/views/` |
 | `make views-check` | the views read back in KLayout and OpenSTA and compared with the layout and the block's timing |
 | `make picture` | layout pictures of the placed and routed level |
 | `make vectors` | regenerates `tests/cases/` and `tests/cases/final_coverage.txt` from the reference model |
 | `python3 model/check_model.py` | checks the reference model against an independent decoder |
 
-The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the
-review of the plan is `doc/design_review.rst` and the integration notes for the chip are
+The specification is `doc/plan.rst` (section 13 for release 1.1), the ports and registers
+are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the
+integration notes for the chip, with the choice among the four levels, are
 `doc/integration.rst`.
