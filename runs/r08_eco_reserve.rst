@@ -180,10 +180,45 @@ the patched RTL (``make LEVEL=... eco-equiv``, verdict EQUIVALENT), and sign-off
 RTL comparison passes on both levels. The row stands in ``signoff/pending`` with the
 reason ``tool:``. The base level's equivalence check decided every point.
 
-7 Not checked
+7 Mutants
+=========
+
+The mutants check of the ECO levels draws from the patched RTL, and both levels meet the
+bars of release 1.0: 27 of 30 drawn mutants caught, and 19 of 20 in the control set. The
+drawn survivors are those of release 1.0 (15, 22 and 28 or 29), with the reasons of
+``runs/r04_mutation_reading.rst``, section 5. Release 1.0's control survivors fare as
+follows on the ECO levels.
+
+- 98, ``u_sequencer.direct`` stuck at 0, is caught. The idle-decoder bypass starts trial
+  0 in the cycle the context opens, and ``test=reserve`` checks the first-trial latency
+  of a codeword that meets an idle decoder exactly (interface document, section 3.5).
+  Without the bypass it is one cycle longer.
+- 92, ``u_core_regs.snapshot_ack`` never reset, is proved equivalent on ``rsdec_eco1``
+  and set aside by the check's rule on ``rsdec_final_eco1``. No run tells it from the
+  design: an unreset acknowledge clears at the first ``clk`` edge in reset, and
+  ``core_ready`` falls at the same time through a synchronizer of the same depth, so a
+  counter read in flight ends with ``apb_slverr`` either way.
+- 94, ``config_ack``, survives on both levels. The mutant's next state is the
+  synchronized request and not the acknowledge, so the acknowledge toggles while the
+  request is high. The core takes the same stable holding value each time, and the APB
+  side still sees the acknowledge within a few ``pclk`` cycles, so only the pacing of the
+  handshake changes, which the interface does not fix. ``test=reserve`` waits for each
+  transfer to end, checks that STATUS ``config_pending`` falls, and checks the effect of
+  a second CONTROL write, and none of these tells the mutant apart.
+
+A draw with another seed on the base ECO level (drawn 28 of 30, control 15 of 20) left
+control survivors in release 1.0 logic that no run catches (95, 98, 106, 107 and 109 of
+that draw, among them the queue's insert in the PSI and INSERT states and a context's
+list flags), and drawn survivors 21 and 32. They are listed here and were not followed
+further, and no second draw was run on the final ECO level.
+
+8 Not checked
 =============
 
 Sign-off judges neither metal density nor current density, and the ECO adds no metal
-fill. The region picture is of the base level only. The hold buffers on release 1.0
+fill. The bench simulates R = 0, 1, 2, 8 and 15 only. Its check that a codeword keeps
+the R of its open during a nine-trial decode relies on that decode (138 cycles) lasting
+longer than the APB transfer (about 60), and fails rather than passes if that margin is
+lost. The region picture is of the base level only. The hold buffers on release 1.0
 paths were not looked at one by one beyond the table of section 3, and no path was
 timed at corners other than sign-off's three.
