@@ -16,10 +16,11 @@ ECO_BASE    := $(shell find rtl tb model -type f | sort)
 eco-src: $(ECO_SRC)/applied
 
 # The copy is made again only when a patch or a file of release 1.0 changes.
+# Both ECO levels may run this at once, so each run writes its own new sum.
 $(BUILD)/eco/src.sum: $(ECO_BASE) $(ECO_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_SRC)/applied: $(BUILD)/eco/src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
