@@ -180,7 +180,36 @@ the patched RTL (``make LEVEL=... eco-equiv``, verdict EQUIVALENT), and sign-off
 RTL comparison passes on both levels. The row stands in ``signoff/pending`` with the
 reason ``tool:``. The base level's equivalence check decided every point.
 
-7 Mutants
+7 Release run
+=============
+
+Run r09 is ``make signoff SIGNOFF_ARGS=--release`` on commit 8f092dc, in a fresh clone
+with an empty build folder and the locked limits beside it, so that the record check
+compares every figure with r06 (release 1.0's levels) and r08 (the ECO levels). It
+built all four levels, the ECO levels from the release 1.0 layouts that it had just
+built, and the synthesized netlists, routed DEF files and routed netlists of all four
+are byte for byte those of r06 and r08. KLayout's ``strmcmp`` found the GDS files of the
+ECO levels identical to those of r08. The verdicts are given below, and excerpts of the
+four reports are in ``runs/excerpts/r09_LEVEL_release.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS rsdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rsdec_final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS rsdec_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL rsdec_final_eco1 (not signed off): 30 passed; failed: equiv; not applicable: rebuilt, levels, faults
+
+With the release bars no item may stay open, so the equivalence row of
+``rsdec_final_eco1`` fails that level, where r08 gave SIGNOFF OPEN. The record check
+passed all 19 of its items on every level. The floorplan check, the scan shift, the
+four-state reset check and the clock report passed on all four levels, each of them
+failed on its eleven faulty inputs on every level, and the views of all four were read
+back without a difference over the tolerances. ``make signoff`` then ended with exit
+status 1, because one level is not signed off. At a release of over 10,000 cells the
+DRC check ran 590 rules, and runs r06 and r08 ran all 862 on the same GDS with no
+marker.
+
+8 Mutants
 =========
 
 The mutants check of the ECO levels draws from the patched RTL, and both levels meet the
@@ -212,7 +241,7 @@ that draw, among them the queue's insert in the PSI and INSERT states and a cont
 list flags), and drawn survivors 21 and 32. They are listed here and were not followed
 further, and no second draw was run on the final ECO level.
 
-8 Not checked
+9 Not checked
 =============
 
 Sign-off judges neither metal density nor current density, and the ECO adds no metal

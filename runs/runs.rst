@@ -35,13 +35,17 @@ r08  rsdec        5c1b6f3   sign-off          +0.438    0         +0.049    0   
 r08  rsdec_final  5c1b6f3   sign-off          +0.408    0         +0.081    0         0    835,548, 55.0
 r08  rsdec_eco1   f0259ce   ECO, sign-off     +0.438    0         +0.070    0         0    836,366, 55.1
 r08  final_eco1   f0259ce   ECO, sign-off     +0.408    0         +0.078    0         0    839,497, 55.3
+r09  rsdec        8f092dc   release           +0.438    0         +0.049    0         0    831,999, 54.8
+r09  rsdec_final  8f092dc   release           +0.408    0         +0.081    0         0    835,548, 55.0
+r09  rsdec_eco1   8f092dc   release           +0.438    0         +0.070    0         0    836,366, 55.1
+r09  final_eco1   8f092dc   release, equiv    +0.408    0         +0.078    0         0    839,497, 55.3
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
 at the fast one), the router's overflow and sign-off's DRC count. In routed rows the area
 includes clock buffers, hold buffers and antenna diodes. Run r02 ran on a working tree
 that no commit holds. The ECO rows of r08 start from the routed layouts of release 1.0,
-and ``final_eco1`` is ``rsdec_final_eco1``. Placed rows give the synthesized cell area with scan flops over the
+and ``final_eco1`` is ``rsdec_final_eco1``, whose equivalence check stays open. Placed rows give the synthesized cell area with scan flops over the
 rows, routed rows the placed area over the rows.
 
 2 Other records
@@ -56,6 +60,6 @@ r04_mutation_reading   df6b0a6   the mutants check's run with no mutant, its cau
 r05_own_checks         b693dd9   each own check on faulty copies of its input
 r05_views              8f8af74   the hand-off views and their read-back in other tools
 r06_signoff            89d75bf   the recorded sign-off run and the release run
-r08_eco_reserve        f0259ce   the check reserve ECO, its trial and its recorded run
+r08_eco_reserve        8f092dc   the check reserve ECO, its trial, its recorded run and release
 =====================  ========  ==========================================================
 

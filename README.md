@@ -75,7 +75,8 @@ figure of both levels on the current flow.
 Release 1.1 is signed off on `rsdec_eco1` and not on `rsdec_final_eco1`. In run r08
 `rsdec_eco1` gave SIGNOFF PASS (30 checks) and `rsdec_final_eco1` gave SIGNOFF OPEN: 29
 checks passed, and the equivalence check of its ECO netlist with the resynthesized copy
-stands in `signoff/pending` with a `tool:` reason. That check leaves 7 registers of
+stands in `signoff/pending` with a `tool:` reason. The release run r09 repeated this
+with the release bars, under which an open item fails the level (section Release 1.1). That check leaves 7 registers of
 `u_chien` undecided at its fixed SAT conflict limit, because the ECO keeps release 1.0's
 Chien logic and the new synthesis built the same functions in another shape. In its
 place, the team's equivalence checker proves the ECO netlist equal to the patched RTL
@@ -137,6 +138,28 @@ in `runs/signoff.csv`. The record check passed all 19 of its items on each level
 files and netlists were byte for byte those of r06, and `make signoff` ended with exit
 status 0 after the own checks, `make check-negatives` and the views' read-back. The record
 of both runs is `runs/r06_signoff.rst`, and later commits change documents only.
+
+## Release 1.1
+
+Release 1.1 is commit 8f092dc. Its layouts, views and figures come from run r09, which is
+`make signoff SIGNOFF_ARGS=--release` on that commit in a fresh clone with an empty build
+folder, the locked limits beside it and 4 threads a flow. It built all four levels, the
+ECO levels from the release 1.0 layouts it had just built, and its synthesized netlists,
+routed DEF files and netlists are byte for byte those of runs r06 and r08.
+
+| level | verdict of r09 | record check |
+|---|---|---|
+| `rsdec` | SIGNOFF PASS, 30 checks | 19 of 19 figures as in r06 |
+| `rsdec_final` | SIGNOFF PASS, 31 checks | 19 of 19 as in r06 |
+| `rsdec_eco1` | SIGNOFF PASS, 31 checks | 19 of 19 as in r08 |
+| `rsdec_final_eco1` | SIGNOFF FAIL: 30 checks passed, equiv open with a `tool:` reason | 19 of 19 as in r08 |
+
+So release 1.1 signs off `rsdec_eco1` and not `rsdec_final_eco1`, whose only miss is
+the equivalence check described under Status. The own checks, `make check-negatives`
+and the views' read-back passed on all four levels, and `make signoff` ended with exit
+status 1 because of that level. The record of the ECO and of runs r08 and r09 is
+`runs/r08_eco_reserve.rst`, and later commits change documents only. Release 1.0 stays
+commit 89d75bf and is built unchanged by the same `make signoff`.
 
 ## Use
 
