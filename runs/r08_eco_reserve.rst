@@ -175,7 +175,10 @@ registers of ``u_chien`` undecided (``found_mask[7:5]``, ``found_last_pair`` and
 ``lane_omega`` bits). The ECO keeps release 1.0's Chien logic, whose XOR trees the new
 synthesis built in another shape, and the check stops at its fixed SAT conflict limit
 of 50,000. A run with ``patience = 4`` stopped at the same limit with the same 7
-points. The team's equivalence checker proves the ECO netlist of each level equal to
+points. Copying the cones of the 7 registers from the new synthesis, so that both
+netlists would share their shape, was sized with ``scripts/eco_cone.py`` and rejected:
+it would copy 2,811 more gates of unchanged Chien logic into the densest region of the
+layout, over ten times the edit, to serve the proof alone. The team's equivalence checker proves the ECO netlist of each level equal to
 the patched RTL (``make LEVEL=... eco-equiv``, verdict EQUIVALENT), and sign-off's own
 RTL comparison passes on both levels. The row stands in ``signoff/pending`` with the
 reason ``tool:``. The base level's equivalence check decided every point.
