@@ -89,8 +89,8 @@ meet the size goals of doc/plan.rst, section 13.3.
 The project's own checks (floorplan, scan shift, four-state reset, clock report) passed
 on all four routed levels, and each of them failed on its faulty inputs (`make
 check-negatives`, `runs/r05_own_checks.rst`). CI (`.ci/run`, which runs `make ci` with an
-empty HOME) passed on commit 05ee1df in 7.4 minutes for release 1.0, and on commit 86ddbc2 in
-13.6 minutes with the bench and mutants of all four levels.
+empty HOME) passed on commit 05ee1df in 7.4 minutes for release 1.0, and on commit 95ccb3e in
+11.6 minutes with the bench and mutants of all four levels.
 
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
