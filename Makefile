@@ -6,7 +6,8 @@ BUILD      ?= build
 LEVEL      ?= rsdec
 BASE_LEVELS := rsdec rsdec_final
 ECO_LEVELS  := rsdec_eco1 rsdec_final_eco1
-LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS)
+GRADE_LEVELS := rsdec_160 rsdec_final_160
+LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
 PYTHON_EXE ?= python3
 MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
@@ -15,17 +16,27 @@ design_rsdec             := design.json
 design_rsdec_final       := designs/rsdec_final.json
 design_rsdec_eco1        := designs/rsdec_eco1.json
 design_rsdec_final_eco1  := designs/rsdec_final_eco1.json
+design_rsdec_160         := designs/rsdec_160.json
+design_rsdec_final_160   := designs/rsdec_final_160.json
 outline_rsdec            := flow/outline.tcl
 outline_rsdec_final      := flow/outline.tcl
 outline_rsdec_eco1       := flow/outline.tcl
 outline_rsdec_final_eco1 := flow/outline.tcl
+outline_rsdec_160        := flow/outline.tcl
+outline_rsdec_final_160  := flow/outline.tcl
 
 # ECO levels start from the routed layout of a release 1.0 level.
 eco_from_rsdec_eco1       := rsdec
 eco_from_rsdec_final_eco1 := rsdec_final
 
+# The 160 MHz grade runs its own stage scripts after the shared floorplan.
+grade_rsdec_160       := grade/
+grade_rsdec_final_160 := grade/
+
 DESIGN    := $(design_$(LEVEL))
 ECO_FROM  := $(eco_from_$(LEVEL))
+GRADE     := $(grade_$(LEVEL))
+GRADE_SETUP := $(if $(GRADE),flow/grade/settings.tcl flow/grade/rings.tcl tools/grade.mk)
 OUTLINE   := $(outline_$(LEVEL))
 OUT       := $(BUILD)/$(LEVEL)
 json_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
@@ -33,6 +44,7 @@ RTL_FILES := $(call json_list,["files"])
 SDC_FILES := $(call json_list,["flow"]["sdc"])
 
 include tools/tools.mk
+include tools/grade.mk
 
 .PHONY: all synth floorplan place cts route final picture ci-flow equiv early \
         check-floorplan signoff vectors bench ci clean FORCE $(addprefix signoff-,$(LEVELS)) $(addprefix flow-,$(LEVELS))
@@ -61,7 +73,7 @@ define layout
 	@grep -h '^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:\|^eco' $(OUT)/logs/$(2).log || true
 endef
 
-FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl
+FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP)
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -87,17 +99,17 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.sum
 	$(call layout,floorplan,2_floorplan)
 
 
-$(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl tools/port_repair.tcl $(FLOW_SETUP) FORCE
+$(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/$(GRADE)place.tcl flow/scan.tcl tools/port_repair.tcl $(FLOW_SETUP) FORCE
 	$(digest)
 
 $(OUT)/3_place.odb: $(OUT)/3_place.sum
-	$(call layout,place,3_place)
+	$(call layout,$(GRADE)place,3_place)
 
-$(OUT)/4_cts.sum: $(OUT)/3_place.odb flow/cts.tcl $(FLOW_SETUP) FORCE
+$(OUT)/4_cts.sum: $(OUT)/3_place.odb flow/$(GRADE)cts.tcl $(FLOW_SETUP) FORCE
 	$(digest)
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.sum
-	$(call layout,cts,4_cts)
+	$(call layout,$(GRADE)cts,4_cts)
 
 $(OUT)/5_route.sum: $(OUT)/4_cts.odb flow/route.tcl tools/post_route.tcl $(FLOW_SETUP) FORCE
 	$(digest)

@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# place.tcl  Placement of the 160 MHz grade
+# ---------------------------------------------------------------------------
+
+source flow/grade/settings.tcl
+
+read_db $build/2_floorplan.odb
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_dont_use $dont_use
+
+# Placement
+global_placement -timing_driven -density $place_density
+source flow/grade/rings.tcl
+bypass_read_buffers $capture_wrappers
+set pinned [pin_capture_registers $capture_wrappers $macro_pin_halo]
+
+# Scan chains by location
+source flow/scan.tcl
+stitch_scan_chains
+global_placement -incremental -density $place_density
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
+
+# Every port that switches gets a buffer of its own.
+buffer_ports
+
+# The scan enable is constant in mission mode, so its tree is built here.
+estimate_parasitics -placement
+source $::env(PORT_REPAIR_TCL)
+
+# Legal sites in the rows
+detailed_placement
+check_placement
+
+# Supply pins of the buffers that placement and repair added
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+  > $build/reports/3_place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 > $build/reports/3_place_hold.rpt
+report_design_area
+
+# Setup slack by clock at the slow corner
+foreach clock {clk pt_clk pclk} {
+  set worst [find_timing_paths -corner slow -path_delay max -path_group $clock]
+  set ends  [find_timing_paths -corner slow -path_delay max -path_group $clock \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach end $ends {
+    set tns [expr {$tns + [get_property $end slack]}]
+  }
+  puts [format "place: %-6s WNS %7.3f ns  TNS %9.3f ns  %d failing ends" \
+    $clock [get_property [lindex $worst 0] slack] $tns [llength $ends]]
+}
+
+write_db      $build/3_place.odb
+write_def     $build/3_place.def
+write_verilog $build/3_place.v
+write_failing_ends $build/reports/3_place_failing.tsv slow
