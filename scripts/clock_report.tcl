@@ -137,6 +137,146 @@ foreach path $port_paths {
 }
 
 # ---------------------------------------------------------------------------
+# Memory capture registers
+# ---------------------------------------------------------------------------
+# Clock pins of the registers whose D a read data pin reaches through
+# buffers and inverters only
+proc capture_clock_pins {data_pin} {
+  set found {}
+  set seen [dict create]
+  set nets [get_nets -of_objects $data_pin]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach load [get_pins -of_objects $net] {
+      if {[get_property $load direction] ne "input"} continue
+      set cell [get_cells -of_objects $load]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        foreach out [get_pins -of_objects $cell] {
+          if {[get_property $out direction] eq "output"} {
+            lappend nets {*}[get_nets -quiet -of_objects $out]
+          }
+        }
+      } elseif {[get_property $load lib_pin_name] eq "D"} {
+        foreach candidate [get_pins -of_objects $cell] {
+          if {[get_property $candidate is_register_clock]} {
+            lappend found [get_full_name $candidate]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Capture registers of each macro's read port
+set macro_rows {}
+set capture_kind [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getName]
+  set clock_pins [dict create A_CLK - B_CLK -]
+  set captures [dict create]
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {[dict exists $clock_pins $pin_name]} {
+      set arrival [late_arrival $pin]
+      dict set clock_pins $pin_name [expr {$arrival eq {} ? "-" : $arrival}]
+    } elseif {[string match *_DOUT* $pin_name]} {
+      set port [lindex [split $pin_name _] 0]
+      foreach clock_pin [capture_clock_pins $pin] {
+        dict set captures $port $clock_pin 1
+      }
+    }
+  }
+
+  # Data rings against all other memories
+  set kind [expr {[string match u_data_ring_* $macro] ? "data" : "memory"}]
+  dict for {port pins} $captures {
+    set arrivals {}
+    set unclocked 0
+    foreach clock_pin [dict keys $pins] {
+      dict set capture_kind $clock_pin $kind
+      set arrival [late_arrival [get_pins $clock_pin]]
+      if {$arrival eq {}} {
+        incr unclocked
+      } else {
+        lappend arrivals [list $clock_pin $arrival]
+      }
+    }
+    lappend macro_rows [list $macro [[$inst getMaster] getName] $port $clock_pins $arrivals $unclocked]
+  }
+  if {![dict size $captures]} {
+    lappend macro_rows [list $macro [[$inst getMaster] getName] - $clock_pins {} 0]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Sink groups of the core clock
+# ---------------------------------------------------------------------------
+set core_clock clk
+
+proc ports_named {ports prefix} {
+  set named {}
+  foreach port $ports {
+    if {[string match ${prefix}* [get_full_name $port]]} {
+      lappend named $port
+    }
+  }
+  return $named
+}
+
+# Ends of paths from in_* and starts of paths to out_*
+set input_registers [dict create]
+foreach path [find_timing_paths -from [ports_named $inputs in_] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [register_clock_pin [get_property $path endpoint]]
+  if {$pin ne {}} {
+    dict set input_registers $pin 1
+  }
+}
+set output_registers [dict create]
+foreach path [find_timing_paths -to [ports_named [all_outputs] out_] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+  set pin [register_clock_pin [get_property $path startpoint]]
+  if {$pin ne {}} {
+    dict set output_registers $pin 1
+  }
+}
+
+# A register in two groups is counted in the first.
+set group_names {data_capture memory_capture memory_pins input_ports output_ports other}
+set groups [dict create]
+foreach group $group_names {
+  dict set groups $group {}
+}
+set shared 0
+set core_entries [expr {[dict exists $registers $core_clock] ? [dict get $registers $core_clock] : {}}]
+foreach entry $core_entries {
+  set pin [lindex $entry 0]
+  set matches {}
+  if {[dict exists $capture_kind $pin]} {
+    lappend matches [dict get $capture_kind $pin]_capture
+  }
+  if {[dict exists $input_registers $pin]} {
+    lappend matches input_ports
+  }
+  if {[dict exists $output_registers $pin]} {
+    lappend matches output_ports
+  }
+  if {[llength $matches] > 1} {
+    incr shared
+  }
+  dict lappend groups [expr {[llength $matches] ? [lindex $matches 0] : "other"}] $entry
+}
+if {[dict exists $memories $core_clock]} {
+  dict set groups memory_pins [dict get $memories $core_clock]
+}
+
+# ---------------------------------------------------------------------------
 # Table rows
 # ---------------------------------------------------------------------------
 proc spread {entries} {
@@ -168,10 +308,28 @@ dict for {clock entries} $registers {
   }
   lassign [spread $offsets] port_count port_earliest - port_latest -
 
-  puts $out [join [list $clock $corner $count $earliest $mean $latest $skew \
+  puts $out [join [list clock $clock $corner $count $earliest $mean $latest $skew \
     $memory_count $memory_earliest $memory_latest $port_count $port_earliest $port_latest \
     $parasitics] \t]
   puts [format "clock_report: %s %s %d registers, %d memory pins, %d port registers, %s" \
     $clock $corner $count $memory_count $port_count $parasitics]
 }
+
+dict for {group entries} $groups {
+  puts $out [join [concat group $core_clock $corner $group [spread $entries]] \t]
+}
+puts $out [join [list shared $core_clock $corner $shared] \t]
+
+foreach row [lsort -index 0 $macro_rows] {
+  lassign $row macro master port clock_pins arrivals unclocked
+  lassign [spread $arrivals] count earliest mean latest -
+  set read_pin [expr {$port eq "-" ? "-" : "${port}_CLK"}]
+  set read_arrival [expr {$port eq "-" ? "-" : [dict get $clock_pins $read_pin]}]
+  set offset [expr {$count && [string is double -strict $read_arrival] ? $mean - $read_arrival : "-"}]
+  puts $out [join [list macro $corner $macro $master [dict get $clock_pins A_CLK] \
+    [dict get $clock_pins B_CLK] $read_pin $count $unclocked $earliest $mean $latest $offset] \t]
+}
+puts $out [join [list end $corner] \t]
 close $out
+puts [format "clock_report: %s %d capture registers at %d macros, %d registers in two groups" \
+  $corner [dict size $capture_kind] [llength $macro_rows] $shared]
