@@ -9,8 +9,9 @@ set reset_ports [get_ports {rst_n pt_rst_n presetn}]
 
 # Each reset port is asserted asynchronously and released through the
 # two-stage synchronizer of its domain, or reaches the reset pins directly in
-# test mode. One core period bounds its spread.
-set_max_delay 6.250 -ignore_clock_latency -from $reset_ports
+# test mode. Its bound stays at release 1.0's 7.142 ns, because it is a port
+# budget and the chip's reset timing does not change with the core clock.
+set_max_delay 7.142 -ignore_clock_latency -from $reset_ports
 
 # An asynchronous reset input has no hold relation to any clock.
 set_false_path -hold -from $reset_ports

@@ -24,8 +24,18 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
-# Every port that switches gets a buffer of its own.
+# Every port that switches gets a buffer of its own. Timing repair at
+# 6.25 ns took some input buffers out again, so they are kept.
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach pin [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+      [$pin getInst] setDoNotTouch 1
+    }
+  }
+}
 
 # The scan enable is constant in mission mode, so its tree is built here.
 estimate_parasitics -placement

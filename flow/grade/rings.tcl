@@ -181,7 +181,7 @@ proc plan_ring_skew {rings target sizes leaf_master leaf_size} {
     set leaves {}
     for {set index 0} {$index * $leaf_size < [llength $registers]} {incr index} {
       set group [lrange $registers [expr {$index * $leaf_size}] [expr {($index + 1) * $leaf_size - 1}]]
-      set leaf_net [new_net ${ring}_skew_leaf_${index}]
+      set leaf_net [new_net ${ring}_skew_clk_${index}]
       foreach inst $group {
         set pin [$inst findITerm CLK]
         $pin disconnect
