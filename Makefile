@@ -36,7 +36,7 @@ grade_rsdec_final_160 := grade/
 DESIGN    := $(design_$(LEVEL))
 ECO_FROM  := $(eco_from_$(LEVEL))
 GRADE     := $(grade_$(LEVEL))
-GRADE_SETUP := $(if $(GRADE),flow/grade/settings.tcl flow/grade/rings.tcl tools/grade.mk)
+GRADE_SETUP := $(if $(GRADE),flow/grade/settings.tcl flow/grade/rings.tcl tools/grade.mk tools/grade_port_repair.tcl)
 OUTLINE   := $(outline_$(LEVEL))
 OUT       := $(BUILD)/$(LEVEL)
 json_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
@@ -103,7 +103,7 @@ $(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/$(GRADE)place.tcl flow/scan.tcl 
 	$(digest)
 
 $(OUT)/3_place.odb: $(OUT)/3_place.sum
-	$(call layout,$(GRADE)place,3_place)
+	$(call layout,$(GRADE)place,3_place,$(GRADE_PLACE_ENV))
 
 $(OUT)/4_cts.sum: $(OUT)/3_place.odb flow/$(GRADE)cts.tcl $(FLOW_SETUP) FORCE
 	$(digest)

@@ -24,6 +24,13 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
+# Tie cells at their loads
+# Sign-off reads the slew of constant nets too. With a separation set,
+# repair no longer merges tie cells again.
+retie_constant_nets
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 # Every port that switches gets a buffer of its own. Timing repair at
 # 6.25 ns took some input buffers out again, so they are kept.
 buffer_ports
@@ -39,7 +46,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # The scan enable is constant in mission mode, so its tree is built here.
 estimate_parasitics -placement
-source $::env(PORT_REPAIR_TCL)
+source $::env(GRADE_REPAIR_TCL)
 
 # Legal sites in the rows
 detailed_placement

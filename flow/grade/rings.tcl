@@ -83,6 +83,76 @@ proc bypass_read_buffers {wrappers} {
   puts "place: $removed buffers and inverters taken off the read data"
 }
 
+# Constant nets
+# Timing-driven placement buffers long tie nets like any other net, which
+# leaves trees of buffers and inverters on constants. Each load of such a
+# tree gets a tie cell of its own, and the tree is taken out.
+proc retie_constant_nets {} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set ties  [dict create 1 [$db findMaster sg13g2_tiehi] 0 [$db findMaster sg13g2_tielo]]
+  set pins  [dict create 1 L_HI 0 L_LO]
+  set count 0
+  set removed 0
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+      lappend found $inst
+    }
+  }
+  foreach tie $found {
+    set master [[$tie getMaster] getName]
+    set value [expr {$master eq "sg13g2_tiehi"}]
+    set out [[$tie findITerm [dict get $pins $value]] getNet]
+    if {$out eq "NULL"} continue
+    set stack [list [list $out $value]]
+    set chain {}
+    set ends {}
+    while {[llength $stack]} {
+      set stack [lassign $stack item]
+      lassign $item net level
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $name] && ![$inst isDoNotTouch]} {
+          lappend chain $inst
+          lappend stack [list [[$inst findITerm X] getNet] $level]
+        } elseif {[string match sg13g2_inv_* $name] && ![$inst isDoNotTouch]} {
+          lappend chain $inst
+          lappend stack [list [[$inst findITerm Y] getNet] [expr {!$level}]]
+        } else {
+          lappend ends [list $load $level]
+        }
+      }
+    }
+    if {![llength $chain]} continue
+    foreach end $ends {
+      lassign $end load level
+      set inst [$load getInst]
+      set name "tie_[incr count]"
+      set cell [odb::dbInst_create $block [dict get $ties $level] $name]
+      set net  [odb::dbNet_create $block "${name}_net"]
+      [$cell findITerm [dict get $pins $level]] connect $net
+      $load disconnect
+      $load connect $net
+      lassign [$inst getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    foreach inst $chain {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          odb::dbNet_destroy [$term getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "place: $count tie cells for $removed buffers and inverters on constants"
+}
+
 # Memory capture registers
 # Each macro's capture registers are set in the channel at its pin edge,
 # opposite their read data pins, and held there through the incremental
