@@ -227,3 +227,4 @@ FORCE:
 include mk/checks.mk
 include mk/views.mk
 include mk/eco.mk
+include mk/grade.mk

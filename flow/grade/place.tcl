@@ -24,6 +24,8 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
+build_port_tree scan_en 8 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Tie cells at their loads
 # Sign-off reads the slew of constant nets too. With a separation set,
 # repair no longer merges tie cells again.

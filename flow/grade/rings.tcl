@@ -153,6 +153,113 @@ proc retie_constant_nets {} {
   puts "place: $count tie cells for $removed buffers and inverters on constants"
 }
 
+# Scan enable tree
+# Repair of a constant port net splits its loads by count and not by place:
+# on the final grade one sg13g2_buf_1 drove scan enables 1,900 um apart.
+# The tree is built here instead, level by level, from groups of eight pins
+# or buffers that lie next to each other along a Hilbert curve.
+proc hilbert {order x y} {
+  set index 0
+  for {set size [expr {1 << ($order - 1)}]} {$size > 0} {set size [expr {$size >> 1}]} {
+    set rx [expr {($x & $size) > 0}]
+    set ry [expr {($y & $size) > 0}]
+    set index [expr {$index + $size * $size * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+proc build_port_tree {name fanout masters} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set scale [expr {1023.0 / max([$die dx], [$die dy])}]
+  set source [[$block findBTerm $name] getNet]
+
+  # Placement's own buffers and inverter pairs come out first.
+  set chain {}
+  set ends {}
+  set stack [list [list $source 0]]
+  while {[llength $stack]} {
+    set stack [lassign $stack item]
+    lassign $item net inverted
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend chain $inst
+        lappend stack [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend chain $inst
+        lappend stack [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      } elseif {$inverted} {
+        error "$name reaches [$inst getName] inverted"
+      } else {
+        lappend ends $load
+      }
+    }
+  }
+  foreach load $ends {
+    $load disconnect
+    $load connect $source
+  }
+  foreach inst $chain {
+    set out [lindex [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { $term getNet } else continue }] 0]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
+  }
+
+  set loads {}
+  foreach load $ends {
+    lassign [$load getAvgXY] - x y
+    lappend loads [list $load $x $y]
+  }
+  set level 0
+  set count 0
+  while {[llength $loads] > $fanout} {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set order [lsort -integer -index 3 [lmap load $loads {
+      lassign $load pin x y
+      list $pin $x $y [hilbert 10 [expr {int($x * $scale)}] [expr {int($y * $scale)}]]
+    }]]
+    set next {}
+    for {set first 0} {$first < [llength $order]} {incr first $fanout} {
+      set group [lrange $order $first [expr {$first + $fanout - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set x [expr {round($x / [llength $group])}]
+      set y [expr {round($y / [llength $group])}]
+      set buffer [odb::dbInst_create $block $master "${name}_tree_[incr count]"]
+      set net [odb::dbNet_create $block "${name}_tree_net_$count"]
+      [$buffer findITerm X] connect $net
+      foreach load $group {
+        set pin [lindex $load 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      [$buffer findITerm A] connect $source
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set loads $next
+    incr level
+  }
+  puts "place: [llength $chain] buffers and inverters on $name replaced by $count buffers in $level levels"
+}
+
 # Memory capture registers
 # Each macro's capture registers are set in the channel at its pin edge,
 # opposite their read data pins, and held there through the incremental
