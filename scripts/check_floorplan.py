@@ -14,7 +14,8 @@ import sys
 # ---------------------------------------------------------------------------
 DIE_ASPECT       = 2.0
 UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60),
-                    "rsdec_eco1": (0.49, 0.51), "rsdec_final_eco1": (0.45, 0.60)}
+                    "rsdec_eco1": (0.49, 0.51), "rsdec_final_eco1": (0.45, 0.60),
+                    "rsdec_160": (0.49, 0.51), "rsdec_final_160": (0.45, 0.60)}
 PLACED_MAX       = 0.62
 SET_IN           = 120.0
 HALO             = 40.0
@@ -26,6 +27,7 @@ TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_PINS      = re.compile(r"Metal[1-5]")
 SUPPLY_LAYERS    = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYER = "TopMetal1"
+GRADE_SETTINGS   = {"rsdec_160": "flow/grade/settings.tcl", "rsdec_final_160": "flow/grade/settings.tcl"}
 
 MACROS = {
     "u_data_ring_0": ("north", "west", "N"),
@@ -153,10 +155,17 @@ def read_def(path):
     return design
 
 
+# Settings, through sourced flow files
 def read_settings(path):
     settings = {}
-    for name, value in re.findall(r"^set\s+(\w+)\s+(.+?)\s*$", open(path).read(), re.M):
-        settings[name] = value.strip("{}")
+    for line in open(path).read().splitlines():
+        found = re.match(r"^source\s+(flow/\S+\.tcl)\s*$", line)
+        if found:
+            settings.update(read_settings(found.group(1)))
+            continue
+        found = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2).strip("{}")
     return settings
 
 
@@ -442,7 +451,7 @@ def main():
     parser.add_argument("--level", default="rsdec", choices=sorted(UTILIZATION))
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization at the floorplan")
-    parser.add_argument("--settings", default="flow/setup.tcl")
+    parser.add_argument("--settings", help="stage settings, by default those of the level's placement")
     parser.add_argument("--reference-def", help="the base revision's layout, for the macro placement")
     args = parser.parse_args()
 
@@ -451,7 +460,7 @@ def main():
     lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_*P_256x*_c2_bm_bist.lef")))
     sizes, outputs = read_lefs(lefs)
     design = read_def(args.def_path)
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or GRADE_SETTINGS.get(args.level, "flow/setup.tcl"))
 
     report = Report()
     check_settings(report, settings)
