@@ -42,6 +42,8 @@ check_codeword_rsdec            := tests/cases/latency.in.hex
 check_codeword_rsdec_final      := tests/cases/final_latency.in.hex
 check_codeword_rsdec_eco1       := tests/cases/latency.in.hex
 check_codeword_rsdec_final_eco1 := tests/cases/final_latency.in.hex
+check_codeword_rsdec_160        := tests/cases/latency.in.hex
+check_codeword_rsdec_final_160  := tests/cases/final_latency.in.hex
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -86,6 +88,8 @@ negative_macro_rsdec            := FAIL  no row reaches into a halo
 negative_macro_rsdec_final      := FAIL  macros placed as in the base revision
 negative_macro_rsdec_eco1       := FAIL  macros placed as in the base revision
 negative_macro_rsdec_final_eco1 := FAIL  macros placed as in the base revision
+negative_macro_rsdec_160        := FAIL  macros placed as in the base revision
+negative_macro_rsdec_final_160  := FAIL  macros placed as in the base revision
 
 # The output unit's RTL, from release 1.0 or from the ECO's copy
 negative_output_rtl := $(filter %rtl/rsdec_output.sv,$(RTL_FILES))
@@ -107,7 +111,9 @@ endef
 negative_floorplan = python3 scripts/check_floorplan.py --level $(LEVEL) --def $(1) \
   --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def
 
+# An empty expected line would match any failure.
 check-negatives:
+	@test -n "$(negative_macro_$(LEVEL))" || { echo "check-negatives: FAIL: no macro case for $(LEVEL)"; exit 1; }
 	@rm -rf $(NEGATIVE_OUT)
 	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,floorplan_macro floorplan_pin floorplan_layer floorplan_chain \
 	  scan_cut scan_swap scan_enable scan_last reset_netlist clock_cut \
