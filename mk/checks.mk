@@ -179,3 +179,26 @@ check-negatives:
 	$(call expect_failure,clock_cut,no register takes pclk,\
 	  $(MAKE) -s clock-report CHECK_DEF=$(NEGATIVE_OUT)/clock_cut/layout.def CHECK_OUT=$(NEGATIVE_OUT)/clock_cut)
 	@echo "check-negatives: every check failed on its faulty input"
+
+# ---------------------------------------------------------------------------
+# Grade design files
+# ---------------------------------------------------------------------------
+# CI runs a grade level's bench and mutants only through the ECO level of its
+# revision. That holds while the two design files differ in clk's period and
+# the flow's constraint files alone.
+eco_level_rsdec_160       := rsdec_eco1
+eco_level_rsdec_final_160 := rsdec_final_eco1
+grade_eco_design          := $(design_$(eco_level_$(LEVEL)))
+
+.PHONY: grade-design grade-design-negative
+
+grade-design:
+	python3 scripts/grade_design.py --grade $(DESIGN) --eco $(grade_eco_design)
+
+# A bench run left out of the grade's copy
+grade-design-negative:
+	@rm -rf $(NEGATIVE_OUT)/grade_design && mkdir -p $(NEGATIVE_OUT)/grade_design
+	@$(break_input) --input $(DESIGN) --out $(NEGATIVE_OUT)/grade_design/design.json \
+	  drop-line --pattern '"\+test=review"'
+	$(call expect_failure,grade_design,FAIL  bench.plusargs differs,\
+	  python3 scripts/grade_design.py --grade $(NEGATIVE_OUT)/grade_design/design.json --eco $(grade_eco_design))
