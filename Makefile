@@ -176,21 +176,24 @@ bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
 
 # Every level from its RTL to GDS, the ECO levels from the routed layouts of
-# release 1.0, the whole sign-off run of two levels at a time, the own checks,
-# and the hand-off views with their read-back. Each level's verdict is kept in
-# its log. A level that is not signed off does not stop the rest, and the
-# target fails at the end unless every level gave SIGNOFF PASS.
+# release 1.0, the 160 MHz grade from the ECO's RTL copy, the whole sign-off
+# run of two levels at a time, the own checks, and the hand-off views with
+# their read-back. Each level's verdict is kept in its log. A level that is
+# not signed off does not stop the rest, and the target fails at the end
+# unless every level gave SIGNOFF PASS.
 SIGNOFF_JOBS ?= 7
 
 signoff:
 	$(MAKE) -j 2 $(addprefix flow-,$(BASE_LEVELS))
 	$(MAKE) eco-src
 	$(MAKE) -j 2 $(addprefix flow-,$(ECO_LEVELS))
+	$(MAKE) -j 2 $(addprefix flow-,$(GRADE_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan || exit 1; done
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(BASE_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(ECO_LEVELS))
+	-$(MAKE) -k -j 2 $(addprefix signoff-,$(GRADE_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks check-negatives || exit 1; done
-	$(MAKE) views views-check
+	$(MAKE) -k views views-check
 	@status=0; for level in $(LEVELS); do \
 	  verdict=$$(tail -n 1 $(BUILD)/signoff/$$level.log); echo "$$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; done; exit $$status

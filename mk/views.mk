@@ -51,8 +51,10 @@ endef
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
+# Every level is tried, and the target fails after the last if one failed.
 views:
-	for level in $(LEVELS); do $(MAKE) -j $(VIEW_JOBS) LEVEL=$$level views-level || exit 1; done
+	status=0; for level in $(LEVELS); do $(MAKE) -j $(VIEW_JOBS) LEVEL=$$level views-level || status=1; done; \
+	  exit $$status
 
 views-level: $(view_files)
 
@@ -96,7 +98,8 @@ $(VIEWS)/rsdec_%.spef: $(PARASITICS)/%.spef
 # 5 ps. Those from the netlist and SPEF may differ by 10 ps, because the two
 # timers compute early slews apart on hold paths.
 views-check:
-	for level in $(LEVELS); do $(MAKE) -j $(VIEW_JOBS) LEVEL=$$level views-check-level || exit 1; done
+	status=0; for level in $(LEVELS); do $(MAKE) -j $(VIEW_JOBS) LEVEL=$$level views-check-level || status=1; done; \
+	  exit $$status
 
 views-check-level: $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_WORK)/ports_,block_$(corner).txt \
     model_$(corner).txt netlist_$(corner).txt)) $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/read_$(mode).txt) \
