@@ -210,17 +210,33 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The bench of both revisions with their mutants, coverage of the base one, the
-# bench of both ECO levels, then the flow of each release 1.0 level through
-# placement with its floorplan check, equivalence and early sign-off.
+# bench of both ECO levels, then the flow of each release 1.0 and 160 MHz
+# level through placement with its floorplan check, equivalence and early
+# sign-off. The ECO levels place nothing of their own before the routed ECO,
+# so early sign-off judges their synthesized netlists.
+#
+# A grade level's bench and mutants are those of the ECO level of its
+# revision, and are not run again while grade-design finds the two design
+# files alike but for clk's period and the flow's constraint files.
 CI_ECO_CHECKS ?= ,mutants
+CI_JOBS       ?= 8
+ci_signoff     = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(CI_JOBS)
+
 ci:
-	signoff run signoff/rsdec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rsdec.ci
-	signoff run signoff/rsdec_final.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec_final.ci
+	$(call ci_signoff,rsdec) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rsdec.ci
+	$(call ci_signoff,rsdec_final) --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec_final.ci
 	$(MAKE) eco-src
 	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench$(CI_ECO_CHECKS) --out $(BUILD)/signoff/$$level.ci \
+	  $(call ci_signoff,$$level) --only lock,design,bench$(CI_ECO_CHECKS) --out $(BUILD)/signoff/$$level.ci \
 	  || exit 1; done
-	for level in $(BASE_LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
+	for level in $(GRADE_LEVELS); do \
+	  $(MAKE) LEVEL=$$level grade-design grade-design-negative \
+	  && $(call ci_signoff,$$level) --only lock,design --out $(BUILD)/signoff/$$level.ci || exit 1; done
+	for level in $(BASE_LEVELS) $(GRADE_LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
+	for level in $(ECO_LEVELS); do \
+	  $(MAKE) LEVEL=$$level synth \
+	  && $(call ci_signoff,$$level) --early $(BUILD)/$$level/1_synth.v --out $(BUILD)/signoff/$$level.early \
+	  || exit 1; done
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/eco $(BUILD)/signoff
