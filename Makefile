@@ -176,21 +176,24 @@ bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
 
 # Every level from its RTL to GDS, the ECO levels from the routed layouts of
-# release 1.0, the whole sign-off run of two levels at a time, the own checks,
-# and the hand-off views with their read-back. Each level's verdict is kept in
-# its log. A level that is not signed off does not stop the rest, and the
-# target fails at the end unless every level gave SIGNOFF PASS.
+# release 1.0, the 160 MHz grade from the ECO's RTL copy, the whole sign-off
+# run of two levels at a time, the own checks, and the hand-off views with
+# their read-back. Each level's verdict is kept in its log. A level that is
+# not signed off does not stop the rest, and the target fails at the end
+# unless every level gave SIGNOFF PASS.
 SIGNOFF_JOBS ?= 7
 
 signoff:
 	$(MAKE) -j 2 $(addprefix flow-,$(BASE_LEVELS))
 	$(MAKE) eco-src
 	$(MAKE) -j 2 $(addprefix flow-,$(ECO_LEVELS))
+	$(MAKE) -j 2 $(addprefix flow-,$(GRADE_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan || exit 1; done
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(BASE_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(ECO_LEVELS))
+	-$(MAKE) -k -j 2 $(addprefix signoff-,$(GRADE_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks check-negatives || exit 1; done
-	$(MAKE) views views-check
+	$(MAKE) -k views views-check
 	@status=0; for level in $(LEVELS); do \
 	  verdict=$$(tail -n 1 $(BUILD)/signoff/$$level.log); echo "$$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; done; exit $$status
@@ -207,17 +210,33 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The bench of both revisions with their mutants, coverage of the base one, the
-# bench of both ECO levels, then the flow of each release 1.0 level through
-# placement with its floorplan check, equivalence and early sign-off.
+# bench of both ECO levels, then the flow of each release 1.0 and 160 MHz
+# level through placement with its floorplan check, equivalence and early
+# sign-off. The ECO levels place nothing of their own before the routed ECO,
+# so early sign-off judges their synthesized netlists.
+#
+# A grade level's bench and mutants are those of the ECO level of its
+# revision, and are not run again while grade-design finds the two design
+# files alike but for clk's period and the flow's constraint files.
 CI_ECO_CHECKS ?= ,mutants
+CI_JOBS       ?= 8
+ci_signoff     = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(CI_JOBS)
+
 ci:
-	signoff run signoff/rsdec.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rsdec.ci
-	signoff run signoff/rsdec_final.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec_final.ci
+	$(call ci_signoff,rsdec) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rsdec.ci
+	$(call ci_signoff,rsdec_final) --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec_final.ci
 	$(MAKE) eco-src
 	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench$(CI_ECO_CHECKS) --out $(BUILD)/signoff/$$level.ci \
+	  $(call ci_signoff,$$level) --only lock,design,bench$(CI_ECO_CHECKS) --out $(BUILD)/signoff/$$level.ci \
 	  || exit 1; done
-	for level in $(BASE_LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
+	for level in $(GRADE_LEVELS); do \
+	  $(MAKE) LEVEL=$$level grade-design grade-design-negative \
+	  && $(call ci_signoff,$$level) --only lock,design --out $(BUILD)/signoff/$$level.ci || exit 1; done
+	for level in $(BASE_LEVELS) $(GRADE_LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
+	for level in $(ECO_LEVELS); do \
+	  $(MAKE) LEVEL=$$level synth \
+	  && $(call ci_signoff,$$level) --early $(BUILD)/$$level/1_synth.v --out $(BUILD)/signoff/$$level.early \
+	  || exit 1; done
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/eco $(BUILD)/signoff

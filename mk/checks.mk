@@ -42,6 +42,8 @@ check_codeword_rsdec            := tests/cases/latency.in.hex
 check_codeword_rsdec_final      := tests/cases/final_latency.in.hex
 check_codeword_rsdec_eco1       := tests/cases/latency.in.hex
 check_codeword_rsdec_final_eco1 := tests/cases/final_latency.in.hex
+check_codeword_rsdec_160        := tests/cases/latency.in.hex
+check_codeword_rsdec_final_160  := tests/cases/final_latency.in.hex
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -86,6 +88,8 @@ negative_macro_rsdec            := FAIL  no row reaches into a halo
 negative_macro_rsdec_final      := FAIL  macros placed as in the base revision
 negative_macro_rsdec_eco1       := FAIL  macros placed as in the base revision
 negative_macro_rsdec_final_eco1 := FAIL  macros placed as in the base revision
+negative_macro_rsdec_160        := FAIL  macros placed as in the base revision
+negative_macro_rsdec_final_160  := FAIL  macros placed as in the base revision
 
 # The output unit's RTL, from release 1.0 or from the ECO's copy
 negative_output_rtl := $(filter %rtl/rsdec_output.sv,$(RTL_FILES))
@@ -107,7 +111,9 @@ endef
 negative_floorplan = python3 scripts/check_floorplan.py --level $(LEVEL) --def $(1) \
   --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def
 
+# An empty expected line would match any failure.
 check-negatives:
+	@test -n "$(negative_macro_$(LEVEL))" || { echo "check-negatives: FAIL: no macro case for $(LEVEL)"; exit 1; }
 	@rm -rf $(NEGATIVE_OUT)
 	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,floorplan_macro floorplan_pin floorplan_layer floorplan_chain \
 	  scan_cut scan_swap scan_enable scan_last reset_netlist clock_cut \
@@ -173,3 +179,26 @@ check-negatives:
 	$(call expect_failure,clock_cut,no register takes pclk,\
 	  $(MAKE) -s clock-report CHECK_DEF=$(NEGATIVE_OUT)/clock_cut/layout.def CHECK_OUT=$(NEGATIVE_OUT)/clock_cut)
 	@echo "check-negatives: every check failed on its faulty input"
+
+# ---------------------------------------------------------------------------
+# Grade design files
+# ---------------------------------------------------------------------------
+# CI runs a grade level's bench and mutants only through the ECO level of its
+# revision. That holds while the two design files differ in clk's period and
+# the flow's constraint files alone.
+eco_level_rsdec_160       := rsdec_eco1
+eco_level_rsdec_final_160 := rsdec_final_eco1
+grade_eco_design          := $(design_$(eco_level_$(LEVEL)))
+
+.PHONY: grade-design grade-design-negative
+
+grade-design:
+	python3 scripts/grade_design.py --grade $(DESIGN) --eco $(grade_eco_design)
+
+# A bench run left out of the grade's copy
+grade-design-negative:
+	@rm -rf $(NEGATIVE_OUT)/grade_design && mkdir -p $(NEGATIVE_OUT)/grade_design
+	@$(break_input) --input $(DESIGN) --out $(NEGATIVE_OUT)/grade_design/design.json \
+	  drop-line --pattern '"\+test=review"'
+	$(call expect_failure,grade_design,FAIL  bench.plusargs differs,\
+	  python3 scripts/grade_design.py --grade $(NEGATIVE_OUT)/grade_design/design.json --eco $(grade_eco_design))
