@@ -12,3 +12,7 @@ $(OUT)/grade/paths_%.txt: $(OUT)/6_final.def $(BUILD)/signoff/$(LEVEL)/parasitic
 	@mkdir -p $(@D)
 	CORNER=$* DEF=$< SPEF=$(BUILD)/signoff/$(LEVEL)/parasitics/$*.spef SDC_FILES="$(SDC_FILES)" OUT=$@ \
 	  openroad -no_splash -exit scripts/grade_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# Layout picture of the routed base grade for the documents
+doc/layout_160.png: $(BUILD)/rsdec_160/6_final.png
+	convert $< -resize 1000x -colors 64 $@
