@@ -258,3 +258,70 @@ applied at the output's boundary, each reset alone and both together, the holdin
 under the crossing schemes of release 1.0, the throughput at R = 2 (about 780 of 960
 cycles a window), the unchanged latency, the cell ceiling of the limits, and scan
 stitching by clock domain.
+
+5 Speed grade review
+====================
+
+The 160 MHz grade of release 1.2 (plan, section 14) was reviewed in one pass against
+the requirements, the plan, the released figures and the kit's slow-corner Liberty, for
+ordinary operation, limits and mode changes, and budgets. The findings are listed in the
+next table. Runs r10 to r12 are recorded in ``runs/r10_grade_trial.rst`` and
+``runs/r11_grade_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A data ring read takes the macro's B_DOUT clock-to-output of 5.30 to 5.35 ns at
+       one flop's load (5.59 ns with the 5% derate), the scan flop's setup of 0.31 ns,
+       0.05 to 0.1 ns of wire and 0.2 ns of uncertainty, 6.15 to 6.20 ns in all. The
+       0.05 to 0.1 ns left at 6.25 ns is less than the derate on diverging clock paths
+       and a third of the released tree's skew, so a balanced tree fails the 128 data
+       ring capture registers.
+     - high
+     - Planned skew. Each data macro's capture registers are clocked 0.15 to 0.25 ns
+       after the macro's read clock pin from four leaf buffers of their own. The paths
+       out of them and the fast-corner hold into them, scan included, are timed with
+       that skew.
+     - sign-off slack of both grade levels, the macro table of ``make clock-report``,
+       and the ring paths in record r11
+   * - S2
+     - The released worst core path takes 6.704 ns, so every endpoint with less than
+       0.892 ns of released slack fails at 6.25 ns, and the floorplan means that the
+       plan names are already in release 1.0.
+     - medium
+     - The first run is a trial placement at 6.25 ns with its failing endpoints counted
+       by unit and group. The remaining means are a netlist mapped and repaired for
+       6.25 ns, sizing, duplication, regions and skew. RTL changes only with a path
+       from a report as reason.
+     - record r10 with endpoints by group, the runs table, sign-off slack of both grade
+       levels
+   * - S3
+     - The output budget at 6.25 ns is 6.25 - 3.6 - 0.2 = 2.45 ns, so under pin timing
+       the derated insertion delay to the south-gap output registers must stay near
+       1.6 ns with the clock pin in the north gap. A shorter insertion at the input
+       registers removes setup margin, and ``scan_out`` keeps its 3.6 ns budget.
+     - low
+     - Port budgets count from the mean clock arrival, so an output register gains
+       only by its latency below the mean. The balanced tree gives the output registers
+       a latency within 0.05 ns of the mean, and out_* meets its budget with the
+       margin given in plan section 14.3, so no branch of their own is built. The
+       chains keep release 1.0's order from their ``scan_in`` pins, and their
+       ``scan_out`` paths meet the 3.6 ns budget in ``func`` with the margin given
+       there.
+     - sign-off port budgets on ``out_*`` and ``scan_out``, the group table of
+       ``make clock-report``
+   * - S4
+     - The bench drives ``clk`` at 7.142 ns unless told otherwise, so the workload's
+       activity, power and IR drop would be those of 140 MHz, about 12% low.
+     - low
+     - The grade's design file gives ``clk`` a period of 6.25 ns, which sign-off passes
+       to every bench run as ``+period_ns``.
+     - sign-off power and IR drop of the grade levels, with the period in the workload
+       log

@@ -970,3 +970,136 @@ R = 0 does, and the first-trial latency stays 58 and 66 cycles.
 
 The reserve sets are generated from the patched model (``make eco-vectors``), which
 reproduces ``tests/cases`` of release 1.0 unchanged when run without the reserve.
+
+14 Speed grade 160 MHz (release 1.2)
+====================================
+
+14.1 Purpose
+------------
+
+The grade runs the core clock ``clk`` at 160 MHz (6.25 ns), so the block takes a codeword
+every 375 ns in place of 429 ns. The function is that of release 1.1, check reserve
+included, and every cycle count, the pass-through and APB clocks, the port budgets in
+ns, the outline, the pins and their order stay, so the chip can take the grade into the
+slot of the 140 MHz block with the same software. Both revisions are built, as levels
+``rsdec_160`` and ``rsdec_final_160``. Their RTL is the patched copy of release 1.1 that
+the ECO levels synthesize, implemented from synthesis to GDS at 6.25 ns. The macro
+placement of release 1.0 is kept, because no report gave a reason to move a macro.
+
+14.2 Memory reads
+-----------------
+
+A read of a data macro is the tightest path of the grade. Its budget at the slow corner
+is given in the next table, from the kit's Liberty for RM_IHPSG13_2P_256x32_c2_bm_bist
+and sg13g2_sdfrbpq_1.
+
+======================================  ============  ===========================
+item                                    ns            note
+======================================  ============  ===========================
+B_DOUT clock-to-output                  5.30 to 5.35  one flop's load
+the same with the 5% late derate        5.57 to 5.61
+capture flop setup                      0.31          at the read data's slew
+wire                                    0.05 to 0.10  flop in the pin channel
+setup uncertainty                       0.20
+read path                               6.13 to 6.26  against 6.25
+======================================  ============  ===========================
+
+At most 0.1 ns is left for the skew between the macro's clock pin and its capture
+registers, less than the derate on any diverging clock path, so a balanced tree fails
+the 128 data ring capture registers. The read is therefore closed with planned skew.
+Each data macro's 32 capture registers are clocked 0.15 to 0.25 ns after the macro's
+read clock pin B_CLK, from four leaf buffers of their own behind one skew buffer. The
+skew buffer taps the tree one level above the net of B_CLK, and its size (sg13g2_buf_1 to
+sg13g2_buf_16) is the one whose slow-corner skew on estimated wires lies nearest
+0.20 ns. The paths out of those registers, into the ring read multiplexer, the output
+unit and the sequencer, start that much later. Hold into them at the fast corner, the
+scan path from the previous flop of the chain included, is repaired with the skew in
+place. The reliability and list macros keep about 0.29 and 0.38 ns and stay on the
+balanced tree.
+
+Two placement steps make the budget's wire figure hold. Synthesis puts buffers and
+inverter pairs on most read data nets (166 cells in the base grade), which are taken
+out, and every memory capture register is set in the channel at its macro's pin edge
+before the scan chains are stitched and held there through the incremental placement.
+Left to the placer, they spread up to 390 um from their macros (run r10).
+
+14.3 Port budgets
+-----------------
+
+The port budgets keep their values in ns. They count from the mean clock arrival at the
+registers, so a port path gains or loses only by the latency of its register against the
+mean. The room left inside the block at 6.25 ns is given in the next table.
+
+==========================  ==========  ===================  ===============================
+ports                       budget      left inside          at the register
+==========================  ==========  ===================  ===============================
+``in_*`` to registers       2.9 ns      3.15 ns              setup of the first register
+``out_*`` from registers    3.6 ns      2.45 ns              clock-to-output and buffer
+``out_ready`` to registers  3.6 ns      2.45 ns              fan-out to the output unit
+``scan_out`` in ``func``    3.6 ns      2.45 ns              last flop of each chain
+==========================  ==========  ===================  ===============================
+
+Under pin timing the output registers would need a derated insertion delay near 1.6 ns
+with the clock pin in the north gap. With budgets from the mean arrival, a separate
+short branch would only move the output registers early against the mean, which the
+clocks check of sign-off bounds at 0.3 ns and which costs the ``out_ready`` paths into
+the same registers as much. The balanced tree is kept for them. In run r14 the output
+registers lie 0.029 ns before the mean, at 1.535 to 1.592 ns of derated insertion, and the
+worst slack of each group at the slow corner is given in the next table.
+
+==========================  ==============  ===================
+ports                       ``rsdec_160``   ``rsdec_final_160``
+==========================  ==============  ===================
+``in_*`` to registers       +0.881 ns       +0.746 ns
+``out_*`` from registers    +1.153 ns       +1.050 ns
+``out_ready`` to registers  +0.446 ns       +0.427 ns
+``scan_out`` in ``func``    +1.132 ns       +1.001 ns
+==========================  ==============  ===================
+
+14.4 Clock tree
+---------------
+
+The tree of ``clk`` is built as in release 1.0, with clusters of 8 sinks, buffers from
+sg13g2_buf_4 to sg13g2_buf_16 and a skew bound of 0.20 ns for the builder, and the
+planned skew is added after it, ahead of timing repair. The insertion delay and skew of
+each group of sinks are given by ``make clock-report``, and the offset of each memory's
+capture registers against its clock pins by the same report's macro table. On sign-off's
+parasitics of run r14 the mean insertion delay is 1.508 ns (base) and 1.535 ns (final) at
+the slow corner, sign-off's clock skew 0.279 and 0.292 ns, and the data ring capture
+registers lie 0.195 to 0.241 ns after their macro's B_CLK in the base grade.
+
+14.5 Flow
+---------
+
+The grade shares release 1.0's floorplan script, routing and final stages, and runs
+placement and tree stages of its own in ``flow/grade``, with its settings in
+``flow/grade/settings.tcl``. Its constraints are copies of the 140 MHz files with
+``clk`` at 6.25 ns and the crossing bounds inside the core at one core period. The
+reset ports keep the 7.142 ns bound of release 1.0, since it is a port budget. The
+grade's own steps are listed in the next table with their reasons.
+
+=========================================  ============================================
+step                                       reason
+=========================================  ============================================
+synthesis at 6.25 ns                       the released netlist was mapped for 7.142 ns
+read data buffers taken out, capture       the read path has 0.05 to 0.1 ns for wire
+registers set at the macro pins
+a tie cell for each constant load          placement had buffered tie nets into trees,
+                                           whose slew sign-off reads
+port buffers kept (dont_touch)             repair at 6.25 ns took three input buffers
+                                           out of the final grade
+placement repair with 20% slew margin      the scan enable tree is repaired only there
+planned skew at the data macros            section 14.2
+=========================================  ============================================
+
+No RTL was changed for the grade.
+
+14.6 Verification
+-----------------
+
+The grade levels run the bench, model and vectors of the ECO levels of the same revision
+unchanged, with the workload at R = 0 and R = 2. The design file gives ``clk`` a period
+of 6.25 ns, which sign-off passes to every run of the bench, so the workload's activity,
+power and IR drop are those of 160 MHz. Equivalence is checked by sign-off between the
+routed netlist and the synthesized one and between the routed netlist and the patched
+RTL.

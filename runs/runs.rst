@@ -39,10 +39,23 @@ r09  rsdec        8f092dc   release           +0.438    0         +0.049    0   
 r09  rsdec_final  8f092dc   release           +0.408    0         +0.081    0         0    835,548, 55.0
 r09  rsdec_eco1   8f092dc   release           +0.438    0         +0.070    0         0    836,366, 55.1
 r09  final_eco1   8f092dc   release, equiv    +0.408    0         +0.078    0         0    839,497, 55.3
+r10  rsdec_160    none      global placement  -1.887    -150.27   not run   not run   n/a  759,306, 50.0
+r11  rsdec_160    ea89fbe   route, sign-off   +0.176    0         +0.085    0         0    n/a
+r11  final_160    ea89fbe   route, sign-off   +0.107    0         +0.052    0         0    n/a
+r12  rsdec_160    da33525   route, sign-off   +0.234    0         +0.052    0         n/a  n/a
+r12  final_160    da33525   route, sign-off   +0.258    0         +0.069    0         n/a  n/a
+r13  rsdec_160    fcef2e8   route, sign-off   +0.159    0         +0.079    0         n/a  n/a
+r13  final_160    fcef2e8   route, sign-off   +0.144    0         +0.080    0         n/a  n/a
+r14  rsdec_160    8f04b8e   sign-off          +0.261    0         +0.064    0         0    853,530, 56.2
+r14  final_160    8f04b8e   sign-off          +0.257    0         +0.066    0         0    852,126, 56.1
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
-at the fast one), the router's overflow and sign-off's DRC count. In routed rows the area
+at the fast one), the router's overflow and sign-off's DRC count. Rows r11 to r13 of the
+160 MHz grade (``rsdec_160`` and ``final_160``, which is ``rsdec_final_160``, at 6.25 ns)
+give the routing stage's own slack instead, since their sign-off runs failed on checks
+that stopped or were cut short before all figures were written, and ``runs/r11_grade_closure.rst``
+says which. Run r10 ran on a working tree that no commit holds (``runs/r10_grade_trial.rst``). In routed rows the area
 includes clock buffers, hold buffers and antenna diodes. Run r02 ran on a working tree
 that no commit holds. The ECO rows of r08 start from the routed layouts of release 1.0,
 and ``final_eco1`` is ``rsdec_final_eco1``, whose equivalence check stays open. Placed rows give the synthesized cell area with scan flops over the

@@ -16,6 +16,23 @@ rsdec,setup_slack_ns,0.438374
 rsdec,synth_cells,42808
 rsdec,timed_endpoints,34572
 rsdec,wire_length_um,3.50399e+06
+rsdec_160,bench_cycles_per_codeword,60
+rsdec_160,bench_first_trial_latency,58
+rsdec_160,bench_roots_per_cycle,8
+rsdec_160,cell_area_um2,853530
+rsdec_160,core_area_um2,2.51406e+06
+rsdec_160,die_area_um2,2.58704e+06
+rsdec_160,excepted_endpoints,9904
+rsdec_160,exceptions,14
+rsdec_160,first_trial_latency_margin,-4
+rsdec_160,hold_slack_ns,0.06436
+rsdec_160,max_delays_ns,13.392
+rsdec_160,period_ns,6.25
+rsdec_160,power_mw,67.1493
+rsdec_160,setup_slack_ns,0.26068
+rsdec_160,synth_cells,42961
+rsdec_160,timed_endpoints,34732
+rsdec_160,wire_length_um,3.46716e+06
 rsdec_eco1,bench_cycles_per_codeword,60
 rsdec_eco1,bench_first_trial_latency,58
 rsdec_eco1,bench_roots_per_cycle,8
@@ -50,6 +67,23 @@ rsdec_final,setup_slack_ns,0.309374
 rsdec_final,synth_cells,42951
 rsdec_final,timed_endpoints,34730
 rsdec_final,wire_length_um,3.46541e+06
+rsdec_final_160,bench_cycles_per_codeword,60
+rsdec_final_160,bench_first_trial_latency,66
+rsdec_final_160,bench_roots_per_cycle,8
+rsdec_final_160,cell_area_um2,852126
+rsdec_final_160,core_area_um2,2.51406e+06
+rsdec_final_160,die_area_um2,2.58704e+06
+rsdec_final_160,excepted_endpoints,9950
+rsdec_final_160,exceptions,14
+rsdec_final_160,first_trial_latency_margin,-4
+rsdec_final_160,hold_slack_ns,0.065894
+rsdec_final_160,max_delays_ns,13.392
+rsdec_final_160,period_ns,6.25
+rsdec_final_160,power_mw,67.7719
+rsdec_final_160,setup_slack_ns,0.257169
+rsdec_final_160,synth_cells,43028
+rsdec_final_160,timed_endpoints,34890
+rsdec_final_160,wire_length_um,3.48193e+06
 rsdec_final_eco1,bench_cycles_per_codeword,60
 rsdec_final_eco1,bench_first_trial_latency,66
 rsdec_final_eco1,bench_roots_per_cycle,8

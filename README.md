@@ -25,35 +25,44 @@ the routed layouts of release 1.0, which gives the levels `rsdec_eco1` and
 (doc/plan.rst, section 13). The change to RTL, model and bench is a set of patches in
 `eco/` that make applies to a copy, so release 1.0 stays as it is and is still built.
 
+Release 1.2 adds the 160 MHz speed grade of both revisions, `rsdec_160` and
+`rsdec_final_160`: the function of release 1.1 with `clk` at 6.25 ns, in release 1.0's
+outline, pins and pin order, with every cycle count and port budget unchanged
+(doc/plan.rst, section 14). Each data macro's capture registers are clocked 0.15 to
+0.25 ns after the macro's read clock, because a memory read leaves under 0.1 ns at
+6.25 ns. The picture `doc/layout_160.png` shows the routed base grade of run r14 (commit
+8f04b8e, `make doc/layout_160.png`).
+
 ## Targets and results
 
 The table gives each target of the specification against the result of run r06 on commit
 f71035f (`make signoff SIGNOFF_ARGS=--record`) for release 1.0, which the release run r07
-on commit 89d75bf repeated figure for figure, and of run r08 for the ECO levels of release
-1.1 (`runs/r08_eco_reserve.rst`). Sign-off figures come from the installed `signoff`
+on commit 89d75bf repeated figure for figure, of run r08 for the ECO levels of release
+1.1 (`runs/r08_eco_reserve.rst`), and of run r14 on commit 8f04b8e for the 160 MHz grade of
+release 1.2 (`runs/r11_grade_closure.rst`), whose `clk` target is 160 MHz (6.25 ns). Sign-off figures come from the installed `signoff`
 command, the others from the project's own scripts in `scripts/` and `mk/checks.mk`.
 
-| target | specification | rsdec | rsdec_final | rsdec_eco1 | rsdec_final_eco1 | source |
-|---|---|---|---|---|---|---|
-| core clock `clk` | 140 MHz (7.142 ns), 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.438 ns (slow), hold +0.049 ns (fast) | +0.408, +0.081 ns | +0.438, +0.070 ns | +0.408, +0.078 ns | signoff slack |
-| pass-through `pt_clk`, APB `pclk` | 166 MHz and 50 MHz, asynchronous | met at every corner | met, worst +0.309 ns at `pt_out_data[86]` | met | met, worst +0.309 ns | signoff slack, crossings |
-| scan shift | 25 MHz, all clocks | setup +5.52 ns, hold +0.049 ns | +5.72, +0.081 ns | +5.52, +0.070 ns | +5.23, +0.078 ns | signoff slack (mode shift) |
-| port budgets | 2.9 / 3.6 / 3.0 / 3.3 / 9 ns | met, port skew at most 0.074 ns | met, 0.071 ns | met | met | signoff sdc, slack, clocks |
-| outline | 2:1 at 50% of the rows | 2274.66 x 1137.33 um, 50.0% | same outline, 50.2% | same outline and cells | same outline and cells | `make check-floorplan`, signoff frozen |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified | as specified | as specified | as specified | `make check-floorplan` |
-| static IR drop | 3% per rail | VDD 0.68%, VSS 0.58% | VDD 0.64%, VSS 0.55% | 0.68%, 0.58% | 0.64%, 0.55% | signoff ir |
-| DRC, LVS | clean | 0 markers, LVS clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
-| throughput | at most 60 cycles per codeword | 60.00 (input never stalls) | 60.00 | 60.00 at R = 0 and R = 2 | 60.00 at R = 0 and R = 2 | `FIGURE cycles_per_codeword` |
-| first-trial latency | 32 + 240/P = 62 (final 40 + 240/P = 70) | 58 | 66 | 58 | 66 | `FIGURE first_trial_latency` |
-| roots per cycle P | 6 to 12 | 8 | 8 | 8 | 8 | `FIGURE roots_per_cycle` |
-| pass-through latency | exactly two `pt_clk` cycles | 2 | 2 | 2 | 2 | bench `test=passthrough` |
-| size | about 29,000 cells (final 31,500) | 42,808 synthesized, 51,009 routed | 42,951, 51,436 | ECO adds 353, removes 19 | adds 298, removes 17 | signoff size, frozen; `scripts/cell_kinds.py` |
-| decoupling | (reported) | 9,366 decap cells, 110,051 um2 | 9,389, 110,081 um2 | kept | kept | `runs/r05_cells_decap.rst` |
-| coverage | 90% of lines and branches | 99.9%, 99.1% | 99.9%, 99.3% | 99.9%, 99.1% | 99.9%, 99.3% | signoff coverage |
-| mutants | 85% drawn, 70% control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff mutants |
-| scan | full scan, 8 chains | 5,899 flops on 8 chains, shift passes | 5,922 flops, passes | 5,927 flops, passes | 5,950 flops, passes | `make checks` (scan-shift) |
-| pin and macro placement | identical between revisions | reference | identical | identical, every cell kept | identical, every cell kept | signoff frozen, `make check-floorplan` |
-| power | (reported) | 58.9 mW, workload, typical | 59.5 mW | 59.2 mW | 59.8 mW | signoff power |
+| target | specification | rsdec | rsdec_final | rsdec_eco1 | rsdec_final_eco1 | rsdec_160 | rsdec_final_160 | source |
+|---|---|---|---|---|---|---|---|---|
+| core clock `clk` | 140 MHz (7.142 ns), 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.438 ns (slow), hold +0.049 ns (fast) | +0.408, +0.081 ns | +0.438, +0.070 ns | +0.408, +0.078 ns | at 6.25 ns: +0.261, +0.064 ns | +0.257, +0.066 ns | signoff slack |
+| pass-through `pt_clk`, APB `pclk` | 166 MHz and 50 MHz, asynchronous | met at every corner | met, worst +0.309 ns at `pt_out_data[86]` | met | met, worst +0.309 ns | met | met | signoff slack, crossings |
+| scan shift | 25 MHz, all clocks | setup +5.52 ns, hold +0.049 ns | +5.72, +0.081 ns | +5.52, +0.070 ns | +5.23, +0.078 ns | +1.70, +0.064 ns | +1.51, +0.066 ns | signoff slack (mode shift) |
+| port budgets | 2.9 / 3.6 / 3.0 / 3.3 / 9 ns | met, port skew at most 0.074 ns | met, 0.071 ns | met | met | met, 0.184 ns | met, 0.084 ns | signoff sdc, slack, clocks |
+| outline | 2:1 at 50% of the rows | 2274.66 x 1137.33 um, 50.0% | same outline, 50.2% | same outline and cells | same outline and cells | same outline | same outline | `make check-floorplan`, signoff frozen |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified | as specified | as specified | as specified | as specified | as specified | `make check-floorplan` |
+| static IR drop | 3% per rail | VDD 0.68%, VSS 0.58% | VDD 0.64%, VSS 0.55% | 0.68%, 0.58% | 0.64%, 0.55% | 0.66%, 0.58% | 0.66%, 0.61% | signoff ir |
+| DRC, LVS | clean | 0 markers, LVS clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
+| throughput | at most 60 cycles per codeword | 60.00 (input never stalls) | 60.00 | 60.00 at R = 0 and R = 2 | 60.00 at R = 0 and R = 2 | 60.00 | 60.00 | `FIGURE cycles_per_codeword` |
+| first-trial latency | 32 + 240/P = 62 (final 40 + 240/P = 70) | 58 | 66 | 58 | 66 | 58 | 66 | `FIGURE first_trial_latency` |
+| roots per cycle P | 6 to 12 | 8 | 8 | 8 | 8 | 8 | 8 | `FIGURE roots_per_cycle` |
+| pass-through latency | exactly two `pt_clk` cycles | 2 | 2 | 2 | 2 | 2 | 2 | bench `test=passthrough` |
+| size | about 29,000 cells (final 31,500) | 42,808 synthesized, 51,009 routed | 42,951, 51,436 | ECO adds 353, removes 19 | adds 298, removes 17 | 42,961 synthesized, 53,087 placed | 43,028, 53,216 | signoff size, frozen; `scripts/cell_kinds.py` |
+| decoupling | (reported) | 9,366 decap cells, 110,051 um2 | 9,389, 110,081 um2 | kept | kept | inserted as in release 1.0 | inserted | `runs/r05_cells_decap.rst` |
+| coverage | 90% of lines and branches | 99.9%, 99.1% | 99.9%, 99.3% | 99.9%, 99.1% | 99.9%, 99.3% | 99.9%, 99.1% | 99.9%, 99.3% | signoff coverage |
+| mutants | 85% drawn, 70% control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff mutants |
+| scan | full scan, 8 chains | 5,899 flops on 8 chains, shift passes | 5,922 flops, passes | 5,927 flops, passes | 5,950 flops, passes | 5,927 flops | 5,950 flops | `make checks` (scan-shift) |
+| pin and macro placement | identical between revisions | reference | identical | identical, every cell kept | identical, every cell kept | identical pins and macros | identical pins and macros | signoff frozen, `make check-floorplan` |
+| power | (reported) | 58.9 mW, workload, typical | 59.5 mW | 59.2 mW | 59.8 mW | 67.1 mW at 160 MHz | 67.8 mW | signoff power |
 
 Synthesized cell counts are those of the sign-off size check, which leaves out the ten
 macros. Routed counts leave out decap and fill cells. The design is larger than the
@@ -86,6 +95,15 @@ in every level. Both ECO levels keep the pins, pin order, outline and
 every placed cell of release 1.0 (frozen check, 0 changes beyond the removed gates), and
 meet the size goals of doc/plan.rst, section 13.3.
 
+Release 1.2 is signed off on both grade levels. In run r14 (commit 8f04b8e, `signoff
+run --record`) `rsdec_160` and `rsdec_final_160` each gave SIGNOFF PASS with 30 checks
+at `clk` = 6.25 ns, with `[frozen]` keeping release 1.0's pins, pin order and outline.
+Setup slack at the slow corner is +0.261 and +0.257 ns and hold slack at the fast corner
++0.064 and +0.066 ns. The data ring reads meet with +0.31 to +0.36 ns through the planned
+skew of 0.195 to 0.241 ns, and the worst hold path is a scan path into one of those
+capture registers (`runs/r11_grade_closure.rst`). The first run at 6.25 ns, a trial
+placement, is recorded in `runs/r10_grade_trial.rst`. No RTL was changed for the grade.
+
 The project's own checks (floorplan, scan shift, four-state reset, clock report) passed
 on all four routed levels, and each of them failed on its faulty inputs (`make
 check-negatives`, `runs/r05_own_checks.rst`). CI (`.ci/run`, which runs `make ci` with an
@@ -95,8 +113,15 @@ empty HOME) passed on commit 05ee1df in 7.4 minutes for release 1.0, and on comm
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
 revision, the hand-off views with their read-back, the decap cells before detailed
-routing, and for release 1.1 the check reserve with its bench run, the ECO on both
-routed layouts and every sign-off check of `rsdec_eco1`.
+routing, for release 1.1 the check reserve with its bench run, the ECO on both
+routed layouts and every sign-off check of `rsdec_eco1`, and for release 1.2 every
+sign-off check of both grade levels at 6.25 ns.
+
+CI leaves out the grade levels' bench and mutants, because their RTL and bench are
+exactly those of the ECO level of the same revision, which CI runs with its mutants, and
+`make LEVEL=rsdec_160 grade-design` (run by CI, and seen to fail on a faulty copy) fails
+as soon as a grade level's design file differs from its ECO level's in anything but
+`clk`'s period and the constraint files. CI runs early sign-off on all six levels.
 
 Open and not checked here:
 
@@ -114,7 +139,10 @@ Open and not checked here:
   94 only changes the pacing of the configuration handshake, which the interface does
   not fix (`runs/r04_mutation_reading.rst`, section 5, and `runs/r08_eco_reserve.rst`).
 - Hold at the fast corner has 0.049 ns to spare in release 1.0's base revision, at a
-  memory enable, and 0.070 ns in `rsdec_eco1`.
+  memory enable, 0.070 ns in `rsdec_eco1`, and 0.064 ns in `rsdec_160`, on a scan path
+  into a data ring capture register.
+- The grade's surviving mutants are those of the ECO levels (drawn 15, 22, 28 or 29,
+  control 94), since the RTL and bench are the same.
 - Sign-off's RTL equivalence rests for 27 (release 1.0), 40 (`rsdec_eco1`) and 33
   (`rsdec_final_eco1`) of some 20,000 compare points, all in `u_chien`, on 20,000 random
   cycles rather than a proof. Its crossings check does not
@@ -171,23 +199,25 @@ the locked limits when they lie beside the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with mutants of all four levels, coverage of the base level, flow through global placement of both release 1.0 levels, equivalence, early sign-off and the floorplan check (run by `.ci/run`) |
+| `make ci` | the test command: bench with mutants of the release 1.0 and ECO levels, coverage of the base level, the grade levels' design files against their ECO levels', flow through global placement of the release 1.0 and grade levels with equivalence and the floorplan check, and early sign-off on all six levels (run by `.ci/run`) |
 | `make LEVEL=rsdec place` | synthesis, floorplan, scan and global placement of one level |
 | `make LEVEL=rsdec_eco1 final` | the patched copy's synthesis and the check reserve ECO on release 1.0's routed layout (`rsdec_final_eco1` likewise) |
-| `make signoff` | all four levels to GDS, the sign-off command on each, the own checks with their faulty inputs, and the hand-off views with their read-back; fails unless every level gives SIGNOFF PASS |
+| `make signoff` | all six levels to GDS, the sign-off command on each, the own checks with their faulty inputs, and the hand-off views with their read-back; fails unless every level gives SIGNOFF PASS |
+| `make LEVEL=rsdec_160 final` | the 160 MHz grade from the patched copy's synthesis to GDS (`rsdec_final_160` likewise) |
+| `make LEVEL=rsdec_160 grade-paths` | worst slack of each memory's read, scan and output paths and of the port groups, on sign-off's parasitics |
 | `make eco-src` | the copy of RTL, model and bench with the patches of `eco/` applied, under `build/eco/src` |
 | `make LEVEL=rsdec_eco1 eco-report` | the ECO's cells by kind, the picture of its cells and the slack at its endpoints before and after |
 | `make LEVEL=rsdec_eco1 eco-equiv` | the ECO netlist against the patched RTL in the team's equivalence checker |
 | `make eco-vectors` | regenerates `eco/cases/` and its coverage listing from the patched model |
 | `make checks` | scan shift, reset and clock checks on the routed level |
 | `make check-negatives` | each own check run on faulty copies of its input, which it must fail |
-| `make views` | the hand-off views of the four levels in `build/LEVEL/views/` |
+| `make views` | the hand-off views of the six levels in `build/LEVEL/views/` |
 | `make views-check` | the views read back in KLayout and OpenSTA and compared with the layout and the block's timing |
 | `make picture` | layout pictures of the placed and routed level |
 | `make vectors` | regenerates `tests/cases/` and `tests/cases/final_coverage.txt` from the reference model |
 | `python3 model/check_model.py` | checks the reference model against an independent decoder |
 
-The specification is `doc/plan.rst` (section 13 for release 1.1), the ports and registers
+The specification is `doc/plan.rst` (section 13 for release 1.1, section 14 for the 160 MHz grade), the ports and registers
 are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the
-integration notes for the chip, with the choice among the four levels, are
+integration notes for the chip, with the choice among the six levels, are
 `doc/integration.rst`.
