@@ -133,11 +133,40 @@ corner, 0.085 to 0.096 ns at the fast one, with 4 to 10 ps between the 32 regist
 macro. The output registers lie 0.029 ns before the mean of the tree, at 1.535 to
 1.592 ns of derated insertion, and the input registers 0.025 ns before it.
 
-6 Not checked
+6 Release run r15
+=================
+
+Run r15 is ``make signoff SIGNOFF_ARGS=--release`` on commit d390243, in a fresh clone
+with an empty build folder and the locked limits beside it. It took 52 minutes. The
+synthesized netlists, routed DEF files and routed netlists of the four released levels
+were byte for byte those of run r09, and those of the grade levels those of run r14. The
+verdicts are given in the next table (``runs/excerpts/r15_release.txt``).
+
+====================  ===========================================  =============
+level                 verdict                                      record check
+====================  ===========================================  =============
+``rsdec``             SIGNOFF PASS, 30 checks                      19 of 19
+``rsdec_final``       SIGNOFF PASS, 31 checks                      19 of 19
+``rsdec_eco1``        SIGNOFF PASS, 31 checks                      19 of 19
+``rsdec_final_eco1``  SIGNOFF FAIL, equiv open (``tool:`` row)     19 of 19
+``rsdec_160``         SIGNOFF PASS, 31 checks                      19 of 19
+``rsdec_final_160``   SIGNOFF PASS, 31 checks                      19 of 19
+====================  ===========================================  =============
+
+The floorplan check, the scan shift through all eight chains (5,927 and 5,950 flops on
+the grade levels), the four-state reset on RTL and netlist, the clock report and ``make
+check-negatives`` (11 faulty inputs a level) passed on all six levels, and so did the
+views and their read-back at the three corners. ``make signoff`` ended with status 2,
+because of ``rsdec_final_eco1``.
+
+7 Not checked
 =============
 
-The grade's views were built and read back only in the release run. The own checks ran
-on the routed grade levels of commit ea89fbe and in the release run. The default clock
+The grade's views were built and read back only in the release run, and the own checks
+ran on the grade levels of commit ea89fbe and in the release run. The default clock
 report of ``make checks`` estimates wires by its own extraction, which gives about a
 third less insertion delay than sign-off's parasitics, so the planned skew is quoted
-from the run on sign-off's parasitics.
+from the run on sign-off's parasitics. The clock report's new group and macro tables fail
+on a missing corner, group or macro, an empty group and unclocked capture registers.
+These failures were seen on hand-edited copies of its table, and ``make check-negatives``
+exercises only its older failure on a missing clock.

@@ -48,6 +48,12 @@ r13  rsdec_160    fcef2e8   route, sign-off   +0.159    0         +0.079    0   
 r13  final_160    fcef2e8   route, sign-off   +0.144    0         +0.080    0         n/a  n/a
 r14  rsdec_160    8f04b8e   sign-off          +0.261    0         +0.064    0         0    853,530, 56.2
 r14  final_160    8f04b8e   sign-off          +0.257    0         +0.066    0         0    852,126, 56.1
+r15  rsdec        d390243   release           +0.438    0         +0.049    0         0    831,999, 54.8
+r15  rsdec_final  d390243   release           +0.408    0         +0.081    0         0    835,548, 55.0
+r15  rsdec_eco1   d390243   release           +0.438    0         +0.070    0         0    836,366, 55.1
+r15  final_eco1   d390243   release, equiv    +0.408    0         +0.078    0         0    839,497, 55.3
+r15  rsdec_160    d390243   release           +0.261    0         +0.064    0         0    853,530, 56.2
+r15  final_160    d390243   release           +0.257    0         +0.066    0         0    852,126, 56.1
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold

@@ -60,7 +60,7 @@ command, the others from the project's own scripts in `scripts/` and `mk/checks.
 | decoupling | (reported) | 9,366 decap cells, 110,051 um2 | 9,389, 110,081 um2 | kept | kept | inserted as in release 1.0 | inserted | `runs/r05_cells_decap.rst` |
 | coverage | 90% of lines and branches | 99.9%, 99.1% | 99.9%, 99.3% | 99.9%, 99.1% | 99.9%, 99.3% | 99.9%, 99.1% | 99.9%, 99.3% | signoff coverage |
 | mutants | 85% drawn, 70% control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff mutants |
-| scan | full scan, 8 chains | 5,899 flops on 8 chains, shift passes | 5,922 flops, passes | 5,927 flops, passes | 5,950 flops, passes | 5,927 flops | 5,950 flops | `make checks` (scan-shift) |
+| scan | full scan, 8 chains | 5,899 flops on 8 chains, shift passes | 5,922 flops, passes | 5,927 flops, passes | 5,950 flops, passes | 5,927 flops, passes | 5,950 flops, passes | `make checks` (scan-shift) |
 | pin and macro placement | identical between revisions | reference | identical | identical, every cell kept | identical, every cell kept | identical pins and macros | identical pins and macros | signoff frozen, `make check-floorplan` |
 | power | (reported) | 58.9 mW, workload, typical | 59.5 mW | 59.2 mW | 59.8 mW | 67.1 mW at 160 MHz | 67.8 mW | signoff power |
 
@@ -95,7 +95,8 @@ in every level. Both ECO levels keep the pins, pin order, outline and
 every placed cell of release 1.0 (frozen check, 0 changes beyond the removed gates), and
 meet the size goals of doc/plan.rst, section 13.3.
 
-Release 1.2 is signed off on both grade levels. In run r14 (commit 8f04b8e, `signoff
+Release 1.2 is signed off on both grade levels, and its release run r15 repeated the
+verdicts of all six levels (section Release 1.2). In run r14 (commit 8f04b8e, `signoff
 run --record`) `rsdec_160` and `rsdec_final_160` each gave SIGNOFF PASS with 30 checks
 at `clk` = 6.25 ns, with `[frozen]` keeping release 1.0's pins, pin order and outline.
 Setup slack at the slow corner is +0.261 and +0.257 ns and hold slack at the fast corner
@@ -105,10 +106,11 @@ capture registers (`runs/r11_grade_closure.rst`). The first run at 6.25 ns, a tr
 placement, is recorded in `runs/r10_grade_trial.rst`. No RTL was changed for the grade.
 
 The project's own checks (floorplan, scan shift, four-state reset, clock report) passed
-on all four routed levels, and each of them failed on its faulty inputs (`make
+on all six routed levels in run r15, as on the four earlier ones before it, and each of them failed on its faulty inputs (`make
 check-negatives`, `runs/r05_own_checks.rst`). CI (`.ci/run`, which runs `make ci` with an
 empty HOME) passed on commit 05ee1df in 7.4 minutes for release 1.0, and on commit 95ccb3e in
-11.6 minutes with the bench and mutants of all four levels.
+11.6 minutes with the bench and mutants of all four levels, and on commit 0f8ad76 in 17.4
+minutes with the grade levels added.
 
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
@@ -188,6 +190,32 @@ and the views' read-back passed on all four levels, and `make signoff` ended wit
 status 1 because of that level. The record of the ECO and of runs r08 and r09 is
 `runs/r08_eco_reserve.rst`, and later commits change documents only. Release 1.0 stays
 commit 89d75bf and is built unchanged by the same `make signoff`.
+
+## Release 1.2
+
+Release 1.2 is commit d390243. Its layouts, views and figures come from run r15, which is
+`make signoff SIGNOFF_ARGS=--release` on that commit in a fresh clone with an empty build
+folder, the locked limits beside it and 4 threads a flow. It built all six levels, and
+the synthesized netlists, routed DEF files and netlists of the four released levels are
+byte for byte those of run r09, and those of the grade levels those of run r14.
+
+| level | verdict of r15 | record check |
+|---|---|---|
+| `rsdec` | SIGNOFF PASS, 30 checks | 19 of 19 figures as in r06 |
+| `rsdec_final` | SIGNOFF PASS, 31 checks | 19 of 19 as in r06 |
+| `rsdec_eco1` | SIGNOFF PASS, 31 checks | 19 of 19 as in r08 |
+| `rsdec_final_eco1` | SIGNOFF FAIL: 30 checks passed, equiv open with a `tool:` reason | 19 of 19 as in r08 |
+| `rsdec_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
+| `rsdec_final_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
+
+So release 1.2 signs off both grade levels at 160 MHz, and the released levels repeat
+their verdicts: `rsdec_final_eco1` stays not signed off for the reason under Status.
+The own checks (floorplan, scan shift through all eight chains, four-state reset, clock
+report), `make check-negatives` and the views' read-back at the three corners passed on
+all six levels, and `make signoff` ended with exit status 2 after 52 minutes because of
+`rsdec_final_eco1` (`runs/excerpts/r15_release.txt`). The record of the grade's runs is `runs/r11_grade_closure.rst`, and later
+commits change documents only. Releases 1.0 and 1.1 stay commits 89d75bf and 8f092dc and
+are built unchanged by the same `make signoff`.
 
 ## Use
 
