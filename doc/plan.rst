@@ -1018,7 +1018,7 @@ place. The reliability and list macros keep about 0.29 and 0.38 ns and stay on t
 balanced tree.
 
 Two placement steps make the budget's wire figure hold. Synthesis puts buffers and
-inverter pairs on most read data nets (166 cells in the base grade), which are taken
+inverter pairs on most read data nets (173 cells in the base grade of run r14), which are taken
 out, and every memory capture register is set in the channel at its macro's pin edge
 before the scan chains are stitched and held there through the incremental placement.
 Left to the placer, they spread up to 390 um from their macros (run r10).
