@@ -7,7 +7,9 @@ LEVEL      ?= rsdec
 BASE_LEVELS := rsdec rsdec_final
 ECO_LEVELS  := rsdec_eco1 rsdec_final_eco1
 GRADE_LEVELS := rsdec_160 rsdec_final_160
-LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
+SPARES_LEVELS := rsdec_160_spares rsdec_final_160_spares
+METAL_LEVELS  := rsdec_160_eco2 rsdec_final_160_eco2
+LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS) $(METAL_LEVELS)
 PYTHON_EXE ?= python3
 MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
@@ -18,12 +20,20 @@ design_rsdec_eco1        := designs/rsdec_eco1.json
 design_rsdec_final_eco1  := designs/rsdec_final_eco1.json
 design_rsdec_160         := designs/rsdec_160.json
 design_rsdec_final_160   := designs/rsdec_final_160.json
+design_rsdec_160_spares       := designs/rsdec_160.json
+design_rsdec_final_160_spares := designs/rsdec_final_160.json
+design_rsdec_160_eco2         := designs/rsdec_160_eco2.json
+design_rsdec_final_160_eco2   := designs/rsdec_final_160_eco2.json
 outline_rsdec            := flow/outline.tcl
 outline_rsdec_final      := flow/outline.tcl
 outline_rsdec_eco1       := flow/outline.tcl
 outline_rsdec_final_eco1 := flow/outline.tcl
 outline_rsdec_160        := flow/outline.tcl
 outline_rsdec_final_160  := flow/outline.tcl
+outline_rsdec_160_spares       := flow/outline.tcl
+outline_rsdec_final_160_spares := flow/outline.tcl
+outline_rsdec_160_eco2         := flow/outline.tcl
+outline_rsdec_final_160_eco2   := flow/outline.tcl
 
 # ECO levels start from the routed layout of a release 1.0 level.
 eco_from_rsdec_eco1       := rsdec
@@ -33,10 +43,20 @@ eco_from_rsdec_final_eco1 := rsdec_final
 grade_rsdec_160       := grade/
 grade_rsdec_final_160 := grade/
 
+# The spares levels are the grade with spare modules, and ECO 2 changes
+# their routed layouts in metal and via layers only.
+grade_rsdec_160_spares       := spares/
+grade_rsdec_final_160_spares := spares/
+metal_from_rsdec_160_eco2       := rsdec_160_spares
+metal_from_rsdec_final_160_eco2 := rsdec_final_160_spares
+
 DESIGN    := $(design_$(LEVEL))
 ECO_FROM  := $(eco_from_$(LEVEL))
 GRADE     := $(grade_$(LEVEL))
 GRADE_SETUP := $(if $(GRADE),flow/grade/settings.tcl flow/grade/rings.tcl tools/grade.mk tools/grade_port_repair.tcl)
+SPARES_SETUP := $(if $(filter spares/,$(GRADE)),flow/grade/place.tcl flow/grade/cts.tcl \
+                flow/spares/settings.tcl flow/spares/spares.tcl tools/spares.mk)
+METAL_FROM := $(metal_from_$(LEVEL))
 OUTLINE   := $(outline_$(LEVEL))
 OUT       := $(BUILD)/$(LEVEL)
 json_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
@@ -45,6 +65,7 @@ SDC_FILES := $(call json_list,["flow"]["sdc"])
 
 include tools/tools.mk
 include tools/grade.mk
+include tools/spares.mk
 
 .PHONY: all synth floorplan place cts route final picture ci-flow equiv early \
         check-floorplan signoff vectors bench ci clean FORCE $(addprefix signoff-,$(LEVELS)) $(addprefix flow-,$(LEVELS))
@@ -73,7 +94,7 @@ define layout
 	@grep -h '^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:\|^eco' $(OUT)/logs/$(2).log || true
 endef
 
-FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP)
+FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP) $(SPARES_SETUP)
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -91,7 +112,7 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.sum
 	  $(SYNTHESIZE) > $(OUT)/logs/1_synth.log 2>&1 || { tail -30 $(OUT)/logs/1_synth.log; exit 1; }
 	@grep -h 'cells, .* registers' $(OUT)/logs/1_synth.log || true
 
-ifeq ($(ECO_FROM),)
+ifeq ($(ECO_FROM)$(METAL_FROM),)
 $(OUT)/2_floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FLOW_SETUP) $(OUTLINE) FORCE
 	$(digest)
 
@@ -247,3 +268,4 @@ include mk/checks.mk
 include mk/views.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/eco2.mk

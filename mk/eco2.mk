@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------------------
+# eco2.mk  Release 1.3: ECO 2 in metal on the spares levels' layouts
+# ---------------------------------------------------------------------------
+# The change to RTL, model and bench is a set of patches in eco/, applied to
+# a copy of release 1.1's patched files. The ECO 2 levels read that copy.
+
+ECO2_SRC     := $(BUILD)/eco2/src
+ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_model.patch eco/eco2_tb.patch)
+
+.PHONY: eco2-src
+
+eco2-src: $(ECO2_SRC)/applied
+
+$(BUILD)/eco2/src.sum: $(BUILD)/eco/src.sum $(ECO2_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(ECO2_SRC)/applied: $(BUILD)/eco2/src.sum $(ECO_SRC)/applied
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_SRC)/applied
