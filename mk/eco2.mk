@@ -4,6 +4,8 @@
 # The change to RTL, model and bench is a set of patches in eco/, applied to
 # a copy of release 1.1's patched files. The ECO 2 levels read that copy.
 
+include tools/eco2.mk
+
 ECO2_SRC     := $(BUILD)/eco2/src
 ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_model.patch eco/eco2_tb.patch)
 
@@ -23,3 +25,19 @@ $(ECO2_SRC)/applied: $(BUILD)/eco2/src.sum $(ECO_SRC)/applied
 	touch $@
 
 $(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_SRC)/applied
+
+# ---------------------------------------------------------------------------
+# ECO 2 layout
+# ---------------------------------------------------------------------------
+# The stage connects spare gates on the spares level's routed database and
+# routes the touched nets. Every cell stays where it is.
+METAL_START := $(BUILD)/$(METAL_FROM)
+
+ifneq ($(METAL_FROM),)
+$(OUT)/6_final.sum: $(METAL_START)/6_final.odb flow/eco2.tcl flow/eco2/$(LEVEL).tcl \
+                    $(ECO_TOOL_FILES) tools/eco2.mk $(FLOW_SETUP) FORCE
+	$(digest)
+
+$(OUT)/6_final.def: $(OUT)/6_final.sum
+	$(call layout,eco2,6_final,ECO2_START_DB=$(METAL_START)/6_final.odb ECO2_NETS=flow/eco2/$(LEVEL).tcl $(ECO_LAYOUT_ENV))
+endif

@@ -1,0 +1,8 @@
+# ---------------------------------------------------------------------------
+# rsdec_final_160_eco2.tcl  ECO 2 nets of the final revision
+# ---------------------------------------------------------------------------
+
+# Nets of the spares level's routed netlist, found from the registers that
+# they feed. The stage checks each against its drivers before the edit.
+set failed_increment _04298_
+set id_select        _04110_
