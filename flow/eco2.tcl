@@ -177,7 +177,10 @@ proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
 
-# The edit is routed by the tool's own steps for small edits.
+# The edit is routed by the tool's own steps for small edits. The new
+# routes keep to Metal2 and Metal3, so that Via4 and Metal5 do not change.
+# The nets that change leave their old routes, which reach Metal4.
+set_routing_layers -signal Metal2-Metal3
 estimate_parasitics -global_routing
 run_hook ECO_OPEN_TCL
 set touched {}

@@ -16,13 +16,14 @@ synth = "$build/rsdec_final_160_eco2/eco2/reference.v"
 def   = "$build/rsdec_final_160_eco2/6_final.def"
 gds   = "$build/rsdec_final_160_eco2/6_final.gds"
 
-# ECO 2 is made in metal and via layers on the routed spares level. The
-# top grid layers carry only supply straps, which the change does not need.
+# ECO 2 is made in metal and via layers on the routed spares level. Its
+# routes keep to Metal2 and Metal3, and the old routes of the changed nets
+# reach Metal4, so Via4, Metal5 and the top grid layers stay as they are.
 [frozen]
 start  = "$build/rsdec_final_160_spares/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
-reason = "ECO 2 reconnects spare gates of the base layers and routes the touched nets in Metal1 to Metal5 and their vias, so every cell, fill included, and the top grid stay as they are"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "ECO 2 reconnects spare gates of the base layers and routes the touched nets in Metal2 and Metal3, so every cell, fill included, Via4, Metal5 and the top grid stay as they are"
 
 # No cell is added, removed, moved or resized. The trial run rerouted the
 # ten nets whose pins change and nothing else: the two old nets that lose
