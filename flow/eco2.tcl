@@ -171,6 +171,13 @@ proc take_input {module cell pin net} {
   lappend touched [$tie getName] [$net getName]
 }
 
+proc write_touched {change} {
+  global build touched
+  set file [open $build/eco2/touched_$change.txt w]
+  puts $file [join [lsort -unique $touched] \n]
+  close $file
+}
+
 proc new_net {name} {
   global touched
   lappend touched $name
@@ -204,6 +211,10 @@ take_input $module_failed inv_0 A $framing
 take_input $module_failed and2 A $increment
 take_input $module_failed and2 B $framing_low
 [spare_pin $module_failed and2 X] connect $failed_next
+lappend touched [$increment getName] [$framing getName]
+write_touched failed
+set touched_failed $touched
+set touched {}
 
 # ---------------------------------------------------------------------------
 # ID reads metal revision 1
@@ -221,12 +232,14 @@ $data_pin connect $data_next
 take_input $module_id or2 A $data_old
 take_input $module_id or2 B $select
 [spare_pin $module_id or2 X] connect $data_next
+lappend touched [$data_old getName] [$select getName]
+write_touched id
 
 foreach inst $released {
   $inst setDoNotTouch 1
 }
 
-set touched [lsort -unique $touched]
+set touched [lsort -unique [concat $touched_failed $touched]]
 set file [open $build/eco2/touched.txt w]
 puts $file [join $touched \n]
 close $file

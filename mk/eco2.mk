@@ -41,3 +41,25 @@ $(OUT)/6_final.sum: $(METAL_START)/6_final.odb flow/eco2.tcl flow/eco2/$(LEVEL).
 $(OUT)/6_final.def: $(OUT)/6_final.sum
 	$(call layout,eco2,6_final,ECO2_START_DB=$(METAL_START)/6_final.odb ECO2_NETS=flow/eco2/$(LEVEL).tcl $(ECO_LAYOUT_ENV))
 endif
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# Module sites of a spares level, and the wiring of each ECO 2 change with
+# the spares that it uses
+.PHONY: spares-picture
+
+spares-picture: $(if $(METAL_FROM),$(OUT)/eco2/changes.png,$(OUT)/spares.png)
+
+$(OUT)/spares.png: $(OUT)/6_final.def $(OUT)/reports/3_place_spares.tsv scripts/spares_picture.py
+	python3 scripts/spares_picture.py --def $< --sites $(OUT)/reports/3_place_spares.tsv --image $@
+
+$(OUT)/eco2/changes.png: $(OUT)/6_final.def scripts/spares_picture.py
+	python3 scripts/spares_picture.py --def $< --changes $(OUT)/eco2/touched_failed.txt \
+	  $(OUT)/eco2/touched_id.txt --image $@
+
+doc/spares_160.png: $(BUILD)/rsdec_160_spares/spares.png
+	convert $< -resize 1000x -colors 64 $@
+
+doc/eco2_160.png: $(BUILD)/rsdec_160_eco2/eco2/changes.png
+	convert $< -resize 1000x -colors 64 $@
