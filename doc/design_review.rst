@@ -325,3 +325,66 @@ next table. Runs r10 to r12 are recorded in ``runs/r10_grade_trial.rst`` and
        to every bench run as ``+period_ns``.
      - sign-off power and IR drop of the grade levels, with the period in the workload
        log
+
+6 Spare cell and metal ECO review
+=================================
+
+The spare cells and ECO 2 of release 1.3 (plan, section 15) were reviewed in one pass
+against the requirements, the plan, the released interface and RTL, and the sign-off
+command's notes on spares and metal-only changes, for ordinary operation, limits and mode
+changes, and budgets. The findings are listed in the next table. The runs named here are
+recorded in ``runs/r16_spares.rst`` and ``runs/r17_eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Spares put into ``rsdec_160`` and ``rsdec_final_160`` change the grade's scripts,
+       so no target rebuilds release 1.2's DEF or GDS, and the grade's record check
+       passes only when recorded again over run r14's figures.
+     - high
+     - Two new levels with the spares, ``rsdec_160_spares`` and
+       ``rsdec_final_160_spares``, switched on by their own settings. The six released
+       levels rebuild byte for byte, and ECO 2 starts from the spares levels.
+     - the release run's byte comparison of the six released levels, and the spares
+       levels' sign-off and record (run r16)
+   * - M2
+     - ``rsdec_final_160_eco2`` compared with a new flat synthesis of the patched copy
+       would fail as release 1.1's final ECO level did, with Chien registers undecided,
+       since a metal change keeps the grade's Chien gates.
+     - medium
+     - The reference keeps the spares level's synthesized gates and takes only the
+       changed registers' cones from a synthesis of the patched copy. Sign-off's rtl
+       check and the team's equivalence checker compare the ECO netlist with the
+       patched RTL.
+     - sign-off equiv and rtl on both ECO 2 levels, and ``make eco2-equiv``
+   * - M3
+     - Spares inserted after routing replace fill and can break Metal1 spacing of
+       existing wires. Inserted before the tree as dont_touch, a spare flop stops the
+       tree builder, and hung on a full leaf afterwards it is a ninth sink.
+     - medium
+     - Insertion before the tree, spare flops as tree sinks, dont_touch on gates, ties and
+       diodes at insertion and on flops after the tree.
+     - the spares levels' tree stage, sign-off's electrical and routing checks (run r16)
+   * - M4
+     - A reach of 100 um over 1.52 mm2 of rows needs at least 76 modules, and 24 tied
+       inputs on one tie cell exceed the fanout limit of 8, which sign-off applies to
+       constant nets. The spares come to about 1,300 to 1,800 cells.
+     - medium
+     - Pitch from the reach, control registers within 85 um, three tie cells a module,
+       counts restated and spares counted apart.
+     - the module map and counts in plan section 15.3, sign-off's electrical check on
+       the tie nets (run r16)
+   * - M5
+     - CI took 17.4 minutes with six levels, and ECO 2 brings its own bench and mutants
+       and four more levels of early sign-off.
+     - low
+     - Independent levels run side by side in CI, and the measured time is given in the
+       README.
+     - the CI time in the README

@@ -1103,3 +1103,179 @@ of 6.25 ns, which sign-off passes to every run of the bench, so the workload's a
 power and IR drop are those of 160 MHz. Equivalence is checked by sign-off between the
 routed netlist and the synthesized one and between the routed netlist and the patched
 RTL.
+
+15 Spare cells and metal ECO 2 (release 1.3)
+============================================
+
+15.1 Purpose
+------------
+
+Release 1.3 is the tape-out version of the 160 MHz grade. Its layouts carry spare cells in
+the base layers, so that a later change can be made in metal and via layers alone, and
+the release shows one such change, ECO 2, on both revisions. The levels are given in the
+next table.
+
+==========================  =========================================================
+level                       content
+==========================  =========================================================
+``rsdec_160_spares``        base grade with spare modules, from synthesis to GDS
+``rsdec_final_160_spares``  final grade with spare modules, from synthesis to GDS
+``rsdec_160_eco2``          ECO 2 in metal on the routed ``rsdec_160_spares``
+``rsdec_final_160_eco2``    ECO 2 in metal on the routed ``rsdec_final_160_spares``
+==========================  =========================================================
+
+The spares levels use the grade's design files, RTL, constraints and flow, with a spare
+step that their own settings switch on (``flow/spares``). The six released levels keep
+their sources, scripts and settings, and rebuild their netlists and routed DEF files
+byte for byte.
+
+15.2 Spare module
+-----------------
+
+Each module holds the cells of the next table. The gates cover the usual small fixes
+(an inversion, a gated enable, an extra term, a select), the buffer repairs slew or hold
+on a rerouted net, the flop gives a new register of the core clock, and the diodes
+repair an antenna that a new long wire breaks, which a metal change could not do
+otherwise.
+
+=======================  ========================  =====  ============================
+cell                     kind                      count  inputs tied to
+=======================  ========================  =====  ============================
+inverter                 sg13g2_inv_1              2      low
+NAND2                    sg13g2_nand2_1            2      high
+NOR2                     sg13g2_nor2_1             2      low
+AND2                     sg13g2_and2_1             1      high
+OR2                      sg13g2_or2_1              1      low
+MUX2                     sg13g2_mux2_1             1      low
+XOR2                     sg13g2_xor2_1             1      low
+buffer                   sg13g2_buf_4              1      high
+scan flop with reset     sg13g2_sdfrbpq_1          1      D, SCD, SCE low, RESET_B high
+antenna diode            sg13g2_antennanp          2      none
+tie high                 sg13g2_tiehi              1
+tie low                  sg13g2_tielo              2
+=======================  ========================  =====  ============================
+
+A module holds 24 tied inputs. The kit's Liberty limits a tie cell to 8 loads, and
+sign-off applies that limit to constant nets, so each module has three tie cells of its
+own with 8 loads each. A module is 17 cells and 201 um2. The cells are named
+``spare_NNN_kind`` (for example ``spare_017_nand2_1``), and their tie nets
+``spare_NNN_tie_*_net``. Gate outputs are left open.
+
+15.3 Module map
+---------------
+
+The grid pitch comes from the reach, the largest distance from a point of the placement
+rows to the nearest module, set at 100 um. A square grid of pitch 100 x sqrt(2) = 141 um
+meets it, and over the 1.52 mm2 of rows that is at least 76 modules. The sites are
+chosen in three passes on the placed layout.
+
+1. Control registers. Every register of the sequencer's own logic, the core registers,
+   the APB unit, the input framing and the output unit (the array, locator, context
+   words, queue, ranker and syndrome units aside) lies within 85 um of a module. A site is
+   set at the mean place of the uncovered registers within 85 um of the first one.
+2. Grid. Each point of the 141 um grid over the core that has a row within half a pitch
+   and no site within the reach gets a module on the nearest row.
+3. Cover. Each row point still farther than 100 um from every site gets a module.
+
+The resulting counts are given in the next table (``reports/3_place_spares.tsv`` of
+each level, run r16). Spare cells are counted apart from the design's cells in every
+figure, like decap cells.
+
+============================  ==================  ========================
+item                          ``rsdec_160``       ``rsdec_final_160``
+============================  ==================  ========================
+modules                       104                 106
+control, grid, cover sites    38, 44, 22          42, 47, 17
+spare cells                   1,768               1,802
+spare cell area               20,945 um2          21,348 um2
+share of the core area        0.83%               0.85%
+design cells, fill aside      53,129              53,705
+============================  ==================  ========================
+
+The modules in the array's fence join the fence's group. Figure ``doc/spares_160.png``
+shows the base revision's modules, coloured by the pass that set them.
+
+15.4 Insertion
+--------------
+
+The spares are inserted at the end of placement, after the grade's placement, repair and
+scan stitching and before the clock tree, and the legalizer places them with the logic
+(0.3 um average and 42 um largest displacement in the base revision). Their tie nets are
+routed with the rest, so no spare is added after routing, where it would replace fill
+and could break Metal1 spacing of existing wires.
+
+Each spare flop's clock pin joins the ``clk`` net before the tree is built, so that the
+tree builder counts it within its clusters of 8 and a later change needs no clock
+rewiring. Its reset is held inactive, and its scan input and scan enable low. The spare
+flops stay out of the scan chains, and the scan shift check accounts for them by name.
+The spare gates, ties and diodes are dont_touch from insertion, so that no repair uses
+or moves them. The flops become dont_touch after the tree, because the tree builder stops
+on a dont_touch sink.
+
+15.5 ECO 2
+----------
+
+ECO 2 changes two registers of the register map (``doc/interface.rst``). FAILED counts
+codewords that leave with ``decoded`` = 0 and no framing error, and ID bits [15:12] hold
+the metal revision, 1 after ECO 2. The patch set ``eco/eco2_*.patch`` is applied to a copy
+of release 1.1's patched sources (``build/eco2/src``). Each change uses the gates of one
+module, as given in the next table.
+
+==================  ==========================================  ===================
+change              gates                                       modules used
+==================  ==========================================  ===================
+FAILED              inverter on the framing status bit, AND2    ``spare_028``
+                    of the old increment and that inverse,      (base),
+                    driving the two loads of the old increment  ``spare_006`` (final)
+ID bit 12           OR2 of the old next state of                ``spare_001`` (base),
+                    ``apb_rdata[12]`` and the ID read term      ``spare_007`` (final)
+                    that already sets bit 3
+==================  ==========================================  ===================
+
+The stage ``flow/eco2.tcl`` reads the spares level's routed database, locks every cell,
+fill and decap included, and checks the named nets against the registers that drive
+them. It takes the chosen spare inputs off their ties, moves the old loads to the new
+nets and routes the touched nets with the router's steps for small edits, with the new
+routes held to Metal2 and Metal3. Ten nets are rerouted on each revision (the two old
+nets, three new ones, the framing bit and the ID term that gain a load, and three tie
+nets), and no cell is added, removed, moved or resized. The old routes of the changed
+nets reach Metal4, so the masks that change are Metal1 to Metal4 and Via1 to Via3. Via4,
+Metal5, TopVia1 and TopMetal1 are kept by sign-off's frozen check, and
+``make mask-check`` compares the two GDS files layer by layer and fails on any change
+below Metal1, contacts included.
+
+Hold, slew and antennas are repaired without new cells. A spare buffer can be placed in
+a rerouted net for slew or hold, and a spare diode connected for an antenna. Neither was
+needed, since the new paths have 0.20 ns of hold slack at the fast corner and 0.84 ns of
+setup slack at the slow one, and the router's antenna check found nothing.
+
+The reference netlist for sign-off's equivalence check keeps the spares level's
+synthesized gates and takes only the fan-in cones of the changed registers (the FAILED
+counter's low half and carry, and ``apb_rdata[12]``) from a synthesis of the patched
+copy. A new flat synthesis would build the Chien unit in another shape, which a metal
+change cannot follow. Sign-off's rtl check and the team's equivalence checker compare the
+ECO netlist with the patched RTL.
+
+15.6 Reset port bound
+---------------------
+
+The reset ports keep the 7.142 ns bound of release 1.0 in every grade level. In
+``func`` the bound covers each port's path to the two stages of its domain's reset
+synchronizer, which is asserted asynchronously. Release is timed from the synchronizer's
+output against the domain clock, so no path from a reset port is timed against ``clk``,
+and the bound only keeps the assertion spread well below the chip's minimum reset pulse.
+In ``shift`` the test bypass takes the port to the reset pin of every register of its
+domain, and the bound makes the tester's reset settle within the 40 ns shift cycle with
+more than five times margin. Neither case depends on the core period, so the value holds
+at 6.25 ns.
+
+15.7 Verification
+-----------------
+
+The spares levels run the grade's bench, mutants and coverage with the grade's design
+files. The ECO 2 levels run the grade's bench on the patched copy, in which the ID read
+and the FAILED counts follow the new rule, and a run ``test=counters`` sends codewords
+with framing errors, decoding failures and both in mid-traffic, resets each domain alone
+between them, makes an access in the first cycle after each reset and checks the four
+counters and ID. The own checks (floorplan, scan shift, four-state reset, clock report)
+and their negative runs cover the four levels.
