@@ -54,6 +54,8 @@ r15  rsdec_eco1   d390243   release           +0.438    0         +0.070    0   
 r15  final_eco1   d390243   release, equiv    +0.408    0         +0.078    0         0    839,497, 55.3
 r15  rsdec_160    d390243   release           +0.261    0         +0.064    0         0    853,530, 56.2
 r15  final_160    d390243   release           +0.257    0         +0.066    0         0    852,126, 56.1
+r16  160_spares   5a5721c   sign-off          +0.238    0         +0.064    0         0    872,148, 57.5
+r16  f160_spares  5a5721c   sign-off          +0.138    0         +0.070    0         0    877,446, 57.8
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -65,7 +67,9 @@ says which. Run r10 ran on a working tree that no commit holds (``runs/r10_grade
 includes clock buffers, hold buffers and antenna diodes. Run r02 ran on a working tree
 that no commit holds. The ECO rows of r08 start from the routed layouts of release 1.0,
 and ``final_eco1`` is ``rsdec_final_eco1``, whose equivalence check stays open. Placed rows give the synthesized cell area with scan flops over the
-rows, routed rows the placed area over the rows.
+rows, routed rows the placed area over the rows. In r16, ``160_spares`` and ``f160_spares``
+are ``rsdec_160_spares`` and ``rsdec_final_160_spares``, whose area includes the spare
+cells (``runs/r16_spares.rst``).
 
 2 Other records
 ===============
