@@ -197,7 +197,8 @@ bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
 
 # Every level from its RTL to GDS, the ECO levels from the routed layouts of
-# release 1.0, the 160 MHz grade from the ECO's RTL copy, the whole sign-off
+# release 1.0, the 160 MHz grade and its spares levels from the ECO's RTL
+# copy, ECO 2 from the spares levels' routed layouts, the whole sign-off
 # run of two levels at a time, the own checks, and the hand-off views with
 # their read-back. Each level's verdict is kept in its log. A level that is
 # not signed off does not stop the rest, and the target fails at the end
@@ -209,10 +210,15 @@ signoff:
 	$(MAKE) eco-src
 	$(MAKE) -j 2 $(addprefix flow-,$(ECO_LEVELS))
 	$(MAKE) -j 2 $(addprefix flow-,$(GRADE_LEVELS))
+	$(MAKE) -j 2 $(addprefix flow-,$(SPARES_LEVELS))
+	$(MAKE) eco2-src
+	$(MAKE) -j 2 $(addprefix flow-,$(METAL_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan || exit 1; done
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(BASE_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(ECO_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(GRADE_LEVELS))
+	-$(MAKE) -k -j 2 $(addprefix signoff-,$(SPARES_LEVELS))
+	-$(MAKE) -k -j 2 $(addprefix signoff-,$(METAL_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks check-negatives || exit 1; done
 	$(MAKE) -k views views-check
 	@status=0; for level in $(LEVELS); do \
@@ -260,7 +266,7 @@ ci:
 	  || exit 1; done
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/eco $(BUILD)/signoff
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/signoff
 
 FORCE:
 
