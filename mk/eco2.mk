@@ -23,3 +23,60 @@ $(ECO2_SRC)/applied: $(BUILD)/eco2/src.sum $(ECO_SRC)/applied
 	touch $@
 
 $(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_SRC)/applied
+
+# ---------------------------------------------------------------------------
+# Mask comparison
+# ---------------------------------------------------------------------------
+# The ECO may change metal and via layers only. TopVia1 and TopMetal1 carry
+# only the power grid, so they are held as well.
+METAL_START  := $(BUILD)/$(METAL_FROM)
+MASK_BEFORE  ?= $(METAL_START)/6_final.gds
+MASK_AFTER   ?= $(OUT)/6_final.gds
+MASK_KEEP    := TopVia1 TopMetal1
+MASK_THREADS ?= 3
+
+# $(1) GDS before, $(2) GDS after, $(3) list of changed layers
+mask_compare = $(PYTHON_EXE) scripts/gds_layers.py --before $(1) --after $(2) --keep $(MASK_KEEP) \
+  --threads $(MASK_THREADS) --changed $(3)
+
+.PHONY: mask-check mask-check-negative
+
+mask-check: $(OUT)/eco2/masks.txt
+
+$(OUT)/eco2/masks.txt: $(MASK_BEFORE) $(MASK_AFTER) scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(call mask_compare,$(MASK_BEFORE),$(MASK_AFTER),$(OUT)/eco2/masks_changed.txt) > $@.log 2>&1 \
+	  || { tail -4 $@.log; exit 1; }
+	@mv $@.log $@
+	@tail -1 $@
+
+# Faulty copies of the start GDS, each with one shape changed. The Metal2
+# copy must pass with Metal2 listed.
+mask_edit = $(PYTHON_EXE) scripts/gds_edit.py --input $(MASK_BEFORE) --out $(NEGATIVE_OUT)/$(1)/6_final.gds
+
+mask-check-negative: NEGATIVE_OUT = $(OUT)/eco2/negatives
+mask-check-negative: $(MASK_BEFORE) scripts/gds_layers.py scripts/gds_edit.py
+	@rm -rf $(NEGATIVE_OUT)
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,mask_metal2 mask_activ mask_cont mask_kept mask_missing)
+
+	@$(call mask_edit,mask_metal2) --layer 10/0 --move 0.2
+	$(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_metal2/6_final.gds,$(NEGATIVE_OUT)/mask_metal2/changed.txt) \
+	  > $(NEGATIVE_OUT)/mask_metal2/check.log 2>&1 || { tail -4 $(NEGATIVE_OUT)/mask_metal2/check.log; exit 1; }
+	@tail -1 $(NEGATIVE_OUT)/mask_metal2/check.log
+	@grep -qx 'Metal2.drawing 10/0 metal' $(NEGATIVE_OUT)/mask_metal2/changed.txt \
+	  || { echo "mask-check-negative: FAIL: Metal2 change not listed"; exit 1; }
+
+	@$(call mask_edit,mask_activ) --layer 1/0 --add 1000 500
+	$(call expect_failure,mask_activ,FAIL  changed outside the metal layers: Activ.drawing \(1/0. base\),\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_activ/6_final.gds,$(NEGATIVE_OUT)/mask_activ/changed.txt))
+
+	@$(call mask_edit,mask_cont) --layer 6/0 --add 1200 600
+	$(call expect_failure,mask_cont,FAIL  changed outside the metal layers: Cont.drawing \(6/0. base\),\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_cont/6_final.gds,$(NEGATIVE_OUT)/mask_cont/changed.txt))
+
+	@$(call mask_edit,mask_kept) --layer 126/0 --move 0.5
+	$(call expect_failure,mask_kept,FAIL  changed outside the metal layers: TopMetal1.drawing \(126/0. kept\),\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_kept/6_final.gds,$(NEGATIVE_OUT)/mask_kept/changed.txt))
+
+	$(call expect_failure,mask_missing,FAIL  .*does not exist,\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_missing/6_final.gds,$(NEGATIVE_OUT)/mask_missing/changed.txt))
