@@ -80,3 +80,30 @@ mask-check-negative: $(MASK_BEFORE) scripts/gds_layers.py scripts/gds_edit.py
 
 	$(call expect_failure,mask_missing,FAIL  .*does not exist,\
 	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_missing/6_final.gds,$(NEGATIVE_OUT)/mask_missing/changed.txt))
+
+# ---------------------------------------------------------------------------
+# Equivalence reference
+# ---------------------------------------------------------------------------
+# A new flat synthesis builds untouched units in another shape, which a
+# metal-only ECO cannot follow. So the reference keeps the start level's
+# synthesized gates and takes only the cones of the changed registers from
+# this level's synthesis of the patched copy. The changed registers are the
+# FAILED counter's low half with its carry and the ID read-back bit 12.
+ECO2_CHANGED := $(foreach bit,$(shell seq 16 31),u_core_regs.count_low[$(bit)]) \
+                u_core_regs.count_carry[1] u_apb.apb_rdata[12]
+
+.PHONY: eco2-reference eco2-equiv
+
+eco2-reference: $(OUT)/eco2/reference.v
+
+$(OUT)/eco2/reference.v: $(METAL_START)/1_synth.v $(OUT)/1_synth.v scripts/eco_reference.py scripts/netlist.py mk/eco2.mk
+	@mkdir -p $(@D)
+	python3 scripts/eco_reference.py --old $(METAL_START)/1_synth.v --new $(OUT)/1_synth.v \
+	  --liberty $(eco_liberty) --changed $(ECO2_CHANGED) --out $@ --report $(OUT)/eco2/reference.txt
+
+# The reference against the patched RTL, with the start level's synthesis
+# stages as hints since most of its gates come from there
+eco2-equiv: $(OUT)/eco2/equiv/report.json
+
+$(OUT)/eco2/equiv/report.json: $(OUT)/eco2/reference.v $(RTL_FILES) tools/tools.mk tools/remove_port.py
+	$(call equivalence,$(OUT)/eco2/reference.v,$(METAL_START)/synth_stages,$(OUT)/eco2/equiv)
