@@ -43,6 +43,94 @@ $(OUT)/6_final.def: $(OUT)/6_final.sum
 endif
 
 # ---------------------------------------------------------------------------
+# Mask comparison
+# ---------------------------------------------------------------------------
+# The ECO may change metal and via layers only. Via4 and Metal5, which its
+# routes do not reach, and TopVia1 and TopMetal1, which carry only the
+# power grid, are held as well.
+MASK_BEFORE  ?= $(METAL_START)/6_final.gds
+MASK_AFTER   ?= $(OUT)/6_final.gds
+MASK_KEEP    := Via4 Metal5 TopVia1 TopMetal1
+MASK_THREADS ?= 3
+
+# $(1) GDS before, $(2) GDS after, $(3) list of changed layers
+mask_compare = $(PYTHON_EXE) scripts/gds_layers.py --before $(1) --after $(2) --keep $(MASK_KEEP) \
+  --threads $(MASK_THREADS) --changed $(3)
+
+.PHONY: mask-check mask-check-negative
+
+mask-check: $(OUT)/eco2/masks.txt
+
+$(OUT)/eco2/masks.txt: $(MASK_BEFORE) $(MASK_AFTER) scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(call mask_compare,$(MASK_BEFORE),$(MASK_AFTER),$(OUT)/eco2/masks_changed.txt) > $@.log 2>&1 \
+	  || { tail -4 $@.log; exit 1; }
+	@mv $@.log $@
+	@tail -1 $@
+
+# Faulty copies of the start GDS, each with one shape changed. The Metal2
+# copy must pass with Metal2 listed.
+mask_edit = $(PYTHON_EXE) scripts/gds_edit.py --input $(MASK_BEFORE) --out $(NEGATIVE_OUT)/$(1)/6_final.gds
+
+mask-check-negative: NEGATIVE_OUT = $(OUT)/eco2/negatives
+mask-check-negative: $(MASK_BEFORE) scripts/gds_layers.py scripts/gds_edit.py
+	@rm -rf $(NEGATIVE_OUT)
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,mask_metal2 mask_activ mask_cont mask_kept mask_missing)
+
+	@$(call mask_edit,mask_metal2) --layer 10/0 --move 0.2
+	$(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_metal2/6_final.gds,$(NEGATIVE_OUT)/mask_metal2/changed.txt) \
+	  > $(NEGATIVE_OUT)/mask_metal2/check.log 2>&1 || { tail -4 $(NEGATIVE_OUT)/mask_metal2/check.log; exit 1; }
+	@tail -1 $(NEGATIVE_OUT)/mask_metal2/check.log
+	@grep -qx 'Metal2.drawing 10/0 metal' $(NEGATIVE_OUT)/mask_metal2/changed.txt \
+	  || { echo "mask-check-negative: FAIL: Metal2 change not listed"; exit 1; }
+
+	@$(call mask_edit,mask_activ) --layer 1/0 --add 1000 500
+	$(call expect_failure,mask_activ,FAIL  changed outside the metal layers: Activ.drawing \(1/0. base\),\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_activ/6_final.gds,$(NEGATIVE_OUT)/mask_activ/changed.txt))
+
+	@$(call mask_edit,mask_cont) --layer 6/0 --add 1200 600
+	$(call expect_failure,mask_cont,FAIL  changed outside the metal layers: Cont.drawing \(6/0. base\),\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_cont/6_final.gds,$(NEGATIVE_OUT)/mask_cont/changed.txt))
+
+	@$(call mask_edit,mask_kept) --layer 126/0 --move 0.5
+	$(call expect_failure,mask_kept,FAIL  changed outside the metal layers: TopMetal1.drawing \(126/0. kept\),\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_kept/6_final.gds,$(NEGATIVE_OUT)/mask_kept/changed.txt))
+
+	$(call expect_failure,mask_missing,FAIL  .*does not exist,\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_missing/6_final.gds,$(NEGATIVE_OUT)/mask_missing/changed.txt))
+
+# ---------------------------------------------------------------------------
+# Equivalence reference
+# ---------------------------------------------------------------------------
+# A new flat synthesis builds untouched units in another shape, which a
+# metal-only ECO cannot follow. So the reference keeps the start level's
+# synthesized gates and takes only the cones of the changed registers from
+# this level's synthesis of the patched copy. The changed registers are the
+# FAILED counter's low half with its carry and the ID read-back bit 12.
+ECO2_CHANGED := $(foreach bit,$(shell seq 16 31),u_core_regs.count_low[$(bit)]) \
+                u_core_regs.count_carry[1] u_apb.apb_rdata[12]
+
+.PHONY: eco2-reference eco2-equiv
+
+eco2-reference: $(OUT)/eco2/reference.v
+
+$(OUT)/eco2/reference.v: $(METAL_START)/1_synth.v $(OUT)/1_synth.v scripts/eco_reference.py scripts/netlist.py mk/eco2.mk
+	@mkdir -p $(@D)
+	python3 scripts/eco_reference.py --old $(METAL_START)/1_synth.v --new $(OUT)/1_synth.v \
+	  --liberty $(eco_liberty) --changed $(ECO2_CHANGED) --out $@ --report $(OUT)/eco2/reference.txt
+
+# The reference and the routed ECO netlist against the patched RTL, with the
+# start level's synthesis stages as hints since most of their gates come
+# from there
+eco2-equiv: $(OUT)/eco2/equiv/report.json $(OUT)/eco2/equiv_final/report.json
+
+$(OUT)/eco2/equiv/report.json: $(OUT)/eco2/reference.v $(RTL_FILES) tools/tools.mk tools/remove_port.py
+	$(call equivalence,$(OUT)/eco2/reference.v,$(METAL_START)/synth_stages,$(OUT)/eco2/equiv)
+
+$(OUT)/eco2/equiv_final/report.json: $(OUT)/6_final.v $(RTL_FILES) tools/tools.mk tools/remove_port.py
+	$(call equivalence,$(OUT)/6_final.v,$(METAL_START)/synth_stages,$(OUT)/eco2/equiv_final)
+
+# ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
 # Module sites of a spares level, and the wiring of each ECO 2 change with
