@@ -1239,10 +1239,12 @@ nets and routes the touched nets with the router's steps for small edits, with t
 routes held to Metal2 and Metal3. Ten nets are rerouted on each revision (the two old
 nets, three new ones, the framing bit and the ID term that gain a load, and three tie
 nets), and no cell is added, removed, moved or resized. The old routes of the changed
-nets reach Metal4, so the masks that change are Metal1 to Metal4 and Via1 to Via3. Via4,
-Metal5, TopVia1 and TopMetal1 are kept by sign-off's frozen check, and
-``make mask-check`` compares the two GDS files layer by layer and fails on any change
-below Metal1, contacts included.
+nets reach Metal4, so the masks that change are Metal2 to Metal4 and Via1 to Via3, six
+in all. The layer comparison finds the Metal1 geometry unchanged, since the router's
+Metal1 pieces of the touched nets lie within Metal1 shapes that were there before. Via4,
+Metal5, TopVia1 and TopMetal1 are kept by sign-off's frozen check, and ``make
+mask-check`` compares the two GDS files layer by layer and fails on any change below
+Metal1, contacts included, or on a kept layer.
 
 Hold, slew and antennas are repaired without new cells. A spare buffer can be placed in
 a rerouted net for slew or hold, and a spare diode connected for an antenna. Neither was
