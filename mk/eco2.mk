@@ -107,3 +107,42 @@ eco2-equiv: $(OUT)/eco2/equiv/report.json
 
 $(OUT)/eco2/equiv/report.json: $(OUT)/eco2/reference.v $(RTL_FILES) tools/tools.mk tools/remove_port.py
 	$(call equivalence,$(OUT)/eco2/reference.v,$(METAL_START)/synth_stages,$(OUT)/eco2/equiv)
+
+# ---------------------------------------------------------------------------
+# Changed registers
+# ---------------------------------------------------------------------------
+# Next-state functions compared register by register. The two syntheses
+# must differ in exactly the listed registers, and so must the start
+# netlist and the reference, whose other cells must be the start's. The
+# reference must match this level's synthesis everywhere.
+next_state = python3 scripts/next_state.py --liberty $(eco_liberty) --old $(1) --new $(2) --report $(3)
+
+.PHONY: eco2-registers eco2-reference-negative
+
+eco2-registers: $(addprefix $(OUT)/eco2/registers_,synth.txt reference.txt match.txt)
+
+$(OUT)/eco2/registers_synth.txt: $(METAL_START)/1_synth.v $(OUT)/1_synth.v scripts/next_state.py mk/eco2.mk
+	$(call next_state,$(METAL_START)/1_synth.v,$(OUT)/1_synth.v,$@.new) --changed $(ECO2_CHANGED)
+	@mv $@.new $@
+
+$(OUT)/eco2/registers_reference.txt: $(METAL_START)/1_synth.v $(OUT)/eco2/reference.v scripts/next_state.py
+	$(call next_state,$(METAL_START)/1_synth.v,$(OUT)/eco2/reference.v,$@.new) --changed $(ECO2_CHANGED) --cells
+	@mv $@.new $@
+
+$(OUT)/eco2/registers_match.txt: $(OUT)/eco2/reference.v $(OUT)/1_synth.v scripts/next_state.py
+	$(call next_state,$(OUT)/eco2/reference.v,$(OUT)/1_synth.v,$@.new)
+	@mv $@.new $@
+
+# A register name that matches nothing stops the reference, and a list
+# without ID bit 12 fails the comparison of the two syntheses.
+eco2-reference-negative: NEGATIVE_OUT = $(OUT)/eco2/negatives
+eco2-reference-negative: $(METAL_START)/1_synth.v $(OUT)/1_synth.v scripts/eco_reference.py scripts/next_state.py
+	@rm -rf $(addprefix $(NEGATIVE_OUT)/,reference_name registers_list)
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,reference_name registers_list)
+	$(call expect_failure,reference_name,changed register u_core_regs.count_low\[99\] matches no register,\
+	  python3 scripts/eco_reference.py --old $(METAL_START)/1_synth.v --new $(OUT)/1_synth.v \
+	    --liberty $(eco_liberty) --changed $(filter-out u_apb.apb_rdata[12],$(ECO2_CHANGED)) u_core_regs.count_low[99] \
+	    --out $(NEGATIVE_OUT)/reference_name/reference.v --report $(NEGATIVE_OUT)/reference_name/reference.txt)
+	$(call expect_failure,registers_list,FAIL  reg u_apb.apb_rdata\[12\]/D differs but is not listed,\
+	  $(call next_state,$(METAL_START)/1_synth.v,$(OUT)/1_synth.v,$(NEGATIVE_OUT)/registers_list/registers.txt) \
+	    --changed $(filter-out u_apb.apb_rdata[12],$(ECO2_CHANGED)))
