@@ -52,12 +52,13 @@ $(OUT)/eco2/masks.txt: $(MASK_BEFORE) $(MASK_AFTER) scripts/gds_layers.py
 
 # Faulty copies of the start GDS, each with one shape changed. The Metal2
 # copy must pass with Metal2 listed.
-mask_edit = $(PYTHON_EXE) scripts/gds_edit.py --input $(MASK_BEFORE) --out $(NEGATIVE_OUT)/$(1)/6_final.gds
+mask_cases := mask_metal2 mask_activ mask_cont mask_kept mask_missing
+mask_edit   = $(PYTHON_EXE) scripts/gds_edit.py --input $(MASK_BEFORE) --out $(NEGATIVE_OUT)/$(1)/6_final.gds
 
 mask-check-negative: NEGATIVE_OUT = $(OUT)/eco2/negatives
 mask-check-negative: $(MASK_BEFORE) scripts/gds_layers.py scripts/gds_edit.py
-	@rm -rf $(NEGATIVE_OUT)
-	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,mask_metal2 mask_activ mask_cont mask_kept mask_missing)
+	@rm -rf $(addprefix $(NEGATIVE_OUT)/,$(mask_cases))
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,$(mask_cases))
 
 	@$(call mask_edit,mask_metal2) --layer 10/0 --move 0.2
 	$(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_metal2/6_final.gds,$(NEGATIVE_OUT)/mask_metal2/changed.txt) \
