@@ -72,14 +72,15 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "eco/cases"
+      "eco/cases",
+      "eco/cases2"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=trials",
       "+test=beyond",
       "+test=review",
-      "+test=framing",
+      "+test=framing,counters +revision=base",
       "+test=gaps",
       "+test=resets",
       "+test=apb",
@@ -87,8 +88,7 @@
       "+test=bypass",
       "+test=workload",
       "+test=passthrough,latency",
-      "+test=reserve",
-      "+test=counters"
+      "+test=reserve"
     ]
   },
   "spec": "doc/plan.rst",
