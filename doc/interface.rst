@@ -14,7 +14,14 @@ decoding rules are defined in the specification (plan), sections 2 and 3.
 The document covers release 1.0 (levels ``rsdec`` and ``rsdec_final``) and release 1.1
 (levels ``rsdec_eco1`` and ``rsdec_final_eco1``). Release 1.1 adds the CONTROL field
 ``check_reserve`` (section 6.4) and changes nothing else at the ports. Text marked
-release 1.1 does not apply to release 1.0, in which ``check_reserve`` is 0.
+release 1.1 does not apply to release 1.0, in which ``check_reserve`` is 0. The 160 MHz
+levels (``rsdec_160``, ``rsdec_final_160`` and their spares levels) have the ports and
+registers of release 1.1 with ``clk`` at 160 MHz.
+
+ECO 2 is a change in metal and via layers of the spares levels, giving levels
+``rsdec_160_eco2`` and ``rsdec_final_160_eco2``. It changes the count of FAILED and the
+value of ID (section 6.5) and nothing else. Text marked ECO 2 applies to these two
+levels only.
 
 2 Ports
 =======
@@ -226,14 +233,15 @@ The registers are 32 bits wide at the byte addresses of the next table.
 =======  ===========  ======  ==================  ===============================================
 address  register     access  reset value         contents
 =======  ===========  ======  ==================  ===============================================
-0x00     ID           RO      0x5244_0008 base,   {16'h5244, 7'd0, FINAL, ROOTS_PER_CYCLE[7:0]}
-                              0x5244_0108 final
+0x00     ID           RO      0x5244_0008 base,   {16'h5244, metal revision [15:12], 3'd0, FINAL,
+                              0x5244_0108 final,  ROOTS_PER_CYCLE[7:0]}
+                              ECO 2 section 6.5
 0x04     CONTROL      RW      0x0000_0081         ``correct_enable``, ``last_trial``,
                                                   ``check_reserve`` (release 1.1)
 0x08     STATUS       RO      0x0000_0002 or      ``core_ready``, ``config_pending``
                               0x0000_0003
 0x10     DECODED      RO      0 after ``rst_n``   codewords decoded
-0x14     FAILED       RO      0 after ``rst_n``   codewords not decoded, framing errors included
+0x14     FAILED       RO      0 after ``rst_n``   codewords not decoded (section 6.3)
 0x18     SYMBOLS      RO      0 after ``rst_n``   symbols corrected
 0x1C     FRAMING      RO      0 after ``rst_n``   framing errors
 =======  ===========  ======  ==================  ===============================================
@@ -285,7 +293,8 @@ They count the events of the next table. A codeword is counted at the edge at wh
 counter      adds                                   event
 ===========  =====================================  ===========================================
 DECODED      1                                      a codeword with ``decoded`` = 1 leaves
-FAILED       1                                      a codeword with ``decoded`` = 0 leaves
+FAILED       1                                      a codeword with ``decoded`` = 0 leaves, except
+                                                    one with a framing error in ECO 2
 SYMBOLS      the status field ``corrections``       every codeword that leaves
 FRAMING      1                                      a codeword with a framing error leaves
 FRAMING      1                                      the first beat of a run of discarded input
@@ -327,6 +336,54 @@ configuration transfer (section 8.3), and a codeword takes the value in force wh
 decoding opens, which is also when it takes ``last_trial``. A codeword that is being
 decoded when a new value arrives, for example one running all nine trials, keeps the
 value of its open, while a codeword opened after the change uses the new one.
+
+6.5 Counters and ID in ECO 2
+----------------------------
+
+In ECO 2 FAILED counts only the codewords that leave with ``decoded`` = 0 and no
+framing error. A codeword with a framing error is counted by FRAMING alone, where
+earlier levels count it in both. Because FRAMING also counts the runs of discarded
+input beats, software could not recover the number of decoding failures from FAILED
+and FRAMING before. The counts that one event adds are given in the next table.
+
+===============================  =======  ===================  ============  =======
+event                            DECODED  FAILED before ECO 2  FAILED ECO 2  FRAMING
+===============================  =======  ===================  ============  =======
+decoded codeword leaves          1        0                    0             0
+codeword not decoded leaves      0        1                    1             0
+framing-error codeword leaves    0        1                    0             1
+run of discarded beats starts    0        0                    0             1
+===============================  =======  ===================  ============  =======
+
+The events and their timing are otherwise those of section 6.3, including the
+simultaneous events of section 8.5.
+
+ID bits [15:12] hold a metal revision. It is 0 in every level whose layers are as first
+made and 1 after ECO 2, so that software can tell the two apart. The fields of ID are
+given in the next table.
+
+========  =================  ==============================================
+bits      field              value
+========  =================  ==============================================
+[31:16]   prefix             0x5244
+[15:12]   metal revision     0 before ECO 2, 1 in ECO 2
+[11:9]    reserved           0
+[8]       ``FINAL``          0 in the base revision, 1 in the final revision
+[7:0]     roots per cycle    P
+========  =================  ==============================================
+
+The values that ID reads at P = 8 are listed in the next table by level.
+
+===========  ========  ==============  =====================================================
+ID           revision  metal revision  levels
+===========  ========  ==============  =====================================================
+0x5244_0008  base      0               ``rsdec``, ``rsdec_eco1``, ``rsdec_160``,
+                                       ``rsdec_160_spares``
+0x5244_0108  final     0               ``rsdec_final``, ``rsdec_final_eco1``,
+                                       ``rsdec_final_160``, ``rsdec_final_160_spares``
+0x5244_1008  base      1               ``rsdec_160_eco2``
+0x5244_1108  final     1               ``rsdec_final_160_eco2``
+===========  ========  ==============  =====================================================
 
 7 Resets
 ========
