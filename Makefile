@@ -181,7 +181,7 @@ early: $(OUT)/3_place.odb
 
 # Outline, utilization, keep-outs, pins, macros, scan chains and layers, on the
 # placed layout or, for an ECO level, on its routed one
-FLOORPLAN_DEF := $(if $(ECO_FROM),$(OUT)/6_final.def,$(OUT)/3_place.def)
+FLOORPLAN_DEF := $(if $(ECO_FROM)$(METAL_FROM),$(OUT)/6_final.def,$(OUT)/3_place.def)
 
 check-floorplan: $(FLOORPLAN_DEF) $(OUTLINE)
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_DEF) \

@@ -44,6 +44,17 @@ check_codeword_rsdec_eco1       := tests/cases/latency.in.hex
 check_codeword_rsdec_final_eco1 := tests/cases/final_latency.in.hex
 check_codeword_rsdec_160        := tests/cases/latency.in.hex
 check_codeword_rsdec_final_160  := tests/cases/final_latency.in.hex
+check_codeword_rsdec_160_spares       := tests/cases/latency.in.hex
+check_codeword_rsdec_final_160_spares := tests/cases/final_latency.in.hex
+check_codeword_rsdec_160_eco2         := tests/cases/latency.in.hex
+check_codeword_rsdec_final_160_eco2   := tests/cases/final_latency.in.hex
+
+# Cells of the netlist run, for its register list
+check_netlist_liberty := $(check_cells)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(foreach macro,$(MACROS),$(check_memory)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Levels whose layouts hold spare modules
+CHECK_SPARES := $(filter $(LEVEL),$(SPARES_LEVELS) $(METAL_LEVELS))
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -62,7 +73,7 @@ reset-x:
 	python3 scripts/reset_x.py --design $(DESIGN) --models $(check_cell_models) $(check_memory_models) \
 	  --codeword $(check_codeword_$(LEVEL)) --simulator "$(CHECK_SIMULATE)" --work $(CHECK_OUT)/reset_x_rtl
 	python3 scripts/reset_x.py --netlist $(CHECK_NETLIST) --models $(check_cell_models) $(check_memory_models) \
-	  --codeword $(check_codeword_$(LEVEL)) --simulator "$(CHECK_SIMULATE)" --work $(CHECK_OUT)/reset_x
+	  --liberty $(check_netlist_liberty) --codeword $(check_codeword_$(LEVEL)) --simulator "$(CHECK_SIMULATE)" --work $(CHECK_OUT)/reset_x
 
 clock-report:
 	python3 scripts/clock_report.py --def $(CHECK_DEF) --sdc $(SDC_FILES) --lef $(check_lefs) \
@@ -80,6 +91,7 @@ NEGATIVE_OUT  ?= $(OUT)/negatives
 negative_flop := u_output.out_valid$$_DFFE_PN0P_
 negative_apb  := u_apb.addr_q[0]$$_DFF_PN0_
 negative_core := u_output.skid_eop$$_DFFE_PN0P_
+negative_plain := u_chien.found_ctx$$_DFF_P_
 break_input   := python3 scripts/break_input.py
 
 # Macro moved by one site: the final revision is held to the base layout,
@@ -90,6 +102,10 @@ negative_macro_rsdec_eco1       := FAIL  macros placed as in the base revision
 negative_macro_rsdec_final_eco1 := FAIL  macros placed as in the base revision
 negative_macro_rsdec_160        := FAIL  macros placed as in the base revision
 negative_macro_rsdec_final_160  := FAIL  macros placed as in the base revision
+negative_macro_rsdec_160_spares       := FAIL  macros placed as in the base revision
+negative_macro_rsdec_final_160_spares := FAIL  macros placed as in the base revision
+negative_macro_rsdec_160_eco2         := FAIL  macros placed as in the base revision
+negative_macro_rsdec_final_160_eco2   := FAIL  macros placed as in the base revision
 
 # The output unit's RTL, from release 1.0 or from the ECO's copy
 negative_output_rtl := $(filter %rtl/rsdec_output.sv,$(RTL_FILES))
@@ -108,6 +124,11 @@ define expect_failure
 	  echo "check-negatives: $(1) failed as expected, exit $$status"
 endef
 
+# $(1) netlist, $(2) work folder
+negative_reset = python3 scripts/reset_x.py --netlist $(1) --models $(check_cell_models) $(check_memory_models) \
+  --liberty $(check_netlist_liberty) --codeword $(check_codeword_$(LEVEL)) --simulator "$(CHECK_SIMULATE)" \
+  --work $(2)
+
 negative_floorplan = python3 scripts/check_floorplan.py --level $(LEVEL) --def $(1) \
   --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def
 
@@ -116,7 +137,7 @@ check-negatives:
 	@test -n "$(negative_macro_$(LEVEL))" || { echo "check-negatives: FAIL: no macro case for $(LEVEL)"; exit 1; }
 	@rm -rf $(NEGATIVE_OUT)
 	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,floorplan_macro floorplan_pin floorplan_layer floorplan_chain \
-	  scan_cut scan_swap scan_enable scan_last reset_netlist clock_cut \
+	  scan_cut scan_swap scan_enable scan_last reset_netlist reset_register clock_cut \
 	  $(dir reset_rtl/$(negative_output_rtl)))
 
 	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/floorplan_macro/3_place.def \
@@ -162,9 +183,12 @@ check-negatives:
 	@$(break_input) --input $(CHECK_NETLIST) --out $(NEGATIVE_OUT)/reset_netlist/netlist.v \
 	  tie-pin --instance '$(negative_flop)' --pin RESET_B --value "1'b1"
 	$(call expect_failure,reset_netlist,out_valid is x at [0-9]+ ps. power-on,\
-	  python3 scripts/reset_x.py --netlist $(NEGATIVE_OUT)/reset_netlist/netlist.v \
-	    --models $(check_cell_models) $(check_memory_models) --codeword $(check_codeword_$(LEVEL)) \
-	    --simulator "$(CHECK_SIMULATE)" --work $(NEGATIVE_OUT)/reset_netlist)
+	  $(call negative_reset,$(NEGATIVE_OUT)/reset_netlist/netlist.v,$(NEGATIVE_OUT)/reset_netlist))
+
+	@$(break_input) --input $(CHECK_NETLIST) --out $(NEGATIVE_OUT)/reset_register/netlist.v \
+	  tie-pin --instance '$(negative_plain)' --pin D --value "1'bx"
+	$(call expect_failure,reset_register,register $(firstword $(subst $$, ,$(negative_plain))).* is x at [0-9]+ ps. end of run,\
+	  $(call negative_reset,$(NEGATIVE_OUT)/reset_register/netlist.v,$(NEGATIVE_OUT)/reset_register))
 
 	@cp --parents $(RTL_FILES) $(NEGATIVE_OUT)/reset_rtl
 	@cp $(DESIGN) $(NEGATIVE_OUT)/reset_rtl/design.json
@@ -178,7 +202,50 @@ check-negatives:
 	@$(break_input) --input $(CHECK_DEF) --out $(NEGATIVE_OUT)/clock_cut/layout.def cut-net --net pclk
 	$(call expect_failure,clock_cut,no register takes pclk,\
 	  $(MAKE) -s clock-report CHECK_DEF=$(NEGATIVE_OUT)/clock_cut/layout.def CHECK_OUT=$(NEGATIVE_OUT)/clock_cut)
+	$(if $(CHECK_SPARES),@$(MAKE) --no-print-directory spare-negatives)
 	@echo "check-negatives: every check failed on its faulty input"
+
+# ---------------------------------------------------------------------------
+# Negative runs on spare flops
+# ---------------------------------------------------------------------------
+# A spare flop passes by its name and its ties, so each case breaks one of
+# the two. The renamed flop keeps every tie of a spare, and the flop with an
+# unknown data input keeps its name.
+negative_spare   := spare_000_flop
+negative_renamed := u_output.held_flop
+
+.PHONY: spare-negatives
+
+spare-negatives:
+	@test -n "$(CHECK_SPARES)" || { echo "spare-negatives: FAIL: $(LEVEL) has no spare modules"; exit 1; }
+	@rm -rf $(addprefix $(NEGATIVE_OUT)/,spare_floorplan spare_reset spare_name spare_reset_x spare_clock)
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,spare_floorplan spare_reset spare_name spare_reset_x spare_clock)
+
+	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/spare_floorplan/layout.def \
+	  cut-net --instance '$(negative_spare)' --pin SCE
+	$(call expect_failure,spare_floorplan,FAIL  [0-9]+ spare flops off the chains.*$(negative_spare) SCE,\
+	  $(call negative_floorplan,$(NEGATIVE_OUT)/spare_floorplan/layout.def))
+
+	@$(break_input) --input $(CHECK_NETLIST) --out $(NEGATIVE_OUT)/spare_reset/netlist.v \
+	  swap-pin --instance '$(negative_spare)' '$(negative_flop)' --pin RESET_B
+	$(call expect_failure,spare_reset,spare flop $(negative_spare): RESET_B is on .*not tied high,\
+	  $(MAKE) -s scan-shift CHECK_NETLIST=$(NEGATIVE_OUT)/spare_reset/netlist.v CHECK_OUT=$(NEGATIVE_OUT)/spare_reset)
+
+	@$(break_input) --input $(CHECK_NETLIST) --out $(NEGATIVE_OUT)/spare_name/netlist.v \
+	  rename-instance --instance '$(negative_spare)' --name '$(negative_renamed)'
+	$(call expect_failure,spare_name,1 of [0-9]+ flops are on no chain. first $(negative_renamed),\
+	  $(MAKE) -s scan-shift CHECK_NETLIST=$(NEGATIVE_OUT)/spare_name/netlist.v CHECK_OUT=$(NEGATIVE_OUT)/spare_name)
+
+	@$(break_input) --input $(CHECK_NETLIST) --out $(NEGATIVE_OUT)/spare_reset_x/netlist.v \
+	  tie-pin --instance '$(negative_spare)' --pin D --value "1'bx"
+	$(call expect_failure,spare_reset_x,register $(negative_spare) is x at [0-9]+ ps. end of run,\
+	  $(call negative_reset,$(NEGATIVE_OUT)/spare_reset_x/netlist.v,$(NEGATIVE_OUT)/spare_reset_x))
+
+	@$(break_input) --input $(CHECK_DEF) --out $(NEGATIVE_OUT)/spare_clock/layout.def \
+	  cut-net --instance '$(negative_spare)' --pin CLK
+	$(call expect_failure,spare_clock,[0-9]+ of [0-9]+ spare flops are clk sinks,\
+	  $(MAKE) -s clock-report CHECK_DEF=$(NEGATIVE_OUT)/spare_clock/layout.def CHECK_OUT=$(NEGATIVE_OUT)/spare_clock)
+	@echo "spare-negatives: every spare rule failed on its faulty input"
 
 # ---------------------------------------------------------------------------
 # Grade design files
@@ -202,3 +269,4 @@ grade-design-negative:
 	  drop-line --pattern '"\+test=review"'
 	$(call expect_failure,grade_design,FAIL  bench.plusargs differs,\
 	  python3 scripts/grade_design.py --grade $(NEGATIVE_OUT)/grade_design/design.json --eco $(grade_eco_design))
+

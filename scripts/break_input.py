@@ -174,6 +174,16 @@ def swap_pin(text, arguments):
     return text
 
 
+def rename_instance(text, arguments):
+    match = instance(text, arguments.instance)
+    body = match.group(0)
+    old = "\\" + arguments.instance + " " if re.search(r"\W", arguments.instance) else arguments.instance
+    new = "\\" + arguments.name + " " if re.search(r"\W", arguments.name) else arguments.name + " "
+    body = body.replace(old, new, 1)
+    print("break_input: %s renamed %s" % (arguments.instance, arguments.name))
+    return replace_once(text, match, body)
+
+
 # Last flop of a chain, found from its scan output port through buffers,
 # with its data input moved to a flop of another clock
 def cross_last(text, arguments):
@@ -248,6 +258,11 @@ def main():
     fault.add_argument("--instance", nargs=2, required=True)
     fault.add_argument("--pin", default="SCD")
     fault.set_defaults(apply=swap_pin)
+
+    fault = faults.add_parser("rename-instance", help="give one netlist instance another name")
+    fault.add_argument("--instance", required=True)
+    fault.add_argument("--name", required=True)
+    fault.set_defaults(apply=rename_instance)
 
     fault = faults.add_parser("cross-last", help="feed a chain's last flop from another clock")
     fault.add_argument("--port", required=True, help="scan output port of the chain")

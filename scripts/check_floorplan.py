@@ -15,7 +15,9 @@ import sys
 DIE_ASPECT       = 2.0
 UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60),
                     "rsdec_eco1": (0.49, 0.51), "rsdec_final_eco1": (0.45, 0.60),
-                    "rsdec_160": (0.49, 0.51), "rsdec_final_160": (0.45, 0.60)}
+                    "rsdec_160": (0.49, 0.51), "rsdec_final_160": (0.45, 0.60),
+                    "rsdec_160_spares": (0.49, 0.51), "rsdec_final_160_spares": (0.45, 0.60),
+                    "rsdec_160_eco2": (0.49, 0.51), "rsdec_final_160_eco2": (0.45, 0.60)}
 PLACED_MAX       = 0.62
 SET_IN           = 120.0
 HALO             = 40.0
@@ -27,7 +29,7 @@ TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_PINS      = re.compile(r"Metal[1-5]")
 SUPPLY_LAYERS    = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYER = "TopMetal1"
-GRADE_SETTINGS   = {"rsdec_160": "flow/grade/settings.tcl", "rsdec_final_160": "flow/grade/settings.tcl"}
+GRADE_SETTINGS   = {level: "flow/grade/settings.tcl" for level in UTILIZATION if "_160" in level}
 
 MACROS = {
     "u_data_ring_0": ("north", "west", "N"),
@@ -52,6 +54,9 @@ SIDES = [
 SCAN_FLOP   = re.compile(r"sg13g2_sdfrbpq_\d+")
 CLOCK_GATE  = "sg13g2_slgcp_1"
 FIRST_STAGE = re.compile(r".*sync\.first_stage.*")
+SPARE_FLOP  = re.compile(r"spare_\d{3}_flop")
+SPARE_TIES  = (("RESET_B", "sg13g2_tiehi"), ("D", "sg13g2_tielo"), ("SCD", "sg13g2_tielo"),
+               ("SCE", "sg13g2_tielo"))
 
 
 class Report:
@@ -428,7 +433,29 @@ def check_scan(report, design, outputs):
                      "chain %d stays in one clock domain (%s)" % (chain, ", ".join(sorted(str(c) for c in clocks))))
         report.check(bool(members) and not FIRST_STAGE.fullmatch(members[0]),
                      "chain %d does not end on a synchronizer's first stage" % chain)
-    report.check(chained == flops, "every scan flop is on a chain (%d are not)" % len(flops - chained))
+
+    # Spare flops stay off the chains, tied as inserted, on clk, driving nothing.
+    spares = sorted(name for name in flops - chained if SPARE_FLOP.fullmatch(name))
+    faults = []
+    for name in spares:
+        if components[name][0] != "sg13g2_sdfrbpq_1":
+            faults.append("%s is a %s" % (name, components[name][0]))
+        for pin, tie in SPARE_TIES:
+            net = loads.get((name, pin))
+            driver = drivers.get(net, (None, None))[0] if net else None
+            if driver is None or driver == "PIN" or components[driver][0] != tie:
+                faults.append("%s %s not on a %s" % (name, pin, tie))
+        if clock_of(name) != "clk":
+            faults.append("%s CLK not on clk" % name)
+        output = loads.get((name, "Q"))
+        if output and len(design["nets"][output]) > 1:
+            faults.append("%s Q drives a net" % name)
+    if spares:
+        report.check(not faults, "%d spare flops off the chains, tied and on clk (%s)"
+                     % (len(spares), ", ".join(faults[:3])))
+    others = flops - chained - set(spares)
+    report.check(not others, "every scan flop but the spare flops is on a chain (%d are not%s)"
+                 % (len(others), ", first " + sorted(others)[0] if others else ""))
 
 
 def check_macro_placement(report, design, reference_path):

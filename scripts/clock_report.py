@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -31,8 +32,10 @@ GROUPS = (
     ("memory_pins", "memory clock pins"),
     ("input_ports", "input port registers (in_*)"),
     ("output_ports", "output port registers (out_*)"),
+    ("spare_flops", "spare flops (spare_*_flop)"),
     ("other", "all other registers"),
 )
+OPTIONAL = {"spare_flops"}
 
 # Field count, counts and times of each row kind
 ROW_KINDS = {
@@ -68,7 +71,16 @@ def parsed(row, shape):
     return True
 
 
-def check_sections(sections, corners):
+# Spare flops placed in the layout
+def spare_flops(path):
+    text = open(path).read()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not components:
+        fail("no COMPONENTS in %s" % path)
+    return len(re.findall(r"^\s*- spare_\d{3}_flop sg13g2_sdfrbpq_", components.group(1), re.M))
+
+
+def check_sections(sections, corners, spares):
     ended = [row[0] for row in sections["end"]]
     if sorted(ended) != sorted(corners):
         fail("corners ended %s, expected %s" % (" ".join(ended), " ".join(corners)))
@@ -77,8 +89,10 @@ def check_sections(sections, corners):
         for group, title in GROUPS:
             if group not in groups:
                 fail("no %s row at %s" % (title, corner))
-            if groups[group][3] == "0":
+            if groups[group][3] == "0" and group not in OPTIONAL:
                 fail("no %s at %s" % (title, corner))
+        if int(groups["spare_flops"][3]) != spares:
+            fail("%s of %d spare flops are clk sinks at %s" % (groups["spare_flops"][3], spares, corner))
         if not any(row[1] == corner for row in sections["shared"]):
             fail("no shared register count at %s" % corner)
         macros = [row for row in sections["macro"] if row[0] == corner]
@@ -116,6 +130,7 @@ def print_groups(sections, corners):
     shared = {row[1]: row[2] for row in sections["shared"]}
     print("Registers in two groups: %s" % ", ".join("%s %s" % (shared[corner], corner)
                                                     for corner in corners))
+    print("Spare flops are counted in the registers of %s and apart from every other group." % clock)
 
 
 def print_macros(sections, corners):
@@ -192,7 +207,8 @@ def main():
     empty = [row[0] + " " + row[1] for row in rows if row[2] == "0"]
     if empty:
         fail("no register takes %s" % ", ".join(empty))
-    check_sections(sections, corners)
+    spares = spare_flops(arguments.layout)
+    check_sections(sections, corners, spares)
 
     # Table, in picoseconds
     print("Clock arrivals of %s, %s, in ps" % (arguments.layout, rows[0][13]))

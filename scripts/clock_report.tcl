@@ -248,7 +248,7 @@ foreach path [find_timing_paths -to [ports_named [all_outputs] out_] -path_delay
 }
 
 # A register in two groups is counted in the first.
-set group_names {data_capture memory_capture memory_pins input_ports output_ports other}
+set group_names {data_capture memory_capture memory_pins input_ports output_ports spare_flops other}
 set groups [dict create]
 foreach group $group_names {
   dict set groups $group {}
@@ -257,6 +257,10 @@ set shared 0
 set core_entries [expr {[dict exists $registers $core_clock] ? [dict get $registers $core_clock] : {}}]
 foreach entry $core_entries {
   set pin [lindex $entry 0]
+  if {[string match {spare_[0-9][0-9][0-9]_flop/CLK} $pin]} {
+    dict lappend groups spare_flops $entry
+    continue
+  }
   set matches {}
   if {[dict exists $capture_kind $pin]} {
     lappend matches [dict get $capture_kind $pin]_capture

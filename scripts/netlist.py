@@ -395,3 +395,73 @@ class Connections:
         if not bits or len(bits) != 1 or bits[0].startswith("'"):
             return None
         return self.design.net(bits[0])
+
+
+# Connections of a netlist whose every cell the Liberty files hold
+def load(liberty_paths, netlist_path):
+    try:
+        cells = read_liberty(liberty_paths)
+        design = read_netlist(netlist_path)
+    except (OSError, IndexError, ValueError) as error:
+        raise ReadError(str(error))
+    connections = Connections(design, cells)
+    if connections.unknown:
+        raise ReadError("cells missing from Liberty: %s" % ", ".join(connections.unknown))
+    return connections
+
+
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+SPARE_FLOP      = re.compile(r"spare_\d{3}_flop")
+SPARE_FLOP_CELL = "sg13g2_sdfrbpq_1"
+SPARE_TIES      = (("RESET_B", "1"), ("D", "0"), ("SCD", "0"), ("SCE", "0"))
+
+
+# Constant on an input pin, from a literal or from a tie cell through
+# buffers and inverters
+def pin_constant(connections, instance, pin):
+    bits = instance.pins.get(pin)
+    if not bits or len(bits) != 1:
+        return None
+    if bits[0].startswith("'"):
+        return bits[0][1:]
+    net = connections.design.net(bits[0])
+    inverted = False
+    for _ in range(64):
+        drivers = connections.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None
+        driver, output = drivers[0]
+        cell = connections.cells[driver.master]
+        function = cell.functions.get(output, "").strip()
+        if function in ("0", "1"):
+            return str(int(function) ^ inverted)
+        follower = cell.follower()
+        if not follower or output != follower[1]:
+            return None
+        net = connections.pin_net(driver, follower[0])
+        if net is None:
+            return None
+        inverted ^= follower[2]
+    return None
+
+
+# Why a flop is not a spare flop, empty for one that is
+def spare_flop_faults(connections, name):
+    instance = connections.design.instances[name]
+    if not SPARE_FLOP.fullmatch(name):
+        return ["not named spare_NNN_flop"]
+    faults = []
+    if instance.master != SPARE_FLOP_CELL:
+        faults.append("is a %s, not a %s" % (instance.master, SPARE_FLOP_CELL))
+    for pin, value in SPARE_TIES:
+        if pin_constant(connections, instance, pin) != value:
+            net = connections.pin_net(instance, pin)
+            faults.append("%s is on %s, not tied %s" % (pin, net or "no net", "high" if value == "1" else "low"))
+    output = connections.pin_net(instance, "Q")
+    if output:
+        loads = len(connections.loads.get(output, [])) + len(connections.port_loads.get(output, []))
+        if loads:
+            faults.append("Q drives %d loads" % loads)
+    return faults

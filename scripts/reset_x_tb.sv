@@ -119,6 +119,9 @@ module reset_x_tb;
     .scan_out    (scan_out)
   );
 
+  // Registers of a netlist, listed by reset_x.py
+  reset_x_registers registers ();
+
   // ---------------------------------------------------------------------------
   // Control output monitor
   // ---------------------------------------------------------------------------
@@ -268,6 +271,7 @@ module reset_x_tb;
     #1.0;
     check_core_outputs();
     check_apb_outputs();
+    registers.check_reset(phase);
     clocks_run = 1'b1;
 
     // All domains together, from an unknown start
@@ -277,6 +281,7 @@ module reset_x_tb;
     pt_rst_n = 1'b0;
     presetn  = 1'b0;
     repeat (RESET_CYCLES) @(posedge pclk);
+    registers.check_reset(phase);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge pt_clk);
@@ -315,6 +320,11 @@ module reset_x_tb;
     traffic();
 
     repeat (8) @(posedge pclk);
+    phase = "end of run";
+    registers.check_all(phase);
+    unknown_count += registers.unknown;
+    $display("reset_x: %0d registers checked, %0d of them with a reset, %0d spare flops left out",
+             registers.LISTED, registers.RESET, registers.SPARES);
     $display("reset_x: %0d unknown samples, %0d other failures, %0t ps simulated",
              unknown_count, failure_count, $time);
     if (unknown_count != 0 || failure_count != 0)

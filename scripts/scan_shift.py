@@ -227,13 +227,10 @@ def main():
 
     # Netlist and cells
     try:
-        cells = netlist.read_liberty([arguments.liberty] + arguments.macro_liberty)
-        design = netlist.read_netlist(arguments.netlist)
-    except (netlist.ReadError, OSError, IndexError, ValueError) as error:
+        connections = netlist.load([arguments.liberty] + arguments.macro_liberty, arguments.netlist)
+    except netlist.ReadError as error:
         fail("unreadable input: %s" % error)
-    connections = netlist.Connections(design, cells)
-    if connections.unknown:
-        fail("cells missing from Liberty: %s" % ", ".join(connections.unknown))
+    cells, design = connections.cells, connections.design
 
     flops = {name for name, instance in design.instances.items() if cells[instance.master].flop}
     plain = sorted(name for name in flops if not cells[design.instances[name].master].scan_in_pin)
@@ -258,12 +255,24 @@ def main():
             if name in chained:
                 problems.append("%s is on chains %d and %d" % (name, chained[name], chain))
             chained[name] = chain
-    unchained = sorted(flops - set(chained))
+    # Spare flops stay off the chains, and are known by name and ties.
+    spares = sorted(name for name in flops if netlist.SPARE_FLOP.fullmatch(name))
+    for name in spares:
+        if name in chained:
+            problems.append("spare flop %s is on chain %d" % (name, chained[name]))
+            continue
+        faults = netlist.spare_flop_faults(connections, name)
+        if domains[name] != "clk":
+            faults.append("CLK comes from %s, not clk" % domains[name])
+        for fault in faults:
+            problems.append("spare flop %s: %s" % (name, fault))
+    unchained = sorted(flops - set(chained) - set(spares))
     if unchained:
         problems.append("%d of %d flops are on no chain, first %s"
                         % (len(unchained), len(flops), unchained[0]))
 
-    print("scan_shift: %s, %d flops" % (arguments.netlist, len(flops)))
+    print("scan_shift: %s, %d flops, %d of them spare flops off the chains"
+          % (arguments.netlist, len(flops), len(spares)))
     print("%-6s %7s %-10s %-9s %s" % ("chain", "flops", "clock", "inverted", "last flop"))
     for chain, record in enumerate(chains):
         members = record["members"]
@@ -325,8 +334,8 @@ def main():
         tail = "\n".join([line for line in output.strip().splitlines() if "scan_shift: " not in line][-5:])
         fail("simulation exit %d, %d of %d chains reported\n%s"
              % (result.returncode, len(results), CHAINS, tail))
-    print("scan_shift: PASS, %d shift cycles at %g ns, %d flops on %d chains, %.0f s"
-          % (cycles, arguments.period_ns, len(flops), CHAINS, time.time() - started))
+    print("scan_shift: PASS, %d shift cycles at %g ns, %d flops on %d chains, %d spare flops tied off, %.0f s"
+          % (cycles, arguments.period_ns, len(chained), CHAINS, len(spares), time.time() - started))
 
 
 if __name__ == "__main__":
