@@ -11,6 +11,7 @@ import sys
 
 # Kind of a new instance, by the first pattern that its name or master matches
 KINDS = [
+    ("spare cell",      r"^spare_\d{3}_"),
     ("port buffer",     r"^(input|output)\d+$"),
     ("tie cell",        r"master:sg13g2_tie(hi|lo)$"),
     ("clock buffer",    r"^(clkbuf|clkload|cts)"),
@@ -25,6 +26,7 @@ KINDS = [
 ]
 
 PHYSICAL = ("decap", "filler")
+SPARE    = re.compile(r"^spare_\d{3}_")
 
 
 def components(path):
@@ -91,9 +93,10 @@ def main():
             added.setdefault(kind, [0] * (len(stages) - 1))[index - 1] = count
         removed = sum(1 for name in before if name not in after)
         resized = sum(1 for name, master in after.items() if name in before and before[name] != master)
-        logic = sum(1 for master in after.values() if not any(
+        logic = sum(1 for name, master in after.items() if not SPARE.match(name) and not any(
             re.search(pattern[7:], master) for kind, pattern in KINDS if kind in PHYSICAL))
-        rows.append((removed, resized, logic))
+        spares = sum(1 for name in after if SPARE.match(name))
+        rows.append((removed, resized, logic, spares))
 
     # Cell area by stage, macros left out
     areas = master_areas(arguments.lef)
@@ -104,10 +107,12 @@ def main():
         if len(macros) != len(unknown):
             sys.exit("cell_kinds: no LEF size for %s" % ", ".join(sorted(set(unknown) - set(macros))))
         for index in range(1, len(stages)):
-            cells = stages[index][1].values()
-            logic = sum(areas[master] for master in cells if master in areas and not physical.search(master))
-            decap = sum(areas[master] for master in cells if re.search(r"sg13g2_decap_", master))
-            rows[index - 1] += (logic, decap)
+            cells = stages[index][1].items()
+            logic = sum(areas[master] for name, master in cells
+                        if master in areas and not physical.search(master) and not SPARE.match(name))
+            decap = sum(areas[master] for _, master in cells if re.search(r"sg13g2_decap_", master))
+            spare = sum(areas[master] for name, master in cells if SPARE.match(name))
+            rows[index - 1] += (logic, decap, spare)
 
     # Table of kinds against stages
     width = max([len(kind) for kind in added] + [16])
@@ -117,13 +122,14 @@ def main():
     for kind in sorted(added, key=lambda item: -sum(added[item])):
         print("%-*s" % (width, kind) + "".join("%13d" % count for count in added[kind]))
     print("-" * len(header))
-    for label, column in (("removed", 0), ("master changed", 1), ("cells, no fill", 2)):
+    for label, column in (("removed", 0), ("master changed", 1), ("cells, no fill", 2), ("spare cells", 3)):
         print("%-*s" % (width, label) + "".join("%13d" % row[column] for row in rows))
     if areas:
-        for label, column in (("cell area, um2", 3), ("decap area, um2", 4)):
+        for label, column in (("cell area, um2", 4), ("decap area, um2", 5), ("spare area, um2", 6)):
             print("%-*s" % (width, label) + "".join("%13.0f" % row[column] for row in rows))
     first = sum(1 for master in stages[0][1].values())
     print("%-*s%13d  (%s)" % (width, "cells at start", first, names[0]))
+    print("Cells and cell area leave out fill, decap and spare cells, which have rows of their own.")
 
 
 if __name__ == "__main__":
