@@ -177,7 +177,7 @@ $(OUT)/equiv/report.json: $(OUT)/3_place.odb $(RTL_FILES) tools/tools.mk tools/r
 
 # Constraints and taps of the placed layout
 early: $(OUT)/3_place.odb
-	signoff run signoff/$(LEVEL).toml --early $(OUT)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --early $(OUT)/3_place.def --out $(BUILD)/signoff/$(LEVEL).early
 
 # Outline, utilization, keep-outs, pins, macros, scan chains and layers, on the
 # placed layout or, for an ECO level, on its routed one
@@ -230,34 +230,59 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The bench of both revisions with their mutants, coverage of the base one, the
-# bench of both ECO levels, then the flow of each release 1.0 and 160 MHz
-# level through placement with its floorplan check, equivalence and early
-# sign-off. The ECO levels place nothing of their own before the routed ECO,
-# so early sign-off judges their synthesized netlists.
+# Each level has its own targets, which run side by side. The bench of both
+# revisions runs with its mutants, coverage of the base one, and the bench
+# and mutants of both ECO 1 and both ECO 2 levels. Release 1.0, grade and
+# spares levels run the flow through placement with the floorplan check,
+# equivalence and early sign-off. The ECO levels place nothing of their own
+# before the routed ECO, so early sign-off judges their synthesized netlists.
 #
-# A grade level's bench and mutants are those of the ECO level of its
-# revision, and are not run again while grade-design finds the two design
-# files alike but for clk's period and the flow's constraint files.
-CI_ECO_CHECKS ?= ,mutants
-CI_JOBS       ?= 8
-ci_signoff     = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(CI_JOBS)
+# A grade level's bench and mutants are those of the ECO 1 level of its
+# revision, and a spares level's those of its grade level. They are not run
+# again while grade-design and spares-design find the design files alike.
+CI_ECO_CHECKS  ?= ,mutants
+CI_JOBS        ?= 4
+CI_LEVEL_JOBS  ?= 3
+ci_signoff      = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(CI_JOBS)
+ci_bench_levels := $(BASE_LEVELS) $(ECO_LEVELS) $(METAL_LEVELS)
+ci_flow_levels  := $(BASE_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS)
+ci_synth_levels := $(ECO_LEVELS) $(METAL_LEVELS)
+ci_targets      := $(addprefix ci-bench-,$(ci_bench_levels)) $(addprefix ci-early-,$(ci_flow_levels)) \
+                   $(addprefix ci-design-,$(GRADE_LEVELS) $(SPARES_LEVELS)) \
+                   $(addprefix ci-early-,$(ci_synth_levels))
 
-ci:
-	$(call ci_signoff,rsdec) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rsdec.ci
-	$(call ci_signoff,rsdec_final) --only lock,design,bench,mutants --out $(BUILD)/signoff/rsdec_final.ci
-	$(MAKE) eco-src
-	for level in $(ECO_LEVELS); do \
-	  $(call ci_signoff,$$level) --only lock,design,bench$(CI_ECO_CHECKS) --out $(BUILD)/signoff/$$level.ci \
-	  || exit 1; done
-	for level in $(GRADE_LEVELS); do \
-	  $(MAKE) LEVEL=$$level grade-design grade-design-negative \
-	  && $(call ci_signoff,$$level) --only lock,design --out $(BUILD)/signoff/$$level.ci || exit 1; done
-	for level in $(BASE_LEVELS) $(GRADE_LEVELS); do $(MAKE) LEVEL=$$level ci-flow equiv early || exit 1; done
-	for level in $(ECO_LEVELS); do \
-	  $(MAKE) LEVEL=$$level synth \
-	  && $(call ci_signoff,$$level) --early $(BUILD)/$$level/1_synth.v --out $(BUILD)/signoff/$$level.early \
-	  || exit 1; done
+ci_bench_rsdec       := lock,design,bench,mutants,coverage
+ci_bench_rsdec_final := lock,design,bench,mutants
+$(foreach level,$(ECO_LEVELS) $(METAL_LEVELS),$(eval ci_bench_$(level) := lock,design,bench$(CI_ECO_CHECKS)))
+ci_design_check = $(if $(filter $(1),$(GRADE_LEVELS)),grade-design grade-design-negative,\
+                  spares-design spares-design-negative)
+
+.PHONY: ci-sources $(ci_targets)
+
+# A level whose sign-off fails does not stop the others, and ci fails at the
+# end if any did.
+ci: ci-sources
+	$(MAKE) -k -j $(CI_LEVEL_JOBS) $(ci_targets)
+
+ci-sources:
+	@mkdir -p $(BUILD)/signoff
+	$(MAKE) eco-src eco2-src
+
+$(addprefix ci-bench-,$(ci_bench_levels)): ci-bench-%: ci-sources
+	$(call ci_signoff,$*) --only $(ci_bench_$*) --out $(BUILD)/signoff/$*.ci > $(BUILD)/signoff/$*.ci.log 2>&1 \
+	  || { tail -20 $(BUILD)/signoff/$*.ci.log; exit 1; }
+	@tail -1 $(BUILD)/signoff/$*.ci.log
+
+$(addprefix ci-design-,$(GRADE_LEVELS) $(SPARES_LEVELS)): ci-design-%: ci-sources
+	$(MAKE) LEVEL=$* $(call ci_design_check,$*)
+	$(call ci_signoff,$*) --only lock,design --out $(BUILD)/signoff/$*.ci
+
+$(addprefix ci-early-,$(ci_flow_levels)): ci-early-%: ci-sources
+	$(MAKE) LEVEL=$* ci-flow equiv early
+
+$(addprefix ci-early-,$(ci_synth_levels)): ci-early-%: ci-sources
+	$(MAKE) LEVEL=$* synth
+	$(call ci_signoff,$*) --early $(BUILD)/$*/1_synth.v --out $(BUILD)/signoff/$*.early
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/eco $(BUILD)/signoff

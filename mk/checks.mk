@@ -270,3 +270,26 @@ grade-design-negative:
 	$(call expect_failure,grade_design,FAIL  bench.plusargs differs,\
 	  python3 scripts/grade_design.py --grade $(NEGATIVE_OUT)/grade_design/design.json --eco $(grade_eco_design))
 
+# ---------------------------------------------------------------------------
+# Spares design files
+# ---------------------------------------------------------------------------
+# CI runs a spares level's bench and mutants only through the grade level of
+# its revision, which holds while both name the same design file.
+grade_level_rsdec_160_spares       := rsdec_160
+grade_level_rsdec_final_160_spares := rsdec_final_160
+spares_grade                       := $(grade_level_$(LEVEL))
+
+.PHONY: spares-design spares-design-negative
+
+spares-design:
+	python3 scripts/spares_design.py --spares signoff/$(LEVEL).toml --grade signoff/$(spares_grade).toml \
+	  --make-design $(DESIGN)
+
+# A copy that names the ECO 2 level's design file
+spares-design-negative:
+	@rm -rf $(NEGATIVE_OUT)/spares_design && mkdir -p $(NEGATIVE_OUT)/spares_design
+	sed -E 's#^(design *= *)"[^"]*"#\1"$(design_$(subst _spares,_eco2,$(LEVEL)))"#' signoff/$(LEVEL).toml \
+	  > $(NEGATIVE_OUT)/spares_design/$(LEVEL).toml
+	$(call expect_failure,spares_design,FAIL  .* names the grade.s design file,\
+	  python3 scripts/spares_design.py --spares $(NEGATIVE_OUT)/spares_design/$(LEVEL).toml \
+	    --grade signoff/$(spares_grade).toml --make-design $(DESIGN))

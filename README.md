@@ -123,7 +123,13 @@ CI leaves out the grade levels' bench and mutants, because their RTL and bench a
 exactly those of the ECO level of the same revision, which CI runs with its mutants, and
 `make LEVEL=rsdec_160 grade-design` (run by CI, and seen to fail on a faulty copy) fails
 as soon as a grade level's design file differs from its ECO level's in anything but
-`clk`'s period and the constraint files. CI runs early sign-off on all six levels.
+`clk`'s period and the constraint files. CI also leaves out the bench and mutants of
+the spares levels, whose sign-off configurations name the grade levels' design files,
+so their RTL and bench are exactly those of the grade level of the same revision.
+`make LEVEL=rsdec_160_spares spares-design` (run by CI, and seen to fail on a faulty
+copy) fails as soon as a spares level's configuration, or make, names another design
+file than its grade level's. CI runs early sign-off on all ten levels and the bench and
+mutants of the ECO 2 levels, with independent levels side by side (`CI_LEVEL_JOBS`).
 
 Open and not checked here:
 
