@@ -158,7 +158,7 @@ Open and not checked here:
   kit's extra rules, which runs r06 and r08 ran on the same GDS with no marker.
 - In the final revision a codeword with 16 certain erasures and one more wrong symbol is
   accepted as another codeword and reported as decoded at R = 0. This is the specified
-  decoding, and doc/integration.rst, section 12, lists it with the other known
+  decoding, and doc/integration.rst, section 13, lists it with the other known
   limitations. Release 1.1 lets software trade reach for this with `check_reserve`.
 
 The RTL and the outline are frozen (doc/plan.rst, section 9.1). Runs, their records and
