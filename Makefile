@@ -126,6 +126,9 @@ $(OUT)/3_place.sum: $(OUT)/2_floorplan.odb flow/$(GRADE)place.tcl flow/scan.tcl 
 $(OUT)/3_place.odb: $(OUT)/3_place.sum
 	$(call layout,$(GRADE)place,3_place,$(GRADE_PLACE_ENV))
 
+# Written with the database, so that checks run under -j wait for it
+$(OUT)/3_place.def $(OUT)/3_place.v: $(OUT)/3_place.odb ;
+
 $(OUT)/4_cts.sum: $(OUT)/3_place.odb flow/$(GRADE)cts.tcl $(FLOW_SETUP) FORCE
 	$(digest)
 
