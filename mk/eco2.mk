@@ -171,6 +171,30 @@ eco2-reference-negative: $(METAL_START)/1_synth.v $(OUT)/1_synth.v scripts/eco_r
 	    --changed $(filter-out u_apb.apb_rdata[12],$(ECO2_CHANGED)))
 
 # ---------------------------------------------------------------------------
+# Slack at the changed registers
+# ---------------------------------------------------------------------------
+# Before and after ECO 2, on each level's sign-off parasitics
+eco2_slack_run = CORNER=$(2) DEF=$(1)/6_final.def SPEF=$(BUILD)/signoff/$(notdir $(1))/parasitics/$(2).spef \
+  SDC_FILES="$(SDC_FILES)" PINS=eco/eco2_endpoints.txt OUT=$@ openroad -no_splash -exit scripts/eco_endpoints.tcl \
+  > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+.PHONY: eco2-slack
+
+eco2-slack: $(OUT)/eco2/slack.txt
+
+$(OUT)/eco2/slack_start_%.txt: $(METAL_START)/6_final.def scripts/eco_endpoints.tcl eco/eco2_endpoints.txt
+	$(call eco2_slack_run,$(METAL_START),$*)
+
+$(OUT)/eco2/slack_eco_%.txt: $(OUT)/6_final.def scripts/eco_endpoints.tcl eco/eco2_endpoints.txt
+	$(call eco2_slack_run,$(OUT),$*)
+
+$(OUT)/eco2/slack.txt: $(foreach side,start eco,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
+    $(OUT)/eco2/slack_$(side)_$(corner).txt)) scripts/eco_slack.py
+	python3 scripts/eco_slack.py --start-slow $(OUT)/eco2/slack_start_slow_1p08V_125C.txt \
+	  --start-fast $(OUT)/eco2/slack_start_fast_1p32V_m40C.txt --eco-slow $(OUT)/eco2/slack_eco_slow_1p08V_125C.txt \
+	  --eco-fast $(OUT)/eco2/slack_eco_fast_1p32V_m40C.txt > $@
+
+# ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
 # Module sites of a spares level, and the wiring of each ECO 2 change with
