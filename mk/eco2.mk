@@ -52,7 +52,7 @@ $(OUT)/eco2/masks.txt: $(MASK_BEFORE) $(MASK_AFTER) scripts/gds_layers.py
 
 # Faulty copies of the start GDS, each with one shape changed. The Metal2
 # copy must pass with Metal2 listed.
-mask_cases := mask_metal2 mask_activ mask_cont mask_kept mask_missing
+mask_cases := mask_metal2 mask_activ mask_cont mask_kept mask_unknown mask_missing
 mask_edit   = $(PYTHON_EXE) scripts/gds_edit.py --input $(MASK_BEFORE) --out $(NEGATIVE_OUT)/$(1)/6_final.gds
 
 mask-check-negative: NEGATIVE_OUT = $(OUT)/eco2/negatives
@@ -78,6 +78,10 @@ mask-check-negative: $(MASK_BEFORE) scripts/gds_layers.py scripts/gds_edit.py
 	@$(call mask_edit,mask_kept) --layer 126/0 --move 0.5
 	$(call expect_failure,mask_kept,FAIL  changed outside the metal layers: TopMetal1.drawing \(126/0. kept\),\
 	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_kept/6_final.gds,$(NEGATIVE_OUT)/mask_kept/changed.txt))
+
+	@$(call mask_edit,mask_unknown) --layer 255/0 --add 1000 500
+	$(call expect_failure,mask_unknown,FAIL  layers not in the layer map: 255/0,\
+	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_unknown/6_final.gds,$(NEGATIVE_OUT)/mask_unknown/changed.txt))
 
 	$(call expect_failure,mask_missing,FAIL  .*does not exist,\
 	  $(call mask_compare,$(MASK_BEFORE),$(NEGATIVE_OUT)/mask_missing/6_final.gds,$(NEGATIVE_OUT)/mask_missing/changed.txt))

@@ -170,6 +170,8 @@ def compare(arguments):
 
     before, top_before = read_layout(arguments.before)
     after, top_after = read_layout(arguments.after)
+    if any(":" not in pair for pair in arguments.top_map):
+        raise CheckError("top cell map %s is not BEFORE:AFTER" % " ".join(arguments.top_map))
     expected_top = dict(pair.split(":", 1) for pair in arguments.top_map).get(top_before.name, top_before.name)
     if top_after.name != expected_top:
         raise CheckError("top cell %s of %s is not %s" % (top_after.name, arguments.after, expected_top))
@@ -231,6 +233,7 @@ def main():
         "GDS", "kit name", "class", "shapes before", "shapes after", "XOR", "XOR area um2", "result"))
     failures = []
     changed = []
+    foreign = ["%d/%d" % key for key in unknown]
     for row in rows:
         gds = "%d/%d" % row["key"]
         result = row["result"] + (" (texts)" if row["texts"] else "")
@@ -241,8 +244,6 @@ def main():
             changed.append((gds, row["name"], row["kind"]))
             if row["kind"] != "metal":
                 failures.append("%s (%s, %s)" % (row["name"], gds, row["kind"]))
-    for key in unknown:
-        failures.append("unknown layer %d/%d" % key)
 
     if arguments.changed:
         with open(arguments.changed, "w") as out:
@@ -251,8 +252,11 @@ def main():
 
     print("\n%d layers, %d changed, %.0f s at %d threads" % (len(rows), len(changed), time.time() - start,
                                                                arguments.threads))
+    if foreign:
+        print("FAIL  layers not in the layer map: %s" % ", ".join(foreign))
     if failures:
         print("FAIL  changed outside the metal layers: %s" % ", ".join(failures))
+    if foreign or failures:
         return 1
     print("PASS  only metal and via layers changed: %s" % (", ".join(name for _, name, _ in changed) or "none"))
     return 0
