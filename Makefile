@@ -251,7 +251,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # again while grade-design and spares-design find the design files alike.
 CI_ECO_CHECKS  ?= ,mutants
 CI_JOBS        ?= 4
-CI_LEVEL_JOBS  ?= 3
+CI_LEVEL_JOBS  ?= 4
 ci_signoff      = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(CI_JOBS)
 ci_bench_levels := $(BASE_LEVELS) $(ECO_LEVELS) $(METAL_LEVELS)
 ci_flow_levels  := $(BASE_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS)

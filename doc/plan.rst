@@ -1236,9 +1236,10 @@ The stage ``flow/eco2.tcl`` reads the spares level's routed database, locks ever
 fill and decap included, and checks the named nets against the registers that drive
 them. It takes the chosen spare inputs off their ties, moves the old loads to the new
 nets and routes the touched nets with the router's steps for small edits, with the new
-routes held to Metal2 and Metal3. Ten nets are rerouted on each revision (the two old
-nets, three new ones, the framing bit and the ID term that gain a load, and three tie
-nets), and no cell is added, removed, moved or resized. The old routes of the changed
+routes held to Metal2 and Metal3. Ten nets change on each revision (the two old nets,
+three new ones, the framing bit and the ID term that gain a load, and three tie nets).
+The router also rerouted two neighbours in the final revision, so 10 and 12 nets are
+rerouted, and no cell is added, removed, moved or resized. The old routes of the changed
 nets reach Metal4, so the masks that change are Metal2 to Metal4 and Via1 to Via3, six
 in all. The layer comparison finds the Metal1 geometry unchanged, since the router's
 Metal1 pieces of the touched nets lie within Metal1 shapes that were there before. Via4,
@@ -1248,8 +1249,9 @@ Metal1, contacts included, or on a kept layer.
 
 Hold, slew and antennas are repaired without new cells. A spare buffer can be placed in
 a rerouted net for slew or hold, and a spare diode connected for an antenna. Neither was
-needed, since the new paths have 0.20 ns of hold slack at the fast corner and 0.84 ns of
-setup slack at the slow one, and the router's antenna check found nothing.
+needed, since on sign-off's parasitics the changed registers keep at least 0.228 ns of
+hold slack at the fast corner and 0.827 ns of setup slack at the slow one (run r18), and
+the router's antenna check found nothing.
 
 The reference netlist for sign-off's equivalence check keeps the spares level's
 synthesized gates and takes only the fan-in cones of the changed registers (the FAILED

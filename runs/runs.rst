@@ -56,6 +56,9 @@ r15  rsdec_160    d390243   release           +0.261    0         +0.064    0   
 r15  final_160    d390243   release           +0.257    0         +0.066    0         0    852,126, 56.1
 r16  160_spares   5a5721c   sign-off          +0.238    0         +0.064    0         0    872,148, 57.5
 r16  f160_spares  5a5721c   sign-off          +0.138    0         +0.070    0         0    877,446, 57.8
+r17  160_eco2     399418f   ECO, slack        +0.238    0         +0.064    0         0    872,148, 57.5
+r18  160_eco2     399418f   ECO, sign-off     +0.238    0         +0.064    0         0    872,148, 57.5
+r18  f160_eco2    399418f   ECO, goals        +0.138    0         +0.070    0         0    877,446, 57.8
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -69,7 +72,9 @@ that no commit holds. The ECO rows of r08 start from the routed layouts of relea
 and ``final_eco1`` is ``rsdec_final_eco1``, whose equivalence check stays open. Placed rows give the synthesized cell area with scan flops over the
 rows, routed rows the placed area over the rows. In r16, ``160_spares`` and ``f160_spares``
 are ``rsdec_160_spares`` and ``rsdec_final_160_spares``, whose area includes the spare
-cells (``runs/r16_spares.rst``).
+cells (``runs/r16_spares.rst``). ``160_eco2`` and ``f160_eco2`` are the ECO 2 levels
+``rsdec_160_eco2`` and ``rsdec_final_160_eco2`` (``runs/r17_eco2.rst``), whose run r18
+of the final revision failed only the bound on rerouted nets.
 
 2 Other records
 ===============

@@ -33,6 +33,23 @@ rsdec_160,setup_slack_ns,0.26068
 rsdec_160,synth_cells,42961
 rsdec_160,timed_endpoints,34732
 rsdec_160,wire_length_um,3.46716e+06
+rsdec_160_eco2,bench_cycles_per_codeword,60
+rsdec_160_eco2,bench_first_trial_latency,58
+rsdec_160_eco2,bench_roots_per_cycle,8
+rsdec_160_eco2,cell_area_um2,872148
+rsdec_160_eco2,core_area_um2,2.51406e+06
+rsdec_160_eco2,die_area_um2,2.58704e+06
+rsdec_160_eco2,excepted_endpoints,9904
+rsdec_160_eco2,exceptions,14
+rsdec_160_eco2,first_trial_latency_margin,-4
+rsdec_160_eco2,hold_slack_ns,0.063566
+rsdec_160_eco2,max_delays_ns,13.392
+rsdec_160_eco2,period_ns,6.25
+rsdec_160_eco2,power_mw,67.2202
+rsdec_160_eco2,setup_slack_ns,0.237996
+rsdec_160_eco2,synth_cells,43011
+rsdec_160_eco2,timed_endpoints,34732
+rsdec_160_eco2,wire_length_um,3.48233e+06
 rsdec_160_spares,bench_cycles_per_codeword,60
 rsdec_160_spares,bench_first_trial_latency,58
 rsdec_160_spares,bench_roots_per_cycle,8
@@ -101,6 +118,23 @@ rsdec_final_160,setup_slack_ns,0.257169
 rsdec_final_160,synth_cells,43028
 rsdec_final_160,timed_endpoints,34890
 rsdec_final_160,wire_length_um,3.48193e+06
+rsdec_final_160_eco2,bench_cycles_per_codeword,60
+rsdec_final_160_eco2,bench_first_trial_latency,66
+rsdec_final_160_eco2,bench_roots_per_cycle,8
+rsdec_final_160_eco2,cell_area_um2,877446
+rsdec_final_160_eco2,core_area_um2,2.51406e+06
+rsdec_final_160_eco2,die_area_um2,2.58704e+06
+rsdec_final_160_eco2,excepted_endpoints,9950
+rsdec_final_160_eco2,exceptions,14
+rsdec_final_160_eco2,first_trial_latency_margin,-4
+rsdec_final_160_eco2,hold_slack_ns,0.069535
+rsdec_final_160_eco2,max_delays_ns,13.392
+rsdec_final_160_eco2,period_ns,6.25
+rsdec_final_160_eco2,power_mw,68.4134
+rsdec_final_160_eco2,setup_slack_ns,0.137529
+rsdec_final_160_eco2,synth_cells,43079
+rsdec_final_160_eco2,timed_endpoints,34890
+rsdec_final_160_eco2,wire_length_um,3.5167e+06
 rsdec_final_160_spares,bench_cycles_per_codeword,60
 rsdec_final_160_spares,bench_first_trial_latency,66
 rsdec_final_160_spares,bench_roots_per_cycle,8

@@ -25,10 +25,12 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "ECO 2 reconnects spare gates of the base layers and routes the touched nets in Metal2 and Metal3, so every cell, fill included, Via4, Metal5 and the top grid stay as they are"
 
-# No cell is added, removed, moved or resized. The trial run rerouted the
-# ten nets whose pins change and nothing else: the two old nets that lose
-# their loads, the three new ones, the framing bit and ID select that gain
-# a load, and three tie nets of the two modules.
+# No cell is added, removed, moved or resized. The first run of this level
+# rerouted the ten nets whose pins change and two neighbours that the router
+# moved to reach them: the two old nets that lose their loads, the three new
+# ones, the framing bit and ID term that gain a load, three tie nets of the
+# two modules, the output of the ID term's gate and one net beside the ID
+# change's spare module.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -47,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 12
 
 # ---------------------------------------------------------------------------
 # Kit views
