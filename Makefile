@@ -216,6 +216,7 @@ signoff:
 	$(MAKE) -j 2 $(addprefix flow-,$(SPARES_LEVELS))
 	$(MAKE) eco2-src
 	$(MAKE) -j 2 $(addprefix flow-,$(METAL_LEVELS))
+	for level in $(METAL_LEVELS); do $(MAKE) LEVEL=$$level synth eco2-reference || exit 1; done
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan || exit 1; done
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(BASE_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(ECO_LEVELS))
@@ -223,6 +224,7 @@ signoff:
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(SPARES_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(METAL_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks check-negatives || exit 1; done
+	for level in $(METAL_LEVELS); do $(MAKE) LEVEL=$$level mask-check eco2-registers eco2-equiv || exit 1; done
 	$(MAKE) -k views views-check
 	@status=0; for level in $(LEVELS); do \
 	  verdict=$$(tail -n 1 $(BUILD)/signoff/$$level.log); echo "$$verdict"; \
