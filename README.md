@@ -150,13 +150,11 @@ on all six routed levels in run r15, as on the four earlier ones before it, and 
 check-negatives`, `runs/r05_own_checks.rst`). CI (`.ci/run`, which runs `make ci` with an
 empty HOME) passed on commit 05ee1df in 7.4 minutes for release 1.0, and on commit 95ccb3e in
 11.6 minutes with the bench and mutants of all four levels, and on commit 0f8ad76 in 17.4
-minutes with the grade levels added. With all ten levels, commit 695f922 ran CI in 29.7
-minutes with three targets side by side at one thread each (`CI_LEVEL_JOBS=3 CI_JOBS=1
-CI_THREADS=1`). Every target passed but the bench, mutants and early sign-off of the two
-ECO 2 levels, which failed because their sign-off configurations are not yet in the
-repository. The four runs of bench and mutants took 15 to 17 minutes each at one thread,
-and the fourth waited for a free slot, which set that time. CI was not timed with its
-default settings (`CI_JOBS=4`, flow at 4 threads).
+minutes with the grade levels added. With all ten levels and four targets side by side
+at its default settings (`CI_LEVEL_JOBS=4`, `CI_JOBS=4`), CI passed on commit 060a502
+in 12.7 minutes, in a fresh clone with an empty HOME. That run was started at the
+lowest priority beside the flows of release run r19, so it is an upper bound. An
+earlier run on commit 695f922 with three targets at one thread each took 29.7 minutes.
 
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
