@@ -95,14 +95,18 @@ $(VIEWS)/rsdec_%.spef: $(PARASITICS)/%.spef
 # ---------------------------------------------------------------------------
 # The LEF and GDS are read in KLayout, the Liberty, netlist, SPEF and SDC in
 # OpenSTA. Port slacks from the Liberty must equal the block's own within
-# 5 ps. Those from the netlist and SPEF may differ by 10 ps, because the two
-# timers compute early slews apart on hold paths.
+# 5 ps. Those from the netlist and SPEF are compared with the block timed with
+# a gate's inputs one by one, as OpenSTA times them, and may differ by 10 ps,
+# because the two timers compute output slews apart where an input ramp is
+# slow (4.5 ps at most on the four release 1.3 levels). The joint-input
+# effect, the block's own slack against the one-by-one slack, is printed for
+# doc/integration.rst and bounded at 30 ps, twice the largest seen.
 views-check:
 	status=0; for level in $(LEVELS); do $(MAKE) -j $(VIEW_JOBS) LEVEL=$$level views-check-level || status=1; done; \
 	  exit $$status
 
 views-check-level: $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_WORK)/ports_,block_$(corner).txt \
-    model_$(corner).txt netlist_$(corner).txt)) $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/read_$(mode).txt) \
+    single_$(corner).txt model_$(corner).txt netlist_$(corner).txt)) $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/read_$(mode).txt) \
     $(view_files)
 	$(PYTHON_EXE) scripts/views/check_pins.py --def $(OUT)/6_final.def --lef $(VIEWS)/rsdec.lef \
 	  --gds $(VIEWS)/rsdec.gds --kit-lef $(view_lefs) --map $(view_map) > $(VIEWS_WORK)/pins.log 2>&1; \
@@ -111,9 +115,17 @@ views-check-level: $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_WORK)/po
 	for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_block_$$corner.txt \
 	    --view $(VIEWS_WORK)/ports_model_$$corner.txt --name Liberty --tolerance-ns 0.005 || exit 1; \
-	  python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_block_$$corner.txt \
+	  python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_single_$$corner.txt \
 	    --view $(VIEWS_WORK)/ports_netlist_$$corner.txt --name netlist --tolerance-ns 0.010 || exit 1; \
+	  python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_block_$$corner.txt \
+	    --view $(VIEWS_WORK)/ports_single_$$corner.txt --name 'inputs one by one' --tolerance-ns 0.030 || exit 1; \
 	done
+	@# The comparison is seen to fail on a table with one hold slack 40 ps off.
+	awk 'NR > 1 && $$4 ~ /^-?[0-9]/ && !done { $$4 = sprintf("%.4f", $$4 + 0.040); done = 1 } { print }' \
+	  $(VIEWS_WORK)/ports_single_slow_1p08V_125C.txt > $(VIEWS_WORK)/ports_single_faulty.txt
+	if python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_block_slow_1p08V_125C.txt \
+	    --view $(VIEWS_WORK)/ports_single_faulty.txt --name 'faulty table' --tolerance-ns 0.030; then \
+	  echo "views-check: the comparison passed a faulty table"; exit 1; fi
 
 $(VIEWS_WORK)/boundary.sdc: $(VIEWS)/rsdec_func.sdc scripts/views/boundary.py
 	python3 scripts/views/boundary.py $< --out $@
@@ -123,9 +135,12 @@ $(VIEWS_WORK)/model_top.v: $(VIEWS)/rsdec.v scripts/views/wrapper.py
 
 view_ports = VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* VIEWS_BOUNDARY=$(VIEWS_WORK)/boundary.sdc VIEWS_PORTS=$@
 
-$(VIEWS_WORK)/ports_block_%.txt: $(OUT)/6_final.odb $(PARASITICS)/%.spef $(VIEWS_WORK)/boundary.sdc \
-    scripts/views/block_ports.tcl scripts/views/ports.tcl scripts/views/load.tcl tools/views.mk
-	$(call view_session,block_ports,ports_block_$*,$(view_ports))
+$(VIEWS_WORK)/ports_block_%.txt $(VIEWS_WORK)/ports_single_%.txt &: $(OUT)/6_final.odb $(PARASITICS)/%.spef \
+    $(VIEWS_WORK)/boundary.sdc scripts/views/block_ports.tcl scripts/views/ports.tcl scripts/views/load.tcl \
+    tools/views.mk $(VIEWS_SINGLE_TCL)
+	$(call view_session,block_ports,ports_block_$*,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* \
+	  VIEWS_BOUNDARY=$(VIEWS_WORK)/boundary.sdc VIEWS_PORTS=$(VIEWS_WORK)/ports_block_$*.txt \
+	  VIEWS_PORTS_SINGLE=$(VIEWS_WORK)/ports_single_$*.txt VIEWS_SINGLE_TCL=$(VIEWS_SINGLE_TCL))
 
 # The SPEF names the antenna diodes, so it is read with the netlist that
 # holds them.

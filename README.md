@@ -179,11 +179,14 @@ mutants of the ECO 2 levels, with independent levels side by side (`CI_LEVEL_JOB
 
 Open and not checked here:
 
-- `make views-check` fails on `rsdec_final_160_spares`. Its netlist read-back in OpenSTA
-  gives `in_valid` a hold slack at the slow corner 13.9 ps apart from the block's own
-  timing (-0.625 against -0.639 ns), against the check's tolerance of 10 ps. The Liberty
-  model of that level lies within 3.8 ps, and the other levels within the tolerance.
-  The cause was not found.
+- `make views-check` failed in release run r19 on `rsdec_final_160_spares` and
+  `rsdec_final_160_eco2`: their netlist read-back in OpenSTA gave `in_valid` a hold slack
+  at the slow corner 13.9 ps apart from the block's own timing, against a tolerance of
+  10 ps. The cause is that the block's timer counts a gate's inputs that switch
+  together and OpenSTA does not. The read-back now compares the netlist with the block
+  timed with inputs one by one, and prints the joint-input effect, which is up to
+  13.2 ps of hold (doc/integration.rst, section 10). The release run on that change is
+  the one named under Release 1.3.
 - The bound of 12 rerouted nets of `rsdec_final_160_eco2` was set from its first
   sign-off run, which failed the bound of 10 taken from the base revision's trial.
 - `scripts/cell_kinds.py` counts spare cells by name, so the spare gates that ECO 2 uses
