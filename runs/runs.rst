@@ -59,6 +59,16 @@ r16  f160_spares  5a5721c   sign-off          +0.138    0         +0.070    0   
 r17  160_eco2     399418f   ECO, slack        +0.238    0         +0.064    0         0    872,148, 57.5
 r18  160_eco2     399418f   ECO, sign-off     +0.238    0         +0.064    0         0    872,148, 57.5
 r18  f160_eco2    399418f   ECO, goals        +0.138    0         +0.070    0         0    877,446, 57.8
+r19  rsdec        38e7763   release           +0.438    0         +0.049    0         0    831,999, 54.8
+r19  rsdec_final  38e7763   release           +0.408    0         +0.081    0         0    835,548, 55.0
+r19  rsdec_eco1   38e7763   release           +0.438    0         +0.070    0         0    836,366, 55.1
+r19  final_eco1   38e7763   release, equiv    +0.408    0         +0.078    0         0    839,497, 55.3
+r19  rsdec_160    38e7763   release           +0.261    0         +0.064    0         0    853,530, 56.2
+r19  final_160    38e7763   release           +0.257    0         +0.066    0         0    852,126, 56.1
+r19  160_spares   38e7763   release           +0.238    0         +0.064    0         0    872,148, 57.5
+r19  f160_spares  38e7763   release, views    +0.138    0         +0.070    0         0    877,446, 57.8
+r19  160_eco2     38e7763   release           +0.238    0         +0.064    0         0    872,148, 57.5
+r19  f160_eco2    38e7763   release, views    +0.138    0         +0.070    0         0    877,446, 57.8
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -74,7 +84,10 @@ rows, routed rows the placed area over the rows. In r16, ``160_spares`` and ``f1
 are ``rsdec_160_spares`` and ``rsdec_final_160_spares``, whose area includes the spare
 cells (``runs/r16_spares.rst``). ``160_eco2`` and ``f160_eco2`` are the ECO 2 levels
 ``rsdec_160_eco2`` and ``rsdec_final_160_eco2`` (``runs/r17_eco2.rst``), whose run r18
-of the final revision failed only the bound on rerouted nets.
+of the final revision failed only the bound on rerouted nets. Run r19 is release 1.3's
+first release run: every level gave its expected verdict and the same layouts as before,
+and ``make views-check`` failed on ``f160_spares`` and ``f160_eco2``
+(``runs/r19_release.rst``).
 
 2 Other records
 ===============
