@@ -51,8 +51,8 @@ level                       verdict                                    record ch
 - ``make views-check`` failed. The netlist and SPEF of ``rsdec_final_160_spares`` and
   ``rsdec_final_160_eco2``, read back in OpenSTA, gave ``in_valid`` a hold slack of
   -0.625 ns at the slow corner, against the block's -0.639 ns: 13.9 ps apart, beyond the
-  10 ps that the read-back allowed. Every other comparison of the ten levels was within
-  its tolerance.
+  10 ps that the read-back allowed. The log named no failure of another level; the
+  views of the other levels were not compared again here.
 
 3. Cause of the views miss
 ==========================

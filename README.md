@@ -286,6 +286,52 @@ all six levels, and `make signoff` ended with exit status 2 after 52 minutes bec
 commits change documents only. Releases 1.0 and 1.1 stay commits 89d75bf and 8f092dc and
 are built unchanged by the same `make signoff`.
 
+## Release 1.3
+
+Release 1.3 is commit 7b727b5, which is commit 38e7763 with the views read-back changed
+(below). Its layouts and figures come from run r19, which is
+`make signoff SIGNOFF_ARGS=--release` on commit 38e7763 in a fresh clone with an empty build
+folder, the locked limits beside it and 4 threads a flow. It built all ten levels, the
+spares levels from the grade's patched copy and the ECO 2 levels from the spares levels'
+routed layouts it had just built. The synthesized netlists, routed DEF files and netlists
+of the six released levels are byte for byte those of run r15, and those of the four new
+levels those of runs r16 and r18. The GDS files of the six released levels differ from
+r15's only in the dates of their library and structure records.
+
+| level | verdict of r19 | record check |
+|---|---|---|
+| `rsdec` | SIGNOFF PASS, 30 checks | 19 of 19 figures as in r06 |
+| `rsdec_final` | SIGNOFF PASS, 31 checks | 19 of 19 as in r06 |
+| `rsdec_eco1` | SIGNOFF PASS, 31 checks | 19 of 19 as in r08 |
+| `rsdec_final_eco1` | SIGNOFF FAIL: 30 checks passed, equiv open with a `tool:` reason | 19 of 19 as in r08 |
+| `rsdec_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
+| `rsdec_final_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
+| `rsdec_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r16 |
+| `rsdec_final_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r16 |
+| `rsdec_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r18 |
+| `rsdec_final_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r18 |
+
+So release 1.3 signs off both spares levels and both ECO 2 levels at 160 MHz, with
+`[frozen]` keeping the base layers, pins, pin order, outline, Via4, Metal5, TopVia1 and
+TopMetal1 of the ECO 2 levels, and the released levels repeat their verdicts:
+`rsdec_final_eco1` stays not signed off for the reason under Status. The own checks
+(floorplan, scan shift through all eight chains with the spare flops accounted for by
+name, four-state reset, clock report) and `make check-negatives` passed on all ten
+levels. The mask comparison and the register check passed on both ECO 2 levels, and the
+team's equivalence checker proved both ECO 2 netlists equal to the patched RTL.
+
+`make views-check` failed in r19 on `rsdec_final_160_spares` and `rsdec_final_160_eco2`
+(13.9 ps of hold at `in_valid`, slow corner, against 10 ps allowed), and `make
+signoff` stopped there with exit status 2 after 106 minutes. The cause is the timer, not the
+views (`runs/r19_release.rst`): the block's timer counts a gate's inputs that switch
+together and OpenSTA does not. Commit 7b727b5 compares the netlist with the block timed
+with inputs one by one, and on the four new levels built again from commit 94d57ca the
+read-back then passed at all three corners, within 4.5 ps, with a joint-input effect of
+at most 13.2 ps of hold. The records are `runs/r16_spares.rst`,
+`runs/r17_eco2.rst` and `runs/r19_release.rst`, and
+later commits change documents only. Releases 1.0, 1.1 and 1.2 stay commits 89d75bf,
+8f092dc and d390243 and are built unchanged by the same `make signoff`.
+
 ## Use
 
 The required tools are the installed `signoff` command (the project's sign-off), the
