@@ -327,7 +327,13 @@ views (`runs/r19_release.rst`): the block's timer counts a gate's inputs that sw
 together and OpenSTA does not. Commit 7b727b5 compares the netlist with the block timed
 with inputs one by one, and on the four new levels built again from commit 94d57ca the
 read-back then passed at all three corners, within 4.5 ps, with a joint-input effect of
-at most 13.2 ps of hold. The records are `runs/r16_spares.rst`,
+at most 13.2 ps of hold. Run r20, the same release run on commit 7b727b5, gave the same
+ten verdicts with 19 of 19 record figures on each level
+(`runs/excerpts/r20_release.txt`); its own checks, mask check and views read-back had
+not ended when these figures were taken, so the views read-back of the six earlier
+levels under the new comparison is not shown here. CI (`.ci/run`, empty HOME) passed on
+commit 7b727b5 in 22.0 minutes at the lowest priority beside r20. The records are
+`runs/r16_spares.rst`,
 `runs/r17_eco2.rst` and `runs/r19_release.rst`, and
 later commits change documents only. Releases 1.0, 1.1 and 1.2 stay commits 89d75bf,
 8f092dc and d390243 and are built unchanged by the same `make signoff`.
