@@ -114,3 +114,71 @@ eco-equiv: $(OUT)/eco/equiv/report.json
 
 $(OUT)/eco/equiv/report.json: $(OUT)/6_final.v $(RTL_FILES) tools/tools.mk tools/remove_port.py
 	$(call equivalence,$(OUT)/6_final.v,$(OUT)/synth_stages,$(OUT)/eco/equiv)
+
+# ---------------------------------------------------------------------------
+# Equivalence reference
+# ---------------------------------------------------------------------------
+# As for ECO 2 (plan section 15.5): a new flat synthesis of the patched copy
+# builds the untouched Chien unit in another shape, which the ECO keeps from
+# release 1.0. So the reference keeps release 1.0's synthesized gates and
+# takes only the new registers and the cones of the new and changed
+# registers from this level's synthesis. The new registers are the reserve
+# registers of the APB, core register and sequencer units, and bits 5 to 8
+# of the configuration holding and pending registers, which the patch
+# widens from five bits to nine.
+ECO_ADDED := $(foreach bit,5 6 7 8,u_apb.config_hold[$(bit)] u_core_regs.pending_value[$(bit)]) \
+             $(foreach bit,0 1 2 3,u_apb.control_reserve[$(bit)] u_apb.wdata_reserve_q[$(bit)] \
+             u_core_regs.check_reserve[$(bit)]) $(foreach bit,0 1 2 3 4 5 6 7,u_sequencer.ctx_reserve[$(bit)])
+
+eco_reference = python3 scripts/eco_reference.py --old $(ECO_START)/1_synth.v --new $(OUT)/1_synth.v \
+  --liberty $(eco_liberty) --prefix eco1_
+
+.PHONY: eco-reference eco-registers eco-reference-equiv eco-reference-negative
+
+eco-reference: $(OUT)/eco/reference.v
+
+$(OUT)/eco/reference.v: $(ECO_START)/1_synth.v $(OUT)/1_synth.v scripts/eco_reference.py scripts/netlist.py mk/eco.mk
+	@mkdir -p $(@D)
+	$(eco_reference) --added $(ECO_ADDED) --changed $(ECO_CHANGED) --out $@ --report $(OUT)/eco/reference.txt
+
+# The reference against the patched RTL, with release 1.0's synthesis stages
+# as hints since most of its gates come from there
+eco-reference-equiv: $(OUT)/eco/equiv_reference/report.json
+
+$(OUT)/eco/equiv_reference/report.json: $(OUT)/eco/reference.v $(RTL_FILES) tools/tools.mk tools/remove_port.py
+	$(call equivalence,$(OUT)/eco/reference.v,$(ECO_START)/synth_stages,$(OUT)/eco/equiv_reference)
+
+# Next-state functions register by register. Release 1.0's synthesis and
+# this level's must differ in exactly the changed registers, apart from the
+# new ones, and so must release 1.0's netlist and the reference, whose other
+# cells must be release 1.0's. The reference must match this level's
+# synthesis everywhere.
+eco_next_state = python3 scripts/next_state.py --liberty $(eco_liberty) --old $(1) --new $(2) --report $(3)
+
+eco-registers: $(addprefix $(OUT)/eco/registers_,synth.txt reference.txt match.txt)
+
+$(OUT)/eco/registers_synth.txt: $(ECO_START)/1_synth.v $(OUT)/1_synth.v scripts/next_state.py mk/eco.mk
+	$(call eco_next_state,$(ECO_START)/1_synth.v,$(OUT)/1_synth.v,$@.new) --changed $(ECO_CHANGED) --added $(ECO_ADDED)
+	@mv $@.new $@
+
+$(OUT)/eco/registers_reference.txt: $(ECO_START)/1_synth.v $(OUT)/eco/reference.v scripts/next_state.py mk/eco.mk
+	$(call eco_next_state,$(ECO_START)/1_synth.v,$(OUT)/eco/reference.v,$@.new) --changed $(ECO_CHANGED) \
+	  --added $(ECO_ADDED) --cells
+	@mv $@.new $@
+
+$(OUT)/eco/registers_match.txt: $(OUT)/eco/reference.v $(OUT)/1_synth.v scripts/next_state.py
+	$(call eco_next_state,$(OUT)/eco/reference.v,$(OUT)/1_synth.v,$@.new)
+	@mv $@.new $@
+
+# A new register left off the list stops the reference, and a list without
+# CONTROL read-back bit 11 fails the comparison of the two syntheses.
+eco-reference-negative: NEGATIVE_OUT = $(OUT)/eco/negatives
+eco-reference-negative: $(ECO_START)/1_synth.v $(OUT)/1_synth.v scripts/eco_reference.py scripts/next_state.py
+	@rm -rf $(addprefix $(NEGATIVE_OUT)/,reference_added registers_list)
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,reference_added registers_list)
+	$(call expect_failure,reference_added,registers only in the new netlist. first u_apb.config_hold\[5\],\
+	  $(eco_reference) --added $(filter-out u_apb.config_hold[5],$(ECO_ADDED)) --changed $(ECO_CHANGED) \
+	    --out $(NEGATIVE_OUT)/reference_added/reference.v --report $(NEGATIVE_OUT)/reference_added/reference.txt)
+	$(call expect_failure,registers_list,FAIL  reg u_apb.apb_rdata\[11\]/D differs but is not listed,\
+	  $(call eco_next_state,$(ECO_START)/1_synth.v,$(OUT)/1_synth.v,$(NEGATIVE_OUT)/registers_list/registers.txt) \
+	    --changed $(filter-out u_apb.apb_rdata[11],$(ECO_CHANGED)) --added $(ECO_ADDED))

@@ -13,6 +13,7 @@ REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 PLAIN_NAME      = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 INSTANCE_START  = re.compile(r"^[ \t]*([A-Za-z_][A-Za-z0-9_$]*)[ \t]+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)[ \t]*\(",
                              re.MULTILINE)
+SHARED_PINS     = ("CLK", "RESET_B")
 WIRE_LINE       = re.compile(r"^[ \t]*wire[ \t]+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)[ \t]*;[ \t]*\n", re.MULTILINE)
 
 
@@ -42,8 +43,11 @@ def is_gate(cell, master, macros):
 # Cone copy from the new netlist
 # ---------------------------------------------------------------------------
 class ConeCopy:
-    def __init__(self, old_design, new, cells, old_registers, macros, prefix):
+    def __init__(self, old_design, new, cells, old_registers, new_registers, added_registers, macros, prefix):
         self.old_design = old_design
+        self.new_registers = new_registers
+        self.shared = {}
+        self.added_registers = added_registers
         self.new = new
         self.cells = cells
         self.old_registers = old_registers
@@ -77,6 +81,9 @@ class ConeCopy:
         cell = self.cells[instance.master]
         if cell.flop or cell.latch:
             name = register_name(instance.name)
+            if name in self.added_registers:
+                self.add_register(instance)
+                return self.net_names[net]
             old = self.old_registers.get(name)
             if old is None:
                 raise ReadError("cone reaches register %s, which the old netlist lacks" % name)
@@ -96,12 +103,38 @@ class ConeCopy:
         self.boundary.add(label)
         return bit_text(self.old_design, bits[0])
 
-    # A gate of the cone with its fan-in, under new names
-    def copy(self, instance):
+    # A register that only the new netlist has, under its own name so that
+    # it matches the RTL, with the cones of its inputs
+    def add_register(self, instance):
         if instance.name in self.cell_names:
             return
+        if instance.name in self.taken:
+            raise ReadError("new register %s is named like a cell of the old netlist" % instance.name)
+        self.taken.add(instance.name)
+        self.place(instance, identifier(instance.name).rstrip(), SHARED_PINS)
+
+    # Clock and reset of a new register: those of a register of the old
+    # netlist on the same clock and reset nets of the new one, as the ECO's
+    # layout connects them, so that no clock or reset logic is copied
+    def sibling_pin(self, instance, pin):
+        net = self.new.pin_net(instance, pin)
+        for name in sorted(self.old_registers):
+            other = self.new_registers.get(name)
+            if other is not None and self.new.pin_net(other, pin) == net:
+                return self.old_pin(self.old_registers[name], pin, "register %s/%s" % (name, pin))
+        raise ReadError("no register of the old netlist shares %s with %s" % (pin, instance.name))
+
+    # A gate of the cone with its fan-in, under new names
+    def copy(self, instance):
+        if instance.name not in self.cell_names:
+            self.place(instance, self.fresh(instance.name), ())
+
+    # A cell of the reference under the given name, its output nets named
+    # and the cones of its inputs copied, but for the pins taken from a
+    # sibling register
+    def place(self, instance, name, shared_pins):
         cell = self.cells[instance.master]
-        self.cell_names[instance.name] = self.fresh(instance.name)
+        self.cell_names[instance.name] = name
         for pin in cell.outputs():
             net = self.new.pin_net(instance, pin)
             if net is not None and net not in self.net_names:
@@ -110,7 +143,11 @@ class ConeCopy:
             bits = instance.pins.get(pin)
             if not bits or len(bits) != 1:
                 raise ReadError("%s/%s is not connected to one bit" % (instance.name, pin))
-            if not bits[0].startswith("'"):
+            if bits[0].startswith("'"):
+                continue
+            if pin in shared_pins:
+                self.shared[(instance.name, pin)] = self.sibling_pin(instance, pin)
+            else:
                 self.source(self.new.pin_net(instance, pin))
 
     def instance_text(self, instance):
@@ -121,7 +158,9 @@ class ConeCopy:
                 connections.append("    .%s()" % pin)
                 continue
             bit = bits[0]
-            if bit.startswith("'"):
+            if (instance.name, pin) in self.shared:
+                text = self.shared[(instance.name, pin)]
+            elif bit.startswith("'"):
                 text = bit_text(self.old_design, bit)
             elif cell.directions.get(pin) == "output":
                 text = self.net_names.get(self.new.design.net(bit))
@@ -189,6 +228,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--changed", nargs="+", required=True,
                         help="registers whose next state the change alters")
+    parser.add_argument("--added", nargs="*", default=[],
+                        help="registers that only the changed RTL has")
     parser.add_argument("--prefix", default="eco2_")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -216,8 +257,14 @@ def main():
                 if cells[instance.master].flop or cells[instance.master].latch}
     old_registers = registers(old_design)
     new_registers = registers(new_design)
+    added_registers = set(arguments.added)
+    if len(added_registers) != len(arguments.added):
+        sys.exit("eco_reference: an added register is named twice")
+    for name in arguments.added:
+        if name not in new_registers or name in old_registers:
+            sys.exit("eco_reference: added register %s is not a register of the new netlist alone" % name)
     for label, first, second in (("old", old_registers, new_registers), ("new", new_registers, old_registers)):
-        extra = sorted(set(first) - set(second))
+        extra = sorted(set(first) - set(second) - added_registers)
         if extra:
             sys.exit("eco_reference: %d registers only in the %s netlist, first %s" % (len(extra), label, extra[0]))
     for name in arguments.changed:
@@ -227,9 +274,12 @@ def main():
         sys.exit("eco_reference: a changed register is named twice")
 
     # Cones of the changed registers
-    copy = ConeCopy(old_design, new, cells, old_registers, macros, arguments.prefix)
+    copy = ConeCopy(old_design, new, cells, old_registers, new_registers, added_registers, macros,
+                    arguments.prefix)
     data_pins = {}
     try:
+        for name in arguments.added:
+            copy.add_register(new_registers[name])
         for name in arguments.changed:
             instance = new_registers[name]
             if "D" not in instance.pins or old_registers[name].master != instance.master:
@@ -300,6 +350,7 @@ def main():
         out.write("cells removed                %6d\n" % len(removed))
         out.write("cells added                  %6d\n" % len(copy.cell_names))
         out.write("cells of the reference       %6d\n" % (old_count - len(removed) + len(copy.cell_names)))
+        out.write("added registers              %6d\n" % len(arguments.added))
         out.write("changed registers            %6d\n" % len(arguments.changed))
         out.write("boundary signals             %6d\n\n" % len(copy.boundary))
         out.write("Changed registers and their new data input:\n")
@@ -314,8 +365,8 @@ def main():
         out.write("\nBoundary signals:\n")
         for label in sorted(copy.boundary):
             out.write("  %s\n" % label)
-    print("eco_reference: %d changed registers, %d cells removed, %d added, %d boundary signals"
-          % (len(arguments.changed), len(removed), len(copy.cell_names), len(copy.boundary)))
+    print("eco_reference: %d added and %d changed registers, %d cells removed, %d added, %d boundary signals"
+          % (len(arguments.added), len(arguments.changed), len(removed), len(copy.cell_names), len(copy.boundary)))
 
 
 if __name__ == "__main__":

@@ -288,7 +288,7 @@ def simulate(graph, order, leaf_values, mask):
 # ---------------------------------------------------------------------------
 # Cells under the same name with the same connections count as kept. Every
 # other cell must lie in the fan-in cone of a changed register.
-def compare_cells(graphs, changed):
+def compare_cells(graphs, changed, added_registers):
     designs = [graph.design for graph in graphs]
     kept = []
     reconnected = []
@@ -307,7 +307,7 @@ def compare_cells(graphs, changed):
         cone = set()
         registers = {register_name(instance.name): instance for instance in graph.design.instances.values()
                      if graph.cells[instance.master].flop}
-        for register in changed:
+        for register in changed + (added_registers if side == 1 else []):
             instance = registers.get(register)
             if instance is None:
                 continue
@@ -327,6 +327,8 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--changed", nargs="*", default=[], help="registers expected to differ")
+    parser.add_argument("--added", nargs="*", default=[],
+                        help="registers that only the new netlist has")
     parser.add_argument("--rounds", type=int, default=48, help="random rounds of 2048 vectors")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cells", action="store_true",
@@ -350,10 +352,27 @@ def main():
     failures = []
     names = [set(graph.points) for graph in graphs]
     leaf_sets = [set(graph.leaves.values()) for graph in graphs]
+    added = set(arguments.added)
+    new_registers = {register_name(instance.name) for instance in graphs[1].design.instances.values()
+                     if cells[instance.master].flop or cells[instance.master].latch}
+    old_registers = {register_name(instance.name) for instance in graphs[0].design.instances.values()
+                     if cells[instance.master].flop or cells[instance.master].latch}
+    for name in sorted(added):
+        if name not in new_registers or name in old_registers:
+            failures.append("added register %s is not a register of the new netlist alone" % name)
+
+    def is_added(label):
+        return label.startswith("reg ") and label[4:].rsplit("/", 1)[0] in added
+    added_points = set()
     for side, label in ((0, "old"), (1, "new")):
         for point in sorted(names[side] - names[1 - side]):
+            if side == 1 and is_added(point):
+                added_points.add(point)
+                continue
             failures.append("%s only in the %s netlist" % (point, label))
         for leaf in sorted(leaf_sets[side] - leaf_sets[1 - side]):
+            if side == 1 and is_added(leaf):
+                continue
             failures.append("signal %s only in the %s netlist" % (leaf, label))
     points = sorted(names[0] & names[1])
     expected = {"reg %s/D" % name for name in arguments.changed}
@@ -393,7 +412,7 @@ def main():
         verdicts.setdefault(point, ("alike", "%d random vectors" % (arguments.rounds * width)))
 
     if arguments.cells:
-        kept, removed, added, reconnected, outside = compare_cells(graphs, arguments.changed)
+        kept, removed, added_cells, reconnected, outside = compare_cells(graphs, arguments.changed, arguments.added)
         for name in outside:
             failures.append("cell %s differs outside the changed registers' cones" % name)
 
@@ -413,6 +432,7 @@ def main():
         out.write("Next-state functions of %s (old) and %s (new),\n" % (arguments.old, arguments.new))
         out.write("over register outputs, input ports, macro and clock gate outputs matched by name.\n\n")
         out.write("compare points                   %6d\n" % len(points))
+        out.write("points of added registers        %6d\n" % len(added_points))
         out.write("equal by structure               %6d\n" % sum(1 for v in verdicts.values() if v[0] == "equal"))
         out.write("differ in simulation             %6d\n" % len(changed))
         out.write("alike in every random vector     %6d\n" % len(alike))
@@ -420,7 +440,7 @@ def main():
         if arguments.cells:
             out.write("\ncells kept                       %6d\n" % kept)
             out.write("cells removed                    %6d\n" % len(removed))
-            out.write("cells added                      %6d\n" % len(added))
+            out.write("cells added                      %6d\n" % len(added_cells))
             out.write("cells reconnected                %6d\n" % len(reconnected))
             out.write("cells outside the changed cones  %6d\n" % len(outside))
             for name in reconnected:
@@ -443,7 +463,8 @@ def main():
         for failure in failures[:10]:
             print("FAIL  %s" % failure)
         return 1
-    print("PASS  exactly the %d listed registers differ in simulation" % len(expected))
+    print("PASS  exactly the %d listed registers differ in simulation%s" % (len(expected),
+          ", and the %d added registers are the new netlist's alone" % len(added) if added else ""))
     return 0
 
 

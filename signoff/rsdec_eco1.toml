@@ -8,8 +8,11 @@ design  = "designs/rsdec_eco1.json"
 [vars]
 build = "build"
 
+# The reference keeps release 1.0's synthesized gates and takes only the new
+# registers and the cones of the new and changed registers from a synthesis
+# of the patched copy (doc/plan.rst section 13).
 [files]
-synth = "$build/rsdec_eco1/1_synth.v"
+synth = "$build/rsdec_eco1/eco/reference.v"
 def   = "$build/rsdec_eco1/6_final.def"
 gds   = "$build/rsdec_eco1/6_final.gds"
 
