@@ -186,9 +186,17 @@ early: $(OUT)/3_place.odb
 # placed layout or, for an ECO level, on its routed one
 FLOORPLAN_DEF := $(if $(ECO_FROM)$(METAL_FROM),$(OUT)/6_final.def,$(OUT)/3_place.def)
 
+# A level with spare modules also has their reach measured, on the layout
+# that SPARES_DEF names: the placed one while the flow runs to placement, and
+# the routed one in the release run.
+SPARE_SITES := $(if $(filter spares/,$(GRADE)),$(OUT)/reports/3_place_spares.tsv,\
+               $(if $(METAL_FROM),$(BUILD)/$(METAL_FROM)/reports/3_place_spares.tsv))
+SPARES_DEF  ?= $(FLOORPLAN_DEF)
+floorplan_spares = $(if $(SPARE_SITES),--spare-sites $(SPARE_SITES) --spares-def $(1))
+
 check-floorplan: $(FLOORPLAN_DEF) $(OUTLINE)
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_DEF) \
-	  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def
+	  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def $(call floorplan_spares,$(SPARES_DEF))
 
 # ---------------------------------------------------------------------------
 # Bench and sign-off
@@ -200,7 +208,7 @@ bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
 
 # Every level from its RTL to GDS, the ECO levels from the routed layouts of
-# release 1.0, the 160 MHz grade and its spares levels from the ECO's RTL
+# release 1.0 with their equivalence references, the 160 MHz grade and its spares levels from the ECO's RTL
 # copy, ECO 2 from the spares levels' routed layouts, the whole sign-off
 # run of two levels at a time, the own checks, and the hand-off views with
 # their read-back. Each level's verdict is kept in its log. A level that is
@@ -216,14 +224,17 @@ signoff:
 	$(MAKE) -j 2 $(addprefix flow-,$(SPARES_LEVELS))
 	$(MAKE) eco2-src
 	$(MAKE) -j 2 $(addprefix flow-,$(METAL_LEVELS))
+	for level in $(ECO_LEVELS); do $(MAKE) LEVEL=$$level eco-reference || exit 1; done
 	for level in $(METAL_LEVELS); do $(MAKE) LEVEL=$$level synth eco2-reference || exit 1; done
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan || exit 1; done
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan SPARES_DEF=$(BUILD)/$$level/6_final.def || exit 1; done
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(BASE_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(ECO_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(GRADE_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(SPARES_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(METAL_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks check-negatives || exit 1; done
+	for level in $(ECO_LEVELS); do $(MAKE) LEVEL=$$level eco-registers eco-reference-negative eco-reference-equiv \
+	  eco-equiv || exit 1; done
 	for level in $(METAL_LEVELS); do $(MAKE) LEVEL=$$level mask-check eco2-registers eco2-equiv || exit 1; done
 	$(MAKE) -k views views-check
 	@status=0; for level in $(LEVELS); do \

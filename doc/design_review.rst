@@ -333,7 +333,9 @@ The spare cells and ECO 2 of release 1.3 (plan, section 15) were reviewed in one
 against the requirements, the plan, the released interface and RTL, and the sign-off
 command's notes on spares and metal-only changes, for ordinary operation, limits and mode
 changes, and budgets. The findings are listed in the next table. The runs named here are
-recorded in ``runs/r16_spares.rst`` and ``runs/r17_eco2.rst``.
+recorded in ``runs/r16_spares.rst`` and ``runs/r17_eco2.rst``. Rows M6 and M7 were added
+in release 1.3.1: M6 when the reach was first measured on the routed layouts, and M7 from
+the equivalence item that stayed open from release 1.1 to 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +390,24 @@ recorded in ``runs/r16_spares.rst`` and ``runs/r17_eco2.rst``.
      - Independent levels run side by side in CI, and the measured time is given in the
        README.
      - the CI time in the README
+   * - M6
+     - The module map took row points on one row segment of each sampled row line, so
+       rows right of a macro had none, and release 1.3's routed spares levels left 1,121
+       design cells of the base revision farther than 113 um from a module site (211 um
+       at most). The reach was not measured, so nothing failed.
+     - high
+     - Row points on every segment (release 1.3.1), and the floorplan check measures the
+       reach to each module's centre on the routed layout against bounds derived in plan
+       section 15.3, which release 1.3's layouts fail.
+     - the floorplan check and ``make check-negatives`` on the spares and ECO 2 levels
+       (release run r22)
+   * - M7
+     - ``rsdec_final_eco1`` compared with a new flat synthesis of the patched copy leaves
+       seven Chien registers undecided in sign-off's equivalence check, as M2 foresaw for
+       ECO 2.
+     - medium
+     - Both ECO 1 levels take the reference of M2: release 1.0's synthesized gates with
+       the new registers and the new and changed registers' cones from a synthesis of the
+       patched copy (plan section 13.6).
+     - sign-off equiv and rtl on both ECO 1 levels, ``make eco-registers``, ``make
+       eco-reference-equiv`` and ``make eco-reference-negative``

@@ -971,6 +971,40 @@ R = 0 does, and the first-trial latency stays 58 and 66 cycles.
 The reserve sets are generated from the patched model (``make eco-vectors``), which
 reproduces ``tests/cases`` of release 1.0 unchanged when run without the reserve.
 
+13.6 Equivalence reference
+--------------------------
+
+Sign-off's equivalence check compares the routed ECO netlist with the synthesized
+netlist that the configuration names. A new flat synthesis of the patched copy builds the
+Chien unit, which the patch does not touch, in another shape than release 1.0's, and the
+ECO keeps release 1.0's gates. Against that synthesis, seven ``u_chien`` registers of the
+final revision stayed undecided at the check's conflict limit (releases 1.1 to 1.3). So
+both ECO levels take the reference that ECO 2 takes (section 15.5), built by ``make
+eco-reference`` with ``scripts/eco_reference.py``:
+
+1. Release 1.0's synthesized netlist of the same revision is the start, so every unit
+   that the patch does not touch keeps its synthesized gates.
+2. The 28 new registers of section 13.2 are taken from the level's synthesis of the
+   patched copy under their own names, with the fan-in cones of their data inputs. Their
+   clock and reset pins join the nets of a release 1.0 register on the same clock and
+   reset, as step 4 of section 13.3 does in the layout, so no clock or reset gate is
+   copied.
+3. The five changed registers of section 13.2 are moved onto the copied cones of their
+   new next state, and the gates that then drive no load are removed.
+
+Every copied cone ends in the APB, core register or sequencer unit or in the top level's
+glue, the four files that ``eco/rtl.patch`` changes. The reference of ``rsdec_eco1`` has
+245 copied cells and 18 removed, and that of ``rsdec_final_eco1`` 264 and 17, the same
+cells that the layout edit copies. ``make eco-registers`` compares next-state functions
+register by register: release 1.0's netlist and the level's synthesis differ in exactly
+the five changed registers, apart from the 28 new ones; release 1.0's netlist and the
+reference differ likewise, with every other cell kept; the reference and the level's
+synthesis differ nowhere. ``make eco-reference-negative`` shows the first failing when a
+new register is left off the list and the second when a changed one is. The team's
+equivalence checker proves the reference (``make eco-reference-equiv``) and the routed
+ECO netlist (``make eco-equiv``) equal to the patched RTL, and sign-off's rtl check
+compares the reference with it as well.
+
 14 Speed grade 160 MHz (release 1.2)
 ====================================
 
@@ -1177,20 +1211,51 @@ chosen in three passes on the placed layout.
    and no site within the reach gets a module on the nearest row.
 3. Cover. Each row point still farther than 100 um from every site gets a module.
 
-The resulting counts are given in the next table (``reports/3_place_spares.tsv`` of
-each level, run r16). Spare cells are counted apart from the design's cells in every
-figure, like decap cells.
+Row points are taken on the centre line of every row segment, every 10 um from 5 um
+inside its start. Release 1.3 took them on one segment of each row line in three, the
+first that the database listed, so the rows right of a macro were left out; its routed
+layouts had 1,121 design cells of the base revision beyond 113 um of a module site, the
+farthest 211 um away (193 um in the final revision). Release 1.3.1 samples every segment.
 
-============================  ==================  ========================
-item                          ``rsdec_160``       ``rsdec_final_160``
-============================  ==================  ========================
-modules                       104                 106
-control, grid, cover sites    38, 44, 22          42, 47, 17
-spare cells                   1,768               1,802
-spare cell area               20,945 um2          21,348 um2
-share of the core area        0.83%               0.85%
-design cells, fill aside      53,129              53,705
-============================  ==================  ========================
+The reach is measured on the routed layout, from the centre of each placed cell to the
+centre of the nearest module (the mean of its cells' centres), by the floorplan check,
+which fails above these bounds:
+
+===========================  ======  ==========================================================
+distance                     bound   derivation
+===========================  ======  ==========================================================
+module centre to its site    15 um   a module starts as two rows of cells, about 30 um and
+                                     23 um long, right of and above its site, so its centre
+                                     lies about 14 um away, and the legalizer moves it little
+design cell to a module      125 um  a cell's centre lies on its row's centre line within
+                                     10 um of a row point, each row point within 100 um of a
+                                     site, and the module's centre within 15 um of that
+control register to a        100 um  each control register within 85 um of a site when the
+module                               map is made, and the module's centre within 15 um of it
+===========================  ======  ==========================================================
+
+``make check-negatives`` shows the reach failing on a routed layout without modules 000
+to 099. The resulting counts and reach are given in the next table
+(``reports/3_place_spares.tsv`` and the floorplan check of each level, release run
+r22). Spare cells are counted apart from the design's cells in every figure, like decap
+cells.
+
+=================================  ==================  ========================
+item                               ``rsdec_160``       ``rsdec_final_160``
+=================================  ==================  ========================
+modules                            129                 123
+control, grid, cover sites         38, 63, 28          42, 63, 18
+spare cells                        2,193               2,091
+spare cell area                    25,980 um2          24,772 um2
+share of the core area             1.03%               0.99%
+design cells, fill aside           53,359              53,267
+largest module shift from site     14.3 um             12.6 um
+largest design cell distance       101.2 um            105.6 um
+largest control register distance  84.9 um             83.8 um
+=================================  ==================  ========================
+
+Release 1.3 (run r16) had 104 and 106 modules (38, 44, 22 and 42, 47, 17 sites) with
+1,768 and 1,802 spare cells.
 
 The modules in the array's fence join the fence's group. Figure ``doc/spares_160.png``
 shows the base revision's modules, coloured by the pass that set them.

@@ -209,17 +209,20 @@ check-negatives:
 # Negative runs on spare flops
 # ---------------------------------------------------------------------------
 # A spare flop passes by its name and its ties, so each case breaks one of
-# the two. The renamed flop keeps every tie of a spare, and the flop with an
+# the two, and the reach check fails on a layout with fewer modules. The renamed flop keeps every tie of a spare, and the flop with an
 # unknown data input keeps its name.
 negative_spare   := spare_000_flop
 negative_renamed := u_output.held_flop
+# Modules 000 to 099, the control sites among them, taken out of the routed
+# layout leave the design cells beyond the spare reach.
+negative_reach   := spare_0[0-9][0-9]_\S+
 
 .PHONY: spare-negatives
 
 spare-negatives:
 	@test -n "$(CHECK_SPARES)" || { echo "spare-negatives: FAIL: $(LEVEL) has no spare modules"; exit 1; }
-	@rm -rf $(addprefix $(NEGATIVE_OUT)/,spare_floorplan spare_reset spare_name spare_reset_x spare_clock)
-	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,spare_floorplan spare_reset spare_name spare_reset_x spare_clock)
+	@rm -rf $(addprefix $(NEGATIVE_OUT)/,spare_floorplan spare_reset spare_name spare_reset_x spare_clock spare_reach)
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,spare_floorplan spare_reset spare_name spare_reset_x spare_clock spare_reach)
 
 	@$(break_input) --input $(FLOORPLAN_DEF) --out $(NEGATIVE_OUT)/spare_floorplan/layout.def \
 	  cut-net --instance '$(negative_spare)' --pin SCE
@@ -245,6 +248,12 @@ spare-negatives:
 	  cut-net --instance '$(negative_spare)' --pin CLK
 	$(call expect_failure,spare_clock,[0-9]+ of [0-9]+ spare flops are clk sinks,\
 	  $(MAKE) -s clock-report CHECK_DEF=$(NEGATIVE_OUT)/spare_clock/layout.def CHECK_OUT=$(NEGATIVE_OUT)/spare_clock)
+
+	@$(break_input) --input $(CHECK_DEF) --out $(NEGATIVE_OUT)/spare_reach/layout.def \
+	  drop-cells --pattern '$(negative_reach)'
+	$(call expect_failure,spare_reach,FAIL  spare reach: every design cell within,\
+	  python3 scripts/check_floorplan.py --level $(LEVEL) --def $(NEGATIVE_OUT)/spare_reach/layout.def \
+	    $(call floorplan_spares,$(NEGATIVE_OUT)/spare_reach/layout.def))
 	@echo "spare-negatives: every spare rule failed on its faulty input"
 
 # ---------------------------------------------------------------------------

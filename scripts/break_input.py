@@ -207,6 +207,28 @@ def cross_last(text, arguments):
     return tie_pin(text, arguments)
 
 
+# Components whose names match a pattern leave the COMPONENTS section, as if
+# they had never been placed
+def drop_cells(text, arguments):
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if start < 0 or end < 0:
+        fail("no COMPONENTS section")
+    entries = re.split(r"(?<=;)\n", text[text.find("\n", start + 1) + 1:end])
+    kept = [entry for entry in entries if not re.match(r"\s*- (%s) " % arguments.pattern, entry)]
+    dropped = len(entries) - len(kept)
+    if dropped == 0:
+        fail("no component matches %s" % arguments.pattern)
+    header = "\nCOMPONENTS %d ;\n" % (len(kept) - (1 if kept and not kept[-1].strip() else 0))
+    text = text[:start] + header + "\n".join(kept) + text[end:]
+    # Their pins leave the nets as well
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    nets, count = re.subn(r" \( (%s) \S+ \)" % arguments.pattern, "", text[start:end])
+    print("break_input: %d components and %d net connections dropped" % (dropped, count))
+    return text[:start] + nets + text[end:]
+
+
 # ---------------------------------------------------------------------------
 # Source faults
 # ---------------------------------------------------------------------------
@@ -269,6 +291,9 @@ def main():
     fault.add_argument("--source", required=True, help="flop of another clock")
     fault.set_defaults(apply=cross_last)
 
+    fault = faults.add_parser("drop-cells", help="take the components matching a pattern out of a DEF")
+    fault.add_argument("--pattern", required=True)
+    fault.set_defaults(apply=drop_cells)
     fault = faults.add_parser("drop-line", help="delete the one source line matching a pattern")
     fault.add_argument("--pattern", required=True)
     fault.set_defaults(apply=drop_line)

@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -55,6 +56,20 @@ SCAN_FLOP   = re.compile(r"sg13g2_sdfrbpq_\d+")
 CLOCK_GATE  = "sg13g2_slgcp_1"
 FIRST_STAGE = re.compile(r".*sync\.first_stage.*")
 SPARE_FLOP  = re.compile(r"spare_\d{3}_flop")
+SPARE_CELL  = re.compile(r"(spare_\d{3})_")
+
+# Spare module reach (doc/plan.rst section 15.3). The map puts every row
+# point within SPARE_REACH of a module site, sampling each row every
+# SPARE_STEP, and every control register within SPARE_CONTROL_REACH of one.
+# A module starts as two rows of cells to the right of and above its site,
+# so its centre lies up to SPARE_SHIFT from the site.
+SPARE_REACH         = 100.0
+SPARE_CONTROL_REACH = 85.0
+SPARE_STEP          = 10.0
+SPARE_SHIFT         = 15.0
+SPARE_CONTROL_UNITS = re.compile(r"(u_sequencer|u_core_regs|u_apb|u_input|u_output)\.")
+SPARE_CONTROL_SKIP  = re.compile(r"(u_sequencer\.(u_array|u_locator|g_context|u_queue)|u_input\.(u_ranker|u_syndrome))")
+PHYSICAL    = re.compile(r"sg13g2_(fill|decap)_")
 SPARE_TIES  = (("RESET_B", "sg13g2_tiehi"), ("D", "sg13g2_tielo"), ("SCD", "sg13g2_tielo"),
                ("SCE", "sg13g2_tielo"))
 
@@ -458,6 +473,62 @@ def check_scan(report, design, outputs):
                  % (len(others), ", first " + sorted(others)[0] if others else ""))
 
 
+def check_spare_reach(report, design, sizes, sites_path):
+    def centre(master, location):
+        box = box_of(location, sizes[master])
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    modules = {}
+    cells = []
+    for name, (master, location) in design["components"].items():
+        if location is None or master.startswith("RM_") or PHYSICAL.match(master):
+            continue
+        found = SPARE_CELL.match(name)
+        if found:
+            modules.setdefault(found.group(1), []).append(centre(master, location))
+        else:
+            cells.append((name, master, centre(master, location)))
+    places = {name: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+              for name, points in modules.items()}
+    sites = {}
+    for line in open(sites_path).read().splitlines():
+        words = line.split("\t")
+        if len(words) != 4:
+            report.check(False, "spare site table %s reads (line %r)" % (sites_path, line))
+            return
+        sites[words[0]] = (float(words[1]), float(words[2]))
+    report.check(sorted(sites) == sorted(places),
+                 "%d spare modules, one at each of the %d sites of the map" % (len(places), len(sites)))
+    if not places:
+        return
+    shifts = sorted((math.dist(places[name], sites[name]), name) for name in places if name in sites)
+    report.check(shifts[-1][0] <= SPARE_SHIFT,
+                 "every spare module's centre within %.0f um of its site (largest %.1f um, %s)"
+                 % (SPARE_SHIFT, shifts[-1][0], shifts[-1][1]))
+
+    centres = list(places.values())
+
+    def farthest(selected):
+        worst = (0.0, None)
+        for name, _, point in selected:
+            distance = min(math.dist(point, other) for other in centres)
+            if distance > worst[0]:
+                worst = (distance, name)
+        return worst
+
+    bound = SPARE_REACH + SPARE_STEP + SPARE_SHIFT
+    distance, name = farthest(cells)
+    report.check(distance <= bound, "spare reach: every design cell within %.0f um of a module (largest %.1f um, %s)"
+                 % (bound, distance, name))
+    control = [cell for cell in cells if SCAN_FLOP.fullmatch(cell[1]) and SPARE_CONTROL_UNITS.match(cell[0])
+               and not SPARE_CONTROL_SKIP.match(cell[0])]
+    bound = SPARE_CONTROL_REACH + SPARE_SHIFT
+    distance, name = farthest(control)
+    report.check(control and distance <= bound,
+                 "spare reach: every one of %d control registers within %.0f um of a module (largest %.1f um, %s)"
+                 % (len(control), bound, distance, name))
+
+
 def check_macro_placement(report, design, reference_path):
     reference = read_def(reference_path)
 
@@ -480,6 +551,8 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization at the floorplan")
     parser.add_argument("--settings", help="stage settings, by default those of the level's placement")
     parser.add_argument("--reference-def", help="the base revision's layout, for the macro placement")
+    parser.add_argument("--spare-sites", help="the spare map's site table, for a level with spare modules")
+    parser.add_argument("--spares-def", help="layout on which the spare reach is measured, by default --def")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -498,6 +571,11 @@ def main():
     check_layers(report, design)
     check_fence(report, design, sizes)
     check_scan(report, design, outputs)
+    if args.spare_sites:
+        spares = read_def(args.spares_def) if args.spares_def else design
+        if args.spares_def:
+            print("spare reach measured on %s" % args.spares_def)
+        check_spare_reach(report, spares, sizes, args.spare_sites)
     if args.level != "rsdec" and args.reference_def:
         check_macro_placement(report, design, args.reference_def)
 

@@ -6,27 +6,19 @@ proc um {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Points on the placement rows, spaced by step in x and by about step in y
+# Points on the centre line of every placement row segment, spaced by step.
+# A cell's centre then lies within step of a point of its own row.
 proc row_samples {step} {
   set block [ord::get_db_block]
-  set rows {}
+  set samples {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
-  }
-  set rows [lsort -integer -index 0 $rows]
-  set samples {}
-  set next_y -1
-  foreach row $rows {
-    lassign $row y0 x0 x1 y1
-    if {$y0 < $next_y} continue
-    set y [expr {($y0 + $y1) / 2}]
-    for {set x [expr {$x0 + [um [expr {$step / 2.0}]]}]} {$x < $x1} {incr x [um $step]} {
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + [um [expr {$step / 2.0}]]}]} {$x < [$box xMax]} {incr x [um $step]} {
       lappend samples [list $x $y]
     }
-    set next_y [expr {$y0 + [um $step] - ($y1 - $y0) / 2}]
   }
-  return $samples
+  return [lsort -integer -index 1 [lsort -integer -index 0 $samples]]
 }
 
 proc nearest_distance {x y sites} {
