@@ -36,37 +36,37 @@ rsdec_160,wire_length_um,3.46716e+06
 rsdec_160_eco2,bench_cycles_per_codeword,60
 rsdec_160_eco2,bench_first_trial_latency,58
 rsdec_160_eco2,bench_roots_per_cycle,8
-rsdec_160_eco2,cell_area_um2,872148
+rsdec_160_eco2,cell_area_um2,879988
 rsdec_160_eco2,core_area_um2,2.51406e+06
 rsdec_160_eco2,die_area_um2,2.58704e+06
 rsdec_160_eco2,excepted_endpoints,9904
 rsdec_160_eco2,exceptions,14
 rsdec_160_eco2,first_trial_latency_margin,-4
-rsdec_160_eco2,hold_slack_ns,0.063566
+rsdec_160_eco2,hold_slack_ns,0.045528
 rsdec_160_eco2,max_delays_ns,13.392
 rsdec_160_eco2,period_ns,6.25
-rsdec_160_eco2,power_mw,67.2202
-rsdec_160_eco2,setup_slack_ns,0.237996
+rsdec_160_eco2,power_mw,68.5346
+rsdec_160_eco2,setup_slack_ns,0.141628
 rsdec_160_eco2,synth_cells,43011
 rsdec_160_eco2,timed_endpoints,34732
-rsdec_160_eco2,wire_length_um,3.48233e+06
+rsdec_160_eco2,wire_length_um,3.49626e+06
 rsdec_160_spares,bench_cycles_per_codeword,60
 rsdec_160_spares,bench_first_trial_latency,58
 rsdec_160_spares,bench_roots_per_cycle,8
-rsdec_160_spares,cell_area_um2,872148
+rsdec_160_spares,cell_area_um2,879988
 rsdec_160_spares,core_area_um2,2.51406e+06
 rsdec_160_spares,die_area_um2,2.58704e+06
 rsdec_160_spares,excepted_endpoints,9904
 rsdec_160_spares,exceptions,14
 rsdec_160_spares,first_trial_latency_margin,-4
-rsdec_160_spares,hold_slack_ns,0.063567
+rsdec_160_spares,hold_slack_ns,0.045528
 rsdec_160_spares,max_delays_ns,13.392
 rsdec_160_spares,period_ns,6.25
-rsdec_160_spares,power_mw,67.2198
-rsdec_160_spares,setup_slack_ns,0.237996
+rsdec_160_spares,power_mw,68.5341
+rsdec_160_spares,setup_slack_ns,0.141628
 rsdec_160_spares,synth_cells,42961
 rsdec_160_spares,timed_endpoints,34732
-rsdec_160_spares,wire_length_um,3.48208e+06
+rsdec_160_spares,wire_length_um,3.49602e+06
 rsdec_eco1,bench_cycles_per_codeword,60
 rsdec_eco1,bench_first_trial_latency,58
 rsdec_eco1,bench_roots_per_cycle,8
@@ -81,7 +81,7 @@ rsdec_eco1,max_delays_ns,7.142
 rsdec_eco1,period_ns,7.142
 rsdec_eco1,power_mw,59.1888
 rsdec_eco1,setup_slack_ns,0.438376
-rsdec_eco1,synth_cells,42881
+rsdec_eco1,synth_cells,43035
 rsdec_eco1,timed_endpoints,34732
 rsdec_eco1,wire_length_um,3.53502e+06
 rsdec_final,bench_cycles_per_codeword,60
@@ -121,20 +121,20 @@ rsdec_final_160,wire_length_um,3.48193e+06
 rsdec_final_160_eco2,bench_cycles_per_codeword,60
 rsdec_final_160_eco2,bench_first_trial_latency,66
 rsdec_final_160_eco2,bench_roots_per_cycle,8
-rsdec_final_160_eco2,cell_area_um2,877446
+rsdec_final_160_eco2,cell_area_um2,877939
 rsdec_final_160_eco2,core_area_um2,2.51406e+06
 rsdec_final_160_eco2,die_area_um2,2.58704e+06
 rsdec_final_160_eco2,excepted_endpoints,9950
 rsdec_final_160_eco2,exceptions,14
 rsdec_final_160_eco2,first_trial_latency_margin,-4
-rsdec_final_160_eco2,hold_slack_ns,0.069535
+rsdec_final_160_eco2,hold_slack_ns,0.07544
 rsdec_final_160_eco2,max_delays_ns,13.392
 rsdec_final_160_eco2,period_ns,6.25
-rsdec_final_160_eco2,power_mw,68.4134
-rsdec_final_160_eco2,setup_slack_ns,0.137529
+rsdec_final_160_eco2,power_mw,68.9334
+rsdec_final_160_eco2,setup_slack_ns,0.207681
 rsdec_final_160_eco2,synth_cells,43079
 rsdec_final_160_eco2,timed_endpoints,34890
-rsdec_final_160_eco2,wire_length_um,3.5167e+06
+rsdec_final_160_eco2,wire_length_um,3.51532e+06
 rsdec_final_160_spares,bench_cycles_per_codeword,60
 rsdec_final_160_spares,bench_first_trial_latency,66
 rsdec_final_160_spares,bench_roots_per_cycle,8
@@ -166,6 +166,6 @@ rsdec_final_eco1,max_delays_ns,7.142
 rsdec_final_eco1,period_ns,7.142
 rsdec_final_eco1,power_mw,59.7936
 rsdec_final_eco1,setup_slack_ns,0.309374
-rsdec_final_eco1,synth_cells,42952
+rsdec_final_eco1,synth_cells,43198
 rsdec_final_eco1,timed_endpoints,34890
 rsdec_final_eco1,wire_length_um,3.51632e+06
