@@ -69,6 +69,20 @@ r19  160_spares   38e7763   release           +0.238    0         +0.064    0   
 r19  f160_spares  38e7763   release, views    +0.138    0         +0.070    0         0    877,446, 57.8
 r19  160_eco2     38e7763   release           +0.238    0         +0.064    0         0    872,148, 57.5
 r19  f160_eco2    38e7763   release, views    +0.138    0         +0.070    0         0    877,446, 57.8
+r20  rsdec        7b727b5   release           +0.438    0         +0.049    0         0    831,999, 54.8
+r20  rsdec_final  7b727b5   release           +0.408    0         +0.081    0         0    835,548, 55.0
+r20  rsdec_eco1   7b727b5   release           +0.438    0         +0.070    0         0    836,366, 55.1
+r20  final_eco1   7b727b5   release, equiv    +0.408    0         +0.078    0         0    839,497, 55.3
+r20  rsdec_160    7b727b5   release           +0.261    0         +0.064    0         0    853,530, 56.2
+r20  final_160    7b727b5   release           +0.257    0         +0.066    0         0    852,126, 56.1
+r20  160_spares   7b727b5   release           +0.238    0         +0.064    0         0    872,148, 57.5
+r20  f160_spares  7b727b5   release           +0.138    0         +0.070    0         0    877,446, 57.8
+r20  160_eco2     7b727b5   release           +0.238    0         +0.064    0         0    872,148, 57.5
+r20  f160_eco2    7b727b5   release           +0.138    0         +0.070    0         0    877,446, 57.8
+r21  160_spares   6eeea99   sign-off          +0.142    0         +0.046    0         0    879,988, 58.0
+r21  f160_spares  6eeea99   sign-off, memory  n/a       n/a       n/a       n/a       n/a  n/a
+r21  160_eco2     6eeea99   ECO, sign-off     +0.142    0         +0.046    0         0    879,988, 58.0
+r21  f160_eco2    6eeea99   ECO, sign-off     +0.208    0         +0.075    0         0    877,939, 57.9
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -87,7 +101,11 @@ cells (``runs/r16_spares.rst``). ``160_eco2`` and ``f160_eco2`` are the ECO 2 le
 of the final revision failed only the bound on rerouted nets. Run r19 is release 1.3's
 first release run: every level gave its expected verdict and the same layouts as before,
 and ``make views-check`` failed on ``f160_spares`` and ``f160_eco2``
-(``runs/r19_release.rst``).
+(``runs/r19_release.rst``). Run r20 repeated r19's verdicts and figures on the release
+commit 7b727b5, and was stopped before its own checks and views read-back ended
+(``runs/excerpts/r20_release.txt``). Run r21 is the recorded sign-off of the spares and
+ECO 2 levels with the corrected spare map; its ``f160_spares`` run was stopped by the
+machine's memory limit with four runs side by side (``runs/r21_reach_reference.rst``).
 
 2 Other records
 ===============
