@@ -189,8 +189,8 @@ FLOORPLAN_DEF := $(if $(ECO_FROM)$(METAL_FROM),$(OUT)/6_final.def,$(OUT)/3_place
 # A level with spare modules also has their reach measured, on the layout
 # that SPARES_DEF names: the placed one while the flow runs to placement, and
 # the routed one in the release run.
-SPARE_SITES := $(if $(filter spares/,$(GRADE)),$(OUT)/reports/3_place_spares.tsv,\
-               $(if $(METAL_FROM),$(BUILD)/$(METAL_FROM)/reports/3_place_spares.tsv))
+SPARE_SITES := $(strip $(if $(filter spares/,$(GRADE)),$(OUT)/reports/3_place_spares.tsv,\
+               $(if $(METAL_FROM),$(BUILD)/$(METAL_FROM)/reports/3_place_spares.tsv)))
 SPARES_DEF  ?= $(FLOORPLAN_DEF)
 floorplan_spares = $(if $(SPARE_SITES),--spare-sites $(SPARE_SITES) --spares-def $(1))
 
