@@ -138,20 +138,20 @@ rsdec_final_160_eco2,wire_length_um,3.51532e+06
 rsdec_final_160_spares,bench_cycles_per_codeword,60
 rsdec_final_160_spares,bench_first_trial_latency,66
 rsdec_final_160_spares,bench_roots_per_cycle,8
-rsdec_final_160_spares,cell_area_um2,877446
+rsdec_final_160_spares,cell_area_um2,877939
 rsdec_final_160_spares,core_area_um2,2.51406e+06
 rsdec_final_160_spares,die_area_um2,2.58704e+06
 rsdec_final_160_spares,excepted_endpoints,9950
 rsdec_final_160_spares,exceptions,14
 rsdec_final_160_spares,first_trial_latency_margin,-4
-rsdec_final_160_spares,hold_slack_ns,0.069539
+rsdec_final_160_spares,hold_slack_ns,0.075445
 rsdec_final_160_spares,max_delays_ns,13.392
 rsdec_final_160_spares,period_ns,6.25
-rsdec_final_160_spares,power_mw,68.4124
-rsdec_final_160_spares,setup_slack_ns,0.137847
+rsdec_final_160_spares,power_mw,68.9327
+rsdec_final_160_spares,setup_slack_ns,0.207681
 rsdec_final_160_spares,synth_cells,43028
 rsdec_final_160_spares,timed_endpoints,34890
-rsdec_final_160_spares,wire_length_um,3.5154e+06
+rsdec_final_160_spares,wire_length_um,3.51403e+06
 rsdec_final_eco1,bench_cycles_per_codeword,60
 rsdec_final_eco1,bench_first_trial_latency,66
 rsdec_final_eco1,bench_roots_per_cycle,8
