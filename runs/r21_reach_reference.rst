@@ -131,5 +131,7 @@ IR drop                     0.65%              0.65%              0.70%
 nets rerouted (bound)       n/a                10 (10)            12 (12)
 ==========================  =================  =================  ======================
 
-``rsdec_final_160_spares`` was then run alone with ``--record``; the release run r22
-gives its verdict and figures.
+``rsdec_final_160_spares`` was then run alone with ``--record`` on commit d24dc25 (4
+threads, beside the first part of release run r22): SIGNOFF PASS with 30 checks, setup
++0.208 ns (r16: +0.138), hold +0.075 ns (+0.070), shift setup +1.79 ns (+1.34), cell area
+877,939 um2 (877,446), wire length 3,514,033 um, 68.93 mW (68.41), IR drop 0.70%.

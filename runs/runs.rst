@@ -80,7 +80,7 @@ r20  f160_spares  7b727b5   release           +0.138    0         +0.070    0   
 r20  160_eco2     7b727b5   release           +0.238    0         +0.064    0         0    872,148, 57.5
 r20  f160_eco2    7b727b5   release           +0.138    0         +0.070    0         0    877,446, 57.8
 r21  160_spares   6eeea99   sign-off          +0.142    0         +0.046    0         0    879,988, 58.0
-r21  f160_spares  6eeea99   sign-off, memory  n/a       n/a       n/a       n/a       n/a  n/a
+r21  f160_spares  d24dc25   sign-off          +0.208    0         +0.075    0         0    877,939, 57.9
 r21  160_eco2     6eeea99   ECO, sign-off     +0.142    0         +0.046    0         0    879,988, 58.0
 r21  f160_eco2    6eeea99   ECO, sign-off     +0.208    0         +0.075    0         0    877,939, 57.9
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
@@ -105,7 +105,8 @@ and ``make views-check`` failed on ``f160_spares`` and ``f160_eco2``
 commit 7b727b5, and was stopped before its own checks and views read-back ended
 (``runs/excerpts/r20_release.txt``). Run r21 is the recorded sign-off of the spares and
 ECO 2 levels with the corrected spare map; its ``f160_spares`` run was stopped by the
-machine's memory limit with four runs side by side (``runs/r21_reach_reference.rst``).
+machine's memory limit with four runs side by side and run again alone on commit
+d24dc25, which its row gives (``runs/r21_reach_reference.rst``).
 
 2 Other records
 ===============

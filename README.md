@@ -34,13 +34,17 @@ outline, pins and pin order, with every cycle count and port budget unchanged
 8f04b8e, `make doc/layout_160.png`).
 
 Release 1.3 is the tape-out version of the grade. `rsdec_160_spares` and
-`rsdec_final_160_spares` carry 104 and 106 spare modules of 17 cells in their base
-layers, and `rsdec_160_eco2` and `rsdec_final_160_eco2` show their use: ECO 2, made on
-those routed layouts in metal and vias only, counts in FAILED only codewords that fail
-without a framing error and sets ID bits [15:12], the metal revision, to 1
-(doc/plan.rst, section 15). The picture `doc/spares_160.png` shows the modules of the
-base revision of run r16 (commit 5a5721c), and `doc/eco2_160.png` the two changes of
-ECO 2 on it (run r17, commit 399418f, `make doc/spares_160.png doc/eco2_160.png`).
+`rsdec_final_160_spares` carry spare modules of 17 cells in their base layers, and
+`rsdec_160_eco2` and `rsdec_final_160_eco2` show their use: ECO 2, made on those routed
+layouts in metal and vias only, counts in FAILED only codewords that fail without a
+framing error and sets ID bits [15:12], the metal revision, to 1 (doc/plan.rst, section
+15). Release 1.3.1 corrects the module map, which had left the rows right of the macros
+beyond the reach, so the spares levels now carry 129 and 123 modules and reach every
+design cell within 101.2 and 105.6 um, and it checks the ECO 1 levels against a
+reference built as ECO 2's (doc/plan.rst, section 13.6), under which `rsdec_final_eco1`
+passes equivalence. The picture `doc/spares_160.png` shows the modules of the base
+revision, and `doc/eco2_160.png` the two changes of ECO 2 on it (run r21, commit 6eeea99,
+`make doc/spares_160.png doc/eco2_160.png`).
 
 ## Targets and results
 
@@ -74,18 +78,21 @@ command, the others from the project's own scripts in `scripts/` and `mk/checks.
 | power | (reported) | 58.9 mW, workload, typical | 59.5 mW | 59.2 mW | 59.8 mW | 67.1 mW at 160 MHz | 67.8 mW | signoff power |
 
 The four levels of release 1.3 are given against the same targets in the next table,
-from run r16 on commit 5a5721c for the spares levels (`runs/r16_spares.rst`) and run r18
-on commit 399418f for the ECO 2 levels (`runs/r17_eco2.rst`). Rows not listed are as for
-the grade levels, whose RTL, bench and constraints the spares levels use.
+from run r21 on commit 6eeea99 (`runs/r21_reach_reference.rst`; `rsdec_final_160_spares`
+from its own run after r21, on commit d24dc25). Rows not
+listed are as for the grade levels, whose RTL, bench and constraints the spares levels
+use. Release 1.3's figures (runs r16 and r18) are in `runs/r16_spares.rst` and
+`runs/r17_eco2.rst`.
 
 | target | specification | rsdec_160_spares | rsdec_final_160_spares | rsdec_160_eco2 | rsdec_final_160_eco2 | source |
 |---|---|---|---|---|---|---|
-| core clock `clk` | 160 MHz (6.25 ns), 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.238 ns (slow), hold +0.064 ns (fast) | +0.138, +0.070 ns | +0.238, +0.064 ns | +0.138, +0.070 ns | signoff slack |
-| scan shift | 25 MHz, all clocks | setup +1.81 ns | +1.34 ns | +1.81 ns | +1.34 ns | signoff slack (mode shift) |
-| static IR drop | 3% per rail | 0.66% | 0.68% | 0.66% | 0.68% | signoff ir |
+| core clock `clk` | 160 MHz (6.25 ns), 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.142 ns (slow), hold +0.046 ns (fast) | +0.208, +0.075 ns | +0.142, +0.046 ns | +0.208, +0.075 ns | signoff slack |
+| scan shift | 25 MHz, all clocks | setup +1.69 ns | +1.79 ns | +1.69 ns | +1.79 ns | signoff slack (mode shift) |
+| static IR drop | 3% per rail | 0.65% | 0.70% | 0.65% | 0.70% | signoff ir |
 | DRC, LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
-| power | (reported) | 67.2 mW at 160 MHz | 68.4 mW | 67.2 mW | 68.4 mW | signoff power |
-| spare modules | 80 to 110, reach about 100 um | 104 modules, 1,768 cells, 20,945 um2 | 106, 1,802 cells, 21,348 um2 | as the spares level | as the spares level | `reports/3_place_spares.tsv`, `scripts/cell_kinds.py` |
+| power | (reported) | 68.5 mW at 160 MHz | 68.9 mW | 68.5 mW | 68.9 mW | signoff power |
+| spare modules | about 80 to 110, reach about 100 um | 129 modules, 2,193 cells, 25,980 um2 | 123, 2,091 cells, 24,772 um2 | as the spares level; ECO 2 uses 3 cells (2 of `spare_028`, 1 of `spare_001`) | ECO 2 uses 3 cells (2 of `spare_006`, 1 of `spare_007`) | `reports/3_place_spares.tsv`, `scripts/cell_kinds.py` |
+| spare reach | about 100 um, control registers 85 um | design cells 101.2 um, control registers 84.9 um (bounds 125 and 100 um) | 105.6, 83.8 um | as the spares level | as the spares level | `make check-floorplan` on the routed layout |
 | metal-only change | 0 cells added, removed, moved, resized | | | 0, 0, 0, 0; 10 nets rerouted | 0, 0, 0, 0; 12 nets rerouted | signoff frozen, goals |
 | masks changed | none below Metal1 | | | Metal2 to Metal4, Via1 to Via3 | the same six | `make mask-check` |
 | equivalence | reference keeps the spares level's gates | | | equiv, rtl passed; EQUIVALENT to the patched RTL | the same | signoff equiv, rtl; `make eco2-equiv` |
@@ -110,19 +117,19 @@ fresh clone of commit 89d75bf with an empty build folder, gave SIGNOFF PASS on b
 with the release bars and the record check comparing every figure. Run r08 repeated every
 figure of both levels on the current flow.
 
-Release 1.1 is signed off on `rsdec_eco1` and not on `rsdec_final_eco1`. In run r08
-`rsdec_eco1` gave SIGNOFF PASS (30 checks) and `rsdec_final_eco1` gave SIGNOFF OPEN: 29
-checks passed, and the equivalence check of its ECO netlist with the resynthesized copy
-stands in `signoff/pending` with a `tool:` reason. The release run r09 repeated this
-with the release bars, under which an open item fails the level (section Release 1.1). That check leaves 7 registers of
-`u_chien` undecided at its fixed SAT conflict limit, because the ECO keeps release 1.0's
-Chien logic and the new synthesis built the same functions in another shape. In its
-place, the team's equivalence checker proves the ECO netlist equal to the patched RTL
-(`make LEVEL=rsdec_final_eco1 eco-equiv`, verdict EQUIVALENT), and sign-off's own RTL
-comparison of that netlist passes, with 33 of 20,228 points resting on random cycles as
-in every level. Both ECO levels keep the pins, pin order, outline and
-every placed cell of release 1.0 (frozen check, 0 changes beyond the removed gates), and
-meet the size goals of doc/plan.rst, section 13.3.
+Release 1.1's levels are both signed off from release 1.3.1 on. Up to release 1.3,
+`rsdec_final_eco1` was not: its equivalence check against a new synthesis of the patched
+copy left 7 registers of `u_chien` undecided at the check's fixed SAT conflict limit,
+because the ECO keeps release 1.0's Chien logic and the new synthesis built the same
+functions in another shape, and it stood in `signoff/pending` with a `tool:` reason
+(runs r08, r09, r15, r19, r20). Release 1.3.1 gives both ECO 1 levels the reference that
+ECO 2 uses: release 1.0's synthesized gates with only the new registers and the new and
+changed registers' cones taken from the patched copy's synthesis (doc/plan.rst, section
+13.6). Sign-off's equivalence check then passes on both, the row is removed, and `make
+eco-registers` shows that exactly the five changed registers differ, with the 28 new ones
+apart (`runs/r21_reach_reference.rst`). Both ECO levels keep the pins, pin order, outline
+and every placed cell of release 1.0 (frozen check, 0 changes beyond the removed gates),
+and meet the size goals of doc/plan.rst, section 13.3.
 
 Release 1.2 is signed off on both grade levels, and its release run r15 repeated the
 verdicts of all six levels (section Release 1.2). In run r14 (commit 8f04b8e, `signoff
@@ -134,16 +141,21 @@ skew of 0.195 to 0.241 ns, and the worst hold path is a scan path into one of th
 capture registers (`runs/r11_grade_closure.rst`). The first run at 6.25 ns, a trial
 placement, is recorded in `runs/r10_grade_trial.rst`. No RTL was changed for the grade.
 
-Release 1.3 is signed off on both spares levels and on `rsdec_160_eco2`. In run r16
-(commit 5a5721c, `signoff run --record`) both spares levels gave SIGNOFF PASS with 30
-checks at 6.25 ns, and in run r18 (commit 399418f) `rsdec_160_eco2` gave SIGNOFF PASS with
-30 checks and `rsdec_final_160_eco2` passed 29 and failed one goal, 12 nets rerouted
-against a bound of 10 that had come from the base revision's trial alone. The router had
-moved two neighbouring nets there, and that level's bound is now 12 with the reason
-written in its configuration, under which its frozen check and goals pass. The release
-run (section Release 1.3) gives the verdict of all ten levels on the released commit.
-The own checks passed on all four new levels, with the spare flops accounted for by
-name, and each failed on its faulty inputs, new spare cases included.
+Release 1.3's four levels were signed off in runs r16 and r18, but the spare map of
+those layouts left the rows right of the macros without modules: measured on the routed
+layouts, design cells lay up to 211 um (base) and 193 um (final) from a module, against
+the specification's reach of about 100 um (doc/design_review.rst, row M6). Release 1.3.1
+samples every row segment, which gives 129 and 123 modules, 2,193 and 2,091 spare cells
+(1.0% of the core area, as the specification estimates, though more modules and cells
+than its estimate of 80 to 110 and 1,300 to 1,800), and every design cell within 101.2
+and 105.6 um of a module. The floorplan check now measures the reach on the routed layout
+against the bounds derived in doc/plan.rst, section 15.3, and fails on release 1.3's
+layouts. In run r21 (`signoff run --record`) `rsdec_160_spares` and both ECO 2 levels
+gave SIGNOFF PASS with 30 checks on the new layouts, and `rsdec_final_160_spares`, stopped
+there by the machine's memory limit with four runs side by side, gave SIGNOFF PASS with 30
+checks in a run of its own. All four were recorded again (`runs/signoff.csv`). ECO 2
+uses the same modules as before, 3 spare cells for each revision, reroutes 10 and 12
+nets, and changes Metal2 to Metal4 and Via1 to Via3 only.
 
 The project's own checks (floorplan, scan shift, four-state reset, clock report) passed
 on all six routed levels in run r15, as on the four earlier ones before it, and each of them failed on its faulty inputs (`make
@@ -160,10 +172,13 @@ Closed: function, coverage and mutants of the bench, timing in both modes at all
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
 revision, the hand-off views with their read-back, the decap cells before detailed
 routing, for release 1.1 the check reserve with its bench run, the ECO on both
-routed layouts and every sign-off check of `rsdec_eco1`, for release 1.2 every
+routed layouts and every sign-off check of both ECO 1 levels (from release 1.3.1), for
+release 1.2 every
 sign-off check of both grade levels at 6.25 ns, and for release 1.3 every sign-off check
 of both spares levels and both ECO 2 levels, the mask comparison of both ECO 2 layouts,
-and the equivalence of both ECO 2 netlists with the patched RTL.
+and the equivalence of both ECO 2 netlists with the patched RTL, and for release 1.3.1
+the spare reach measured on the routed layouts and the spare cells that each change
+uses, counted as design cells.
 
 CI leaves out the grade levels' bench and mutants, because their RTL and bench are
 exactly those of the ECO level of the same revision, which CI runs with its mutants, and
@@ -179,25 +194,17 @@ mutants of the ECO 2 levels, with independent levels side by side (`CI_LEVEL_JOB
 
 Open and not checked here:
 
-- `make views-check` failed in release run r19 on `rsdec_final_160_spares` and
-  `rsdec_final_160_eco2`: their netlist read-back in OpenSTA gave `in_valid` a hold slack
-  at the slow corner 13.9 ps apart from the block's own timing, against a tolerance of
-  10 ps. The cause is that the block's timer counts a gate's inputs that switch
-  together and OpenSTA does not. The read-back now compares the netlist with the block
-  timed with inputs one by one, and prints the joint-input effect, which is up to
-  13.2 ps of hold (doc/integration.rst, section 10). The release run on that change is
-  the one named under Release 1.3.
 - The bound of 12 rerouted nets of `rsdec_final_160_eco2` was set from its first
-  sign-off run, which failed the bound of 10 taken from the base revision's trial.
-- `scripts/cell_kinds.py` counts spare cells by name, so the spare gates that ECO 2 uses
-  still count as spares.
-- The reach of the spare modules (100 um, 85 um for control registers) holds by the
-  construction of the module map, and no script measures it on the routed layout.
+  sign-off run, which failed the bound of 10 taken from the base revision's trial. On
+  release 1.3.1's new layout the router again rerouted 12 nets there (run r21).
+- The spare reach bounds (125 um for design cells, 100 um for control registers) include
+  the module's own extent of about 14 um, and are met with 101.2 to 105.6 um and 83.8 to
+  84.9 um. No check asks each module kind within the reach on its own: a module is
+  measured at the mean of its cells, which lie up to about 50 um apart after
+  legalization.
 - The ECO 2 levels' surviving mutants are those of the grade (drawn 15, 22, 28 or 29,
   control 94).
 
-- `rsdec_final_eco1:equiv` stands open with the `tool:` reason above, so that level is
-  not signed off (SIGNOFF OPEN). Its stand-in is `make LEVEL=rsdec_final_eco1 eco-equiv`.
 - Metal density and current density are not checked by sign-off, and no metal fill is in
   the GDS. Dynamic IR drop was not analysed. The chip must do these (doc/integration.rst,
   section 9).
@@ -362,6 +369,9 @@ the locked limits when they lie beside the checkout.
 | `make eco-src` | the copy of RTL, model and bench with the patches of `eco/` applied, under `build/eco/src` |
 | `make LEVEL=rsdec_eco1 eco-report` | the ECO's cells by kind, the picture of its cells and the slack at its endpoints before and after |
 | `make LEVEL=rsdec_eco1 eco-equiv` | the ECO netlist against the patched RTL in the team's equivalence checker |
+| `make LEVEL=rsdec_eco1 eco-reference eco-registers eco-reference-equiv eco-reference-negative` | the equivalence reference from release 1.0's gates, the check that exactly the changed registers differ, the reference against the patched RTL, and both checks on faulty lists (`rsdec_final_eco1` likewise) |
+| `make LEVEL=rsdec_160_spares check-floorplan SPARES_DEF=build/rsdec_160_spares/6_final.def` | the floorplan check with the spare reach measured on the routed layout |
+| `python3 scripts/cell_kinds.py A.def B.def` | cells added by each stage by kind, and the spare cells that a change connected |
 | `make eco-vectors` | regenerates `eco/cases/` and its coverage listing from the patched model |
 | `make checks` | scan shift, reset and clock checks on the routed level |
 | `make check-negatives` | each own check run on faulty copies of its input, which it must fail |
