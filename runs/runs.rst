@@ -83,6 +83,16 @@ r21  160_spares   6eeea99   sign-off          +0.142    0         +0.046    0   
 r21  f160_spares  d24dc25   sign-off          +0.208    0         +0.075    0         0    877,939, 57.9
 r21  160_eco2     6eeea99   ECO, sign-off     +0.142    0         +0.046    0         0    879,988, 58.0
 r21  f160_eco2    6eeea99   ECO, sign-off     +0.208    0         +0.075    0         0    877,939, 57.9
+r22  rsdec        e02224f   release           +0.438    0         +0.049    0         0    831,999, 54.8
+r22  rsdec_final  e02224f   release           +0.408    0         +0.081    0         0    835,548, 55.0
+r22  rsdec_eco1   e02224f   release           +0.438    0         +0.070    0         0    836,366, 55.1
+r22  final_eco1   e02224f   release           +0.408    0         +0.078    0         0    839,497, 55.3
+r22  rsdec_160    e02224f   release           +0.261    0         +0.064    0         0    853,530, 56.2
+r22  final_160    e02224f   release           +0.257    0         +0.066    0         0    852,126, 56.1
+r22  160_spares   e02224f   release, views    +0.142    0         +0.046    0         0    879,988, 58.0
+r22  f160_spares  e02224f   release           +0.208    0         +0.075    0         0    877,939, 57.9
+r22  160_eco2     e02224f   release, views    +0.142    0         +0.046    0         0    879,988, 58.0
+r22  f160_eco2    e02224f   release           +0.208    0         +0.075    0         0    877,939, 57.9
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -106,7 +116,9 @@ commit 7b727b5, and was stopped before its own checks and views read-back ended
 (``runs/excerpts/r20_release.txt``). Run r21 is the recorded sign-off of the spares and
 ECO 2 levels with the corrected spare map; its ``f160_spares`` run was stopped by the
 machine's memory limit with four runs side by side and run again alone on commit
-d24dc25, which its row gives (``runs/r21_reach_reference.rst``).
+d24dc25, which its row gives (``runs/r21_reach_reference.rst``). Run r22 is release 1.3.1's
+release run: every level gave SIGNOFF PASS, and ``make views-check`` failed on
+``160_spares`` and ``160_eco2`` on the joint-input bound (``runs/r22_release.rst``).
 
 2 Other records
 ===============

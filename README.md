@@ -194,6 +194,13 @@ mutants of the ECO 2 levels, with independent levels side by side (`CI_LEVEL_JOB
 
 Open and not checked here:
 
+- `make views-check` fails on `rsdec_160_spares` and `rsdec_160_eco2` (release run r22):
+  the joint-input effect at `out_ready` hold, slow corner, is 31.6 and 31.5 ps against
+  the read-back's bound of 30 ps, which release 1.3 set from its largest figure of
+  13.2 ps. The netlist read-back itself matched within 4.4 ps on every level. Its cause
+  on the new layouts (which gate of the `out_ready` path and why the corrected spare map
+  moved it) has not been traced, and the typical and fast corners of those two levels
+  were not compared, since the check stops at the first failing corner.
 - The bound of 12 rerouted nets of `rsdec_final_160_eco2` was set from its first
   sign-off run, which failed the bound of 10 taken from the base revision's trial. On
   release 1.3.1's new layout the router again rerouted 12 nets there (run r21).
@@ -344,6 +351,53 @@ commit 7b727b5 in 22.0 minutes at the lowest priority beside r20. The records ar
 `runs/r17_eco2.rst` and `runs/r19_release.rst`, and
 later commits change documents only. Releases 1.0, 1.1 and 1.2 stay commits 89d75bf,
 8f092dc and d390243 and are built unchanged by the same `make signoff`.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit e02224f. Its layouts and figures come from run r22, which is
+`make signoff SIGNOFF_ARGS=--release` on that commit in a fresh clone with an empty build
+folder, the locked limits beside it and 4 threads a flow. It built all ten levels, and
+its synthesized netlists, routed DEF files and routed netlists (30 files) are byte for
+byte those built in this release's work: for the six levels of releases 1.0 to 1.2 from
+the flow of release 1.3 (commit da45e3b), which r19 had found to rebuild r15's byte for
+byte (r15's own files are not kept), and for the four levels of release 1.3 those of run
+r21, whose spare map differs from r16's and r18's (section Status). Their hashes are in
+`runs/excerpts/r22_hashes.txt`.
+
+| level | verdict of r22 | record check |
+|---|---|---|
+| `rsdec` | SIGNOFF PASS, 30 checks | 19 of 19 figures as in r06 |
+| `rsdec_final` | SIGNOFF PASS, 31 checks | 19 of 19 as in r06 |
+| `rsdec_eco1` | SIGNOFF PASS, 31 checks | 19 of 19 as in r08, synthesized cells as in r21 |
+| `rsdec_final_eco1` | SIGNOFF PASS, 31 checks | 19 of 19 as in r08, synthesized cells as in r21 |
+| `rsdec_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
+| `rsdec_final_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
+| `rsdec_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
+| `rsdec_final_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
+| `rsdec_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
+| `rsdec_final_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
+
+So release 1.3.1 signs off all ten levels, `rsdec_final_eco1` among them for the first
+time, with the release bars, under which nothing may be open (`signoff/pending` is
+empty). The own checks (floorplan with the spare reach on the routed layouts, scan shift
+through all eight chains, four-state reset, clock report) and `make check-negatives`
+passed on all ten levels, the ECO 1 references' register checks, faulty-list cases and
+equivalence on both ECO 1 levels, and the mask comparison, register check and
+equivalence on both ECO 2 levels. The views' read-back failed on `rsdec_160_spares` and
+`rsdec_160_eco2`: their netlists matched the block timed with inputs one by one within
+2.9 ps, but the joint-input effect, the difference between the block's own timing and
+that, reached 31.6 and 31.5 ps of hold at `out_ready` at the slow corner, against the
+30 ps that the read-back allows (13.2 ps at most on release 1.3's layouts). The other
+eight levels passed it at all three corners. `make signoff` therefore ended with exit
+status 2 after 248 minutes (`runs/r22_release.rst`, `runs/excerpts/r22_release.txt`), so
+release 1.3.1 is not complete in the sense of one clean run: every level is signed off,
+and the views of the two base-revision release 1.3 levels carry a joint-input effect
+beyond the read-back's bound, which doc/integration.rst, section 10, gives the chip as
+hold margin.
+Releases 1.0 to 1.2 stay commits 89d75bf, 8f092dc and d390243, and release 1.3 commit
+7b727b5, whose spares and ECO 2 levels release 1.3.1 replaces. The same `make signoff`
+builds all ten levels, the release 1.3 levels with the corrected map. CI (`.ci/run`,
+empty HOME) passed on commit e02224f in 18.4 minutes at the lowest priority beside r22.
 
 ## Use
 
