@@ -41,12 +41,14 @@ level                       verdict                    record check
 ``rsdec_160``               SIGNOFF PASS, 31 checks    19 of 19 (r14)
 ``rsdec_final_160``         SIGNOFF PASS, 31 checks    19 of 19 (r14)
 ``rsdec_160_spares``        SIGNOFF PASS, 31 checks    19 of 19 (r21)
-``rsdec_final_160_spares``  SIGNOFF PASS, 31 checks    19 of 19 (r21)
+``rsdec_final_160_spares``  SIGNOFF PASS, 31 checks    19 of 19 (r16)
 ``rsdec_160_eco2``          SIGNOFF PASS, 31 checks    19 of 19 (r21)
 ``rsdec_final_160_eco2``    SIGNOFF PASS, 31 checks    19 of 19 (r21)
 ==========================  =========================  ================================
 
-Every level passed with the release bars, under which nothing may be open;
+The release commit still held r16's figures of ``rsdec_final_160_spares``, since its
+run of its own on the corrected map ended during r22 and was recorded in commit
+766ffa6; r22's figures lie within 2% of both. Every level passed with the release bars, under which nothing may be open;
 ``signoff/pending`` is empty. ``rsdec_final_eco1`` passes equivalence against the
 reference of plan section 13.6, for the first time since release 1.1.
 

@@ -373,7 +373,7 @@ r21, whose spare map differs from r16's and r18's (section Status). Their hashes
 | `rsdec_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
 | `rsdec_final_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
 | `rsdec_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
-| `rsdec_final_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
+| `rsdec_final_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r16 (its r21 figures were recorded after the run, commit 766ffa6) |
 | `rsdec_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
 | `rsdec_final_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
 
