@@ -10,8 +10,8 @@ VIEWS_THREADS ?= 2
 # the core clock's registers), so no port arc depends on them.
 VIEWS_ALLOW := LPN-0006
 
-# Sourced by scripts/views/block_ports.tcl before its second port table,
-# which times a gate's inputs one by one as OpenSTA does.
+# Sourced by scripts/views/block_ports.tcl and budget_ports.tcl before their
+# second port table, which times a gate's inputs one by one as OpenSTA does.
 VIEWS_SINGLE_TCL := tools/views_single.tcl
 
 # $(1) script in scripts/views, $(2) name of its log and run record
