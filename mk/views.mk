@@ -99,15 +99,22 @@ $(VIEWS)/rsdec_%.spef: $(PARASITICS)/%.spef
 # a gate's inputs one by one, as OpenSTA times them, and may differ by 10 ps,
 # because the two timers compute output slews apart where an input ramp is
 # slow (4.5 ps at most on the four release 1.3 levels). The joint-input
-# effect, the block's own slack against the one-by-one slack, is printed for
-# doc/integration.rst and bounded at 30 ps, twice the largest seen.
+# effect, the block's own hold slack against the one-by-one slack, makes
+# OpenSTA's flat timing of the netlist and SPEF views optimistic by that
+# much. So the block is also timed at its port budgets, in each mode and
+# corner, both ways, and every port must meet its hold budget as the block's
+# own timer times it: the effect at a port may then reach, but not exceed,
+# the hold margin that the block keeps there, and a chip that meets the
+# budgets is safe with either timer (doc/integration.rst, section 10).
 views-check:
 	status=0; for level in $(LEVELS); do $(MAKE) -j $(VIEW_JOBS) LEVEL=$$level views-check-level || status=1; done; \
 	  exit $$status
 
+view_budgets := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
 views-check-level: $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_WORK)/ports_,block_$(corner).txt \
     single_$(corner).txt model_$(corner).txt netlist_$(corner).txt)) $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/read_$(mode).txt) \
-    $(view_files)
+    $(foreach budget,$(view_budgets),$(VIEWS_WORK)/budget_joint_$(budget).txt) $(view_files)
 	$(PYTHON_EXE) scripts/views/check_pins.py --def $(OUT)/6_final.def --lef $(VIEWS)/rsdec.lef \
 	  --gds $(VIEWS)/rsdec.gds --kit-lef $(view_lefs) --map $(view_map) > $(VIEWS_WORK)/pins.log 2>&1; \
 	  status=$$?; grep -v '^Warning: No mapping' $(VIEWS_WORK)/pins.log; exit $$status
@@ -117,15 +124,24 @@ views-check-level: $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_WORK)/po
 	    --view $(VIEWS_WORK)/ports_model_$$corner.txt --name Liberty --tolerance-ns 0.005 || exit 1; \
 	  python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_single_$$corner.txt \
 	    --view $(VIEWS_WORK)/ports_netlist_$$corner.txt --name netlist --tolerance-ns 0.010 || exit 1; \
-	  python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_block_$$corner.txt \
-	    --view $(VIEWS_WORK)/ports_single_$$corner.txt --name 'inputs one by one' --tolerance-ns 0.030 || exit 1; \
 	done
-	@# The comparison is seen to fail on a table with one hold slack 40 ps off.
+	for budget in $(view_budgets); do \
+	  python3 scripts/views/check_budget_hold.py --joint $(VIEWS_WORK)/budget_joint_$$budget.txt \
+	    --single $(VIEWS_WORK)/budget_single_$$budget.txt --mode $${budget%%_*} || exit 1; \
+	done
+	@# The comparison is seen to fail on a netlist table with one hold slack
+	@# 40 ps off, and the budget check on a table with one hold slack below
+	@# zero.
 	awk 'NR > 1 && $$4 ~ /^-?[0-9]/ && !done { $$4 = sprintf("%.4f", $$4 + 0.040); done = 1 } { print }' \
-	  $(VIEWS_WORK)/ports_single_slow_1p08V_125C.txt > $(VIEWS_WORK)/ports_single_faulty.txt
-	if python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_block_slow_1p08V_125C.txt \
-	    --view $(VIEWS_WORK)/ports_single_faulty.txt --name 'faulty table' --tolerance-ns 0.030; then \
+	  $(VIEWS_WORK)/ports_netlist_slow_1p08V_125C.txt > $(VIEWS_WORK)/ports_netlist_faulty.txt
+	if python3 scripts/views/compare_ports.py --block $(VIEWS_WORK)/ports_single_slow_1p08V_125C.txt \
+	    --view $(VIEWS_WORK)/ports_netlist_faulty.txt --name 'faulty table' --tolerance-ns 0.010; then \
 	  echo "views-check: the comparison passed a faulty table"; exit 1; fi
+	awk 'NR > 1 && $$4 ~ /^-?[0-9]/ && !done { $$4 = "-0.0010"; done = 1 } { print }' \
+	  $(VIEWS_WORK)/budget_joint_func_slow_1p08V_125C.txt > $(VIEWS_WORK)/budget_joint_faulty.txt
+	if python3 scripts/views/check_budget_hold.py --joint $(VIEWS_WORK)/budget_joint_faulty.txt \
+	    --single $(VIEWS_WORK)/budget_single_func_slow_1p08V_125C.txt --mode 'faulty table'; then \
+	  echo "views-check: the budget check passed a faulty table"; exit 1; fi
 
 $(VIEWS_WORK)/boundary.sdc: $(VIEWS)/rsdec_func.sdc scripts/views/boundary.py
 	python3 scripts/views/boundary.py $< --out $@
@@ -141,6 +157,15 @@ $(VIEWS_WORK)/ports_block_%.txt $(VIEWS_WORK)/ports_single_%.txt &: $(OUT)/6_fin
 	$(call view_session,block_ports,ports_block_$*,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* \
 	  VIEWS_BOUNDARY=$(VIEWS_WORK)/boundary.sdc VIEWS_PORTS=$(VIEWS_WORK)/ports_block_$*.txt \
 	  VIEWS_PORTS_SINGLE=$(VIEWS_WORK)/ports_single_$*.txt VIEWS_SINGLE_TCL=$(VIEWS_SINGLE_TCL))
+
+# At the budgets of one mode and corner; the stem is MODE_CORNER.
+$(VIEWS_WORK)/budget_joint_%.txt $(VIEWS_WORK)/budget_single_%.txt &: $(OUT)/6_final.odb $(view_spefs) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/rsdec_$(mode).sdc) scripts/views/budget_ports.tcl scripts/views/ports.tcl \
+    scripts/views/load.tcl tools/views.mk $(VIEWS_SINGLE_TCL)
+	$(call view_session,budget_ports,budget_$*,VIEWS_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEWS_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+	  VIEWS_PORTS=$(VIEWS_WORK)/budget_joint_$*.txt VIEWS_PORTS_SINGLE=$(VIEWS_WORK)/budget_single_$*.txt \
+	  VIEWS_SINGLE_TCL=$(VIEWS_SINGLE_TCL))
 
 # The SPEF names the antenna diodes, so it is read with the netlist that
 # holds them.

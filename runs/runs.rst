@@ -133,5 +133,6 @@ r05_own_checks         b693dd9   each own check on faulty copies of its input
 r05_views              8f8af74   the hand-off views and their read-back in other tools
 r06_signoff            89d75bf   the recorded sign-off run and the release run
 r08_eco_reserve        8f092dc   the check reserve ECO, its trial, its recorded run and release
+r23_joint_input        fcd0537   the joint-input effect at out_ready and the hold budget check
 =====================  ========  ==========================================================
 

@@ -5,26 +5,7 @@
 import argparse
 import sys
 
-
-def read_table(path):
-    with open(path) as file:
-        lines = file.read().splitlines()
-    if not lines or not lines[0].startswith("# port direction setup_ns hold_ns at "):
-        sys.exit(f"{path}: no port table")
-    corner = lines[0].split()[-1]
-    table = {}
-    for number, line in enumerate(lines[1:], 2):
-        words = line.split()
-        if len(words) != 4 or words[1] not in ("input", "output"):
-            sys.exit(f"{path}:{number}: line not understood: {line}")
-        try:
-            slacks = [word if word in ("none", "constant") else float(word) for word in words[2:]]
-        except ValueError:
-            sys.exit(f"{path}:{number}: line not understood: {line}")
-        table[words[0]] = (words[1], *slacks)
-    if not table:
-        sys.exit(f"{path}: no ports")
-    return corner, table
+from port_table import read_pair
 
 
 parser = argparse.ArgumentParser()
@@ -34,13 +15,7 @@ parser.add_argument("--name", required=True, help="name of the view in messages"
 parser.add_argument("--tolerance-ns", type=float, default=0.005)
 args = parser.parse_args()
 
-block_corner, block = read_table(args.block)
-view_corner, view = read_table(args.view)
-faults = []
-if block_corner != view_corner:
-    faults.append(f"corner {view_corner} against {block_corner}")
-for port in sorted(set(block) ^ set(view)):
-    faults.append(f"{port}: only in the {'block' if port in block else args.name}")
+view_corner, block, view, faults = read_pair(args.block, args.view, "block", args.name)
 
 worst = {"setup": (0.0, ""), "hold": (0.0, "")}
 timed = 0

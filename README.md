@@ -168,6 +168,19 @@ in 12.7 minutes, in a fresh clone with an empty HOME. That run was started at th
 lowest priority beside the flows of release run r19, so it is an upper bound. An
 earlier run on commit 695f922 with three targets at one thread each took 29.7 minutes.
 
+The views' read-back of release 1.3.1 failed in run r22 on `rsdec_160_spares` and
+`rsdec_160_eco2`, whose joint-input effect (the block's own hold timing against a gate's
+inputs timed one by one, as OpenSTA times the netlist and SPEF) reached 31.6 and 31.5 ps
+at `out_ready` against a bound of 30 ps that release 1.3 had set without a derivation.
+Run r23 traced it to the `sg13g2_a22oi_1` of a register with a load enable, whose
+inputs carry the enable and its complement behind a 196 ps ramp: 29.2 ps of the 31.5 ps
+come from that one gate (`runs/r23_joint_input.rst`). `make views-check` now times every
+level at its port budgets in both modes at all three corners, both ways, and fails where
+a port misses its hold budget in the block's own timing, so that a chip that meets the
+budgets is safe with either timer (doc/integration.rst, section 10). On the layouts of
+r22 every port keeps at least 65.8 ps of hold beyond its budget, timed jointly, and the
+read-back passed on all ten levels.
+
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
 revision, the hand-off views with their read-back, the decap cells before detailed
@@ -194,13 +207,6 @@ mutants of the ECO 2 levels, with independent levels side by side (`CI_LEVEL_JOB
 
 Open and not checked here:
 
-- `make views-check` fails on `rsdec_160_spares` and `rsdec_160_eco2` (release run r22):
-  the joint-input effect at `out_ready` hold, slow corner, is 31.6 and 31.5 ps against
-  the read-back's bound of 30 ps, which release 1.3 set from its largest figure of
-  13.2 ps. The netlist read-back itself matched within 4.4 ps on every level. Its cause
-  on the new layouts (which gate of the `out_ready` path and why the corrected spare map
-  moved it) has not been traced, and the typical and fast corners of those two levels
-  were not compared, since the check stops at the first failing corner.
 - The bound of 12 rerouted nets of `rsdec_final_160_eco2` was set from its first
   sign-off run, which failed the bound of 10 taken from the base revision's trial. On
   release 1.3.1's new layout the router again rerouted 12 nets there (run r21).
