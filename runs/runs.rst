@@ -93,6 +93,16 @@ r22  160_spares   e02224f   release, views    +0.142    0         +0.046    0   
 r22  f160_spares  e02224f   release           +0.208    0         +0.075    0         0    877,939, 57.9
 r22  160_eco2     e02224f   release, views    +0.142    0         +0.046    0         0    879,988, 58.0
 r22  f160_eco2    e02224f   release           +0.208    0         +0.075    0         0    877,939, 57.9
+r24  rsdec        58bf00b   release           +0.438    0         +0.049    0         0    831,999, 54.8
+r24  rsdec_final  58bf00b   release           +0.408    0         +0.081    0         0    835,548, 55.0
+r24  rsdec_eco1   58bf00b   release           +0.438    0         +0.070    0         0    836,366, 55.1
+r24  final_eco1   58bf00b   release           +0.408    0         +0.078    0         0    839,497, 55.3
+r24  rsdec_160    58bf00b   release           +0.261    0         +0.064    0         0    853,530, 56.2
+r24  final_160    58bf00b   release           +0.257    0         +0.066    0         0    852,126, 56.1
+r24  160_spares   58bf00b   release           +0.142    0         +0.046    0         0    879,988, 58.0
+r24  f160_spares  58bf00b   release           +0.208    0         +0.075    0         0    877,939, 57.9
+r24  160_eco2     58bf00b   release           +0.142    0         +0.046    0         0    879,988, 58.0
+r24  f160_eco2    58bf00b   release           +0.208    0         +0.075    0         0    877,939, 57.9
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -118,7 +128,11 @@ ECO 2 levels with the corrected spare map; its ``f160_spares`` run was stopped b
 machine's memory limit with four runs side by side and run again alone on commit
 d24dc25, which its row gives (``runs/r21_reach_reference.rst``). Run r22 is release 1.3.1's
 release run: every level gave SIGNOFF PASS, and ``make views-check`` failed on
-``160_spares`` and ``160_eco2`` on the joint-input bound (``runs/r22_release.rst``).
+``160_spares`` and ``160_eco2`` on the joint-input bound (``runs/r22_release.rst``). Run
+r24 is release 1.3.1's second release run, on the commit that replaces that bound by the
+hold check at the port budgets (``runs/r23_joint_input.rst``): every level gave SIGNOFF
+PASS on r22's files, and ``make signoff`` ended with exit status 0
+(``runs/r24_release.rst``).
 
 2 Other records
 ===============

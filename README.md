@@ -42,7 +42,9 @@ framing error and sets ID bits [15:12], the metal revision, to 1 (doc/plan.rst, 
 beyond the reach, so the spares levels now carry 129 and 123 modules and reach every
 design cell within 101.2 and 105.6 um, and it checks the ECO 1 levels against a
 reference built as ECO 2's (doc/plan.rst, section 13.6), under which `rsdec_final_eco1`
-passes equivalence. The picture `doc/spares_160.png` shows the modules of the base
+passes equivalence. Its release run r24 signs off all ten levels from one clean `make
+signoff`, with the own checks and the views' read-back, and ends with exit status 0
+(section Release 1.3.1). The picture `doc/spares_160.png` shows the modules of the base
 revision, and `doc/eco2_160.png` the two changes of ECO 2 on it (run r21, commit 6eeea99,
 `make doc/spares_160.png doc/eco2_160.png`).
 
@@ -179,7 +181,7 @@ level at its port budgets in both modes at all three corners, both ways, and fai
 a port misses its hold budget in the block's own timing, so that a chip that meets the
 budgets is safe with either timer (doc/integration.rst, section 10). On the layouts of
 r22 every port keeps at least 65.8 ps of hold beyond its budget, timed jointly, and the
-read-back passed on all ten levels.
+read-back passed on all ten levels in run r23 and again in release run r24.
 
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
@@ -360,17 +362,17 @@ later commits change documents only. Releases 1.0, 1.1 and 1.2 stay commits 89d7
 
 ## Release 1.3.1
 
-Release 1.3.1 is commit e02224f. Its layouts and figures come from run r22, which is
+Release 1.3.1 is commit 58bf00b. Its layouts and figures come from run r24, which is
 `make signoff SIGNOFF_ARGS=--release` on that commit in a fresh clone with an empty build
-folder, the locked limits beside it and 4 threads a flow. It built all ten levels, and
-its synthesized netlists, routed DEF files and routed netlists (30 files) are byte for
-byte those built in this release's work: for the six levels of releases 1.0 to 1.2 from
-the flow of release 1.3 (commit da45e3b), which r19 had found to rebuild r15's byte for
-byte (r15's own files are not kept), and for the four levels of release 1.3 those of run
-r21, whose spare map differs from r16's and r18's (section Status). Their hashes are in
-`runs/excerpts/r22_hashes.txt`.
+folder, the locked limits beside it and 4 threads a flow, alone on the machine. It built
+all ten levels, and its synthesized netlists, routed DEF files and routed netlists (30
+files) have the SHA-256 sums of `runs/excerpts/r22_hashes.txt`: they are byte for byte
+those of run r22 and of this release's working builds (for the six levels of releases
+1.0 to 1.2 from the flow of release 1.3, which r19 had found to rebuild r15's byte for
+byte; r15's own files are not kept; and for the four levels of release 1.3 those of run
+r21, whose spare map differs from r16's and r18's, section Status).
 
-| level | verdict of r22 | record check |
+| level | verdict of r24 | record check |
 |---|---|---|
 | `rsdec` | SIGNOFF PASS, 30 checks | 19 of 19 figures as in r06 |
 | `rsdec_final` | SIGNOFF PASS, 31 checks | 19 of 19 as in r06 |
@@ -379,7 +381,7 @@ r21, whose spare map differs from r16's and r18's (section Status). Their hashes
 | `rsdec_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
 | `rsdec_final_160` | SIGNOFF PASS, 31 checks | 19 of 19 as in r14 |
 | `rsdec_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
-| `rsdec_final_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r16 (its r21 figures were recorded after the run, commit 766ffa6) |
+| `rsdec_final_160_spares` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
 | `rsdec_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
 | `rsdec_final_160_eco2` | SIGNOFF PASS, 31 checks | 19 of 19 as in r21 |
 
@@ -388,18 +390,14 @@ time, with the release bars, under which nothing may be open (`signoff/pending` 
 empty). The own checks (floorplan with the spare reach on the routed layouts, scan shift
 through all eight chains, four-state reset, clock report) and `make check-negatives`
 passed on all ten levels, the ECO 1 references' register checks, faulty-list cases and
-equivalence on both ECO 1 levels, and the mask comparison, register check and
-equivalence on both ECO 2 levels. The views' read-back failed on `rsdec_160_spares` and
-`rsdec_160_eco2`: their netlists matched the block timed with inputs one by one within
-2.9 ps, but the joint-input effect, the difference between the block's own timing and
-that, reached 31.6 and 31.5 ps of hold at `out_ready` at the slow corner, against the
-30 ps that the read-back allows (13.2 ps at most on release 1.3's layouts). The other
-eight levels passed it at all three corners. `make signoff` therefore ended with exit
-status 2 after 248 minutes (`runs/r22_release.rst`, `runs/excerpts/r22_release.txt`), so
-release 1.3.1 is not complete in the sense of one clean run: every level is signed off,
-and the views of the two base-revision release 1.3 levels carry a joint-input effect
-beyond the read-back's bound, which doc/integration.rst, section 10, gives the chip as
-hold margin.
+equivalence on both ECO 1 levels, the mask comparison, register check and equivalence on
+both ECO 2 levels, and the views' read-back on all ten levels at all three corners, with
+the hold check at the port budgets (section Status). `make signoff` ended with exit
+status 0 after 210 minutes (`runs/r24_release.rst`, `runs/excerpts/r24_release.txt`).
+
+The first release run of this release, r22 on commit e02224f, gave the same verdicts on
+the same files and ended with exit status 2 in the views read-back, on the joint-input
+bound that r23 replaced (`runs/r22_release.rst`).
 Releases 1.0 to 1.2 stay commits 89d75bf, 8f092dc and d390243, and release 1.3 commit
 7b727b5, whose spares and ECO 2 levels release 1.3.1 replaces. The same `make signoff`
 builds all ten levels, the release 1.3 levels with the corrected map. CI (`.ci/run`,
