@@ -32,6 +32,7 @@ checks_floorplan := power_grid
 checks_place     := placement power_grid clocked timed
 checks_cts       := placement power_grid timed clocked
 checks_route     := placement power_grid timed clocked routed route_violations antennas
+checks_global_route := placement power_grid timed clocked
 checks_eco       := placement power_grid timed clocked routed route_violations antennas setup hold limits
 
 # Options and steps of laypnr's own that the stage scripts take from the
