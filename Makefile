@@ -10,6 +10,7 @@ GRADE_LEVELS := rsdec_160 rsdec_final_160
 SPARES_LEVELS := rsdec_160_spares rsdec_final_160_spares
 METAL_LEVELS  := rsdec_160_eco2 rsdec_final_160_eco2
 LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS) $(METAL_LEVELS)
+COMPACT_LEVELS := rsdec_compact rsdec_final_compact
 PYTHON_EXE ?= python3
 MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
@@ -50,6 +51,17 @@ grade_rsdec_final_160_spares := spares/
 metal_from_rsdec_160_eco2       := rsdec_160_spares
 metal_from_rsdec_final_160_eco2 := rsdec_final_160_spares
 
+# The compact derivative runs the spares levels' stages in its own outline,
+# with its own macro plan and settings, from ECO 2's patched copy at 140 MHz.
+design_rsdec_compact        := designs/rsdec_compact.json
+design_rsdec_final_compact  := designs/rsdec_final_compact.json
+outline_rsdec_compact       := flow/compact/outline.tcl
+outline_rsdec_final_compact := flow/compact/outline.tcl
+grade_rsdec_compact         := spares/
+grade_rsdec_final_compact   := spares/
+settings_rsdec_compact       := flow/compact/settings.tcl
+settings_rsdec_final_compact := flow/compact/settings.tcl
+
 DESIGN    := $(design_$(LEVEL))
 ECO_FROM  := $(eco_from_$(LEVEL))
 GRADE     := $(grade_$(LEVEL))
@@ -58,6 +70,7 @@ SPARES_SETUP := $(if $(filter spares/,$(GRADE)),flow/grade/place.tcl flow/grade/
                 flow/spares/settings.tcl flow/spares/spares.tcl tools/spares.mk)
 METAL_FROM := $(metal_from_$(LEVEL))
 OUTLINE   := $(outline_$(LEVEL))
+LEVEL_SETTINGS := $(settings_$(LEVEL))
 OUT       := $(BUILD)/$(LEVEL)
 json_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN))
 RTL_FILES := $(call json_list,["files"])
@@ -67,7 +80,7 @@ include tools/tools.mk
 include tools/grade.mk
 include tools/spares.mk
 
-.PHONY: all synth floorplan place cts route final picture ci-flow equiv early \
+.PHONY: all synth floorplan place cts route final picture ci-flow equiv early global-route trial-report \
         check-floorplan signoff vectors bench ci clean FORCE $(addprefix signoff-,$(LEVELS)) $(addprefix flow-,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -89,12 +102,14 @@ endef
 define layout
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	STAGE_DIR=$(OUT) SDC_FILES="$(SDC_FILES)" NETLIST=$(OUT)/1_synth.v OUTLINE=$(OUTLINE) $(3) \
+	  $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS)) \
 	  $(call LAYOUT,$(1),$(2)) > $(OUT)/logs/$(2).log 2>&1 \
 	  || { grep -v PPL-0070 $(OUT)/logs/$(2).log | tail -30; exit 1; }
 	@grep -h '^floorplan:\|^scan:\|^place:\|^cts:\|^global_route:\|^route:\|^final:\|^eco' $(OUT)/logs/$(2).log || true
 endef
 
-FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP) $(SPARES_SETUP)
+FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP) $(SPARES_SETUP) \
+              $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) flow/compact/plan.tcl)
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -128,6 +143,11 @@ $(OUT)/3_place.odb: $(OUT)/3_place.sum
 
 # Written with the database, so that checks run under -j wait for it
 $(OUT)/3_place.def $(OUT)/3_place.v: $(OUT)/3_place.odb ;
+
+# A trial's global route with its repairs, congestion report and timing, and
+# no detailed routing, so that an idea is judged there
+global-route: $(OUT)/4_cts.odb flow/route.tcl flow/global_route.tcl
+	$(call layout,global_route,5_1_global)
 
 $(OUT)/4_cts.sum: $(OUT)/3_place.odb flow/$(GRADE)cts.tcl $(FLOW_SETUP) FORCE
 	$(digest)
@@ -164,6 +184,31 @@ $(OUT)/6_final.png: $(OUT)/6_final.def flow/picture.tcl
 
 doc/layout.png: $(BUILD)/rsdec/6_final.png
 	convert $< -resize 1000x -colors 64 $@
+
+# Utilization by floorplan region at placement and global route, and the
+# global route's overflow over the floorplan, for a trial's record
+floorplan_halos = MACRO_HALO=$(shell sed -n 's/^set macro_halo  *//p' flow/setup.tcl) \
+  MACRO_PIN_HALO=$(shell sed -n 's/^set macro_pin_halo  *//p' flow/setup.tcl)
+
+trial-report: $(OUT)/reports/3_place_regions.txt $(OUT)/reports/5_1_global_regions.txt $(OUT)/reports/5_1_congestion.png
+
+$(OUT)/reports/%_regions.txt $(OUT)/reports/%_boxes.txt &: $(OUT)/%.def scripts/region_use.tcl flow/setup.tcl
+	DEF=$< OUT=$(OUT)/reports/$*_regions.txt BOXES=$(OUT)/reports/$*_boxes.txt $(floorplan_halos) \
+	  openroad -no_splash -exit scripts/region_use.tcl > $(OUT)/logs/$*_regions.log 2>&1 \
+	  || { tail -5 $(OUT)/logs/$*_regions.log; exit 1; }
+	cat $(OUT)/reports/$*_regions.txt
+
+$(OUT)/reports/5_1_congestion.png: $(OUT)/reports/5_1_global_boxes.txt $(OUT)/reports/5_1_global_congestion.rpt \
+    scripts/congestion_map.py
+	python3 scripts/congestion_map.py --boxes $< --report $(OUT)/reports/5_1_global_congestion.rpt \
+	  --title $(LEVEL) --out $(OUT)/reports/5_1_congestion.svg
+	convert $(OUT)/reports/5_1_congestion.svg $@
+
+doc/compact_trial.png: $(BUILD)/rsdec_compact/3_place.png
+	convert $< -resize 1000x -colors 64 $@
+
+doc/compact_trial_congestion.png: $(BUILD)/rsdec_compact/reports/5_1_congestion.png
+	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Checks

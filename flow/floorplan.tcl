@@ -139,6 +139,27 @@ proc core_box {die_height} {
   list $x0 $y0 $x1 $y1
 }
 
+# The south pins lie between data 2 and the list pair, and the array fence
+# stands above the list pair.
+proc south_pin_window {plan} {
+  global data_width macro_pin_halo
+  lassign [lindex $plan 2] - - data2_x
+  lassign [lindex $plan 9] - - list1_x
+  list [expr {$data2_x + $data_width + $macro_pin_halo}] [expr {$list1_x - $macro_pin_halo}]
+}
+
+proc fence_floor {plan} {
+  global list_height macro_halo
+  lassign [lindex $plan 8] - - - list0_y
+  expr {$list0_y + $list_height + $macro_halo}
+}
+
+# A derivative with a floorplan of its own names a script that sets its
+# settings and replaces the procedures above.
+if {[info exists ::floorplan_plan]} {
+  source $::floorplan_plan
+}
+
 # Both revisions take the frozen outline. Without one, the die is sized so
 # that the netlist fills the target share of the placement rows.
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
@@ -265,7 +286,6 @@ proc symbol_pins {data rel} {
 
 lassign [lindex $plan 0] - - data0_x
 lassign [lindex $plan 1] - - data1_x
-lassign [lindex $plan 9] - - list1_x
 
 # Codeword in, between data 0 and data 1
 set north_ports [concat in_valid in_ready in_sop in_eop [symbol_pins in_data in_rel] clk rst_n]
@@ -277,7 +297,7 @@ set south_ports [concat \
   pclk presetn apb_sel apb_enable apb_write apb_ready apb_slverr [bits apb_addr 8] \
   [bits apb_wdata 32] [bits apb_rdata 32] \
   scan_en test_mode [bits scan_in 8] [bits scan_out 8]]
-spread_pins $south_ports south [expr {$data0_x + $data_width + $macro_pin_halo}] [expr {$list1_x - $macro_pin_halo}] {Metal2 Metal4}
+spread_pins $south_ports south {*}[south_pin_window $plan] {Metal2 Metal4}
 
 # Pass-through bus at the latitude of the north macro row
 set bus_low  [expr {$core_y1 - $data_height}]
@@ -307,8 +327,7 @@ foreach inst [$block getInsts] {
 if {![llength $array_cells]} {
   error "no cell matches $fence_cells"
 }
-lassign [lindex $plan 8] - - - list0_y
-set band_low  [expr {$list0_y + $list_height + $macro_halo}]
+set band_low  [fence_floor $plan]
 set band_high [expr {$core_y1 - $data_height - $macro_pin_halo}]
 set fence_area   [expr {$array_area / $fence_density}]
 set fence_height [snap [expr {min(0.8 * ($band_high - $band_low), sqrt($fence_area / 1.5))}] $row_height]

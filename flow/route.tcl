@@ -46,6 +46,11 @@ report_stage_timing global_route
 write_db  $build/5_1_global.odb
 write_def $build/5_1_global.def
 
+# A trial stops here, so that an idea is judged at global route.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY) ne ""} {
+  return
+}
+
 # ---------------------------------------------------------------------------
 # Decoupling
 # ---------------------------------------------------------------------------

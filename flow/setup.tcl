@@ -69,6 +69,11 @@ set dont_use {
   sg13g2_antennanp sg13g2_decap_*
 }
 
+# A derivative's own settings, which its level names
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------

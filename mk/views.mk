@@ -23,10 +23,11 @@ view_files := $(VIEWS)/rsdec.gds $(VIEWS)/rsdec.lef $(VIEWS)/rsdec.v $(VIEWS)/rs
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rsdec_$(corner).lib $(VIEWS)/rsdec_$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),$(VIEWS)/rsdec_$(mode).sdc)
 
-# Constraint files of a mode, as sign-off reads them
-mode_sdc = $(shell python3 -c 'import sys, tomllib; \
+# Constraint files of a mode, as sign-off reads them, for a level that has a
+# sign-off configuration
+mode_sdc = $(if $(wildcard signoff/$(LEVEL).toml),$(shell python3 -c 'import sys, tomllib; \
   modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
-  print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2])))' signoff/$(LEVEL).toml $(1))
+  print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2])))' signoff/$(LEVEL).toml $(1)))
 view_sdc := $(sort $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode))))
 
 view_env = STAGE_DIR=$(OUT) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_PARASITICS=$(PARASITICS) \
