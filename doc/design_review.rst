@@ -411,3 +411,54 @@ the equivalence item that stayed open from release 1.1 to 1.3.
        patched copy (plan section 13.6).
      - sign-off equiv and rtl on both ECO 1 levels, ``make eco-registers``, ``make
        eco-reference-equiv`` and ``make eco-reference-negative``
+
+7 Compact derivative review
+===========================
+
+The compact derivative of release 1.4 (plan, section 16) was reviewed in one pass against
+the requirements, the plan and the released floorplan, for its outline, routing, the
+cells that the flow adds and the interface. The findings are listed in the next table.
+Release 1.4 is in progress: the column "covered by" names what has run and what is
+still to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Release 1.0's arrangement in the 2,052 x 1,013 um core puts the list pair and its
+       120 um channel under the array fence up to y = 397 um, so the centre band keeps
+       561,100 um^2 of rows; the sequencer and Chien unit would need 92% of it beside the
+       fence, the input logic 203% of the north gap and the output and APB logic twelve
+       times the south gap, 124% for band and gaps together.
+     - high
+     - The list pair moves into the south row, side by side beside the south pins, with
+       data 2 and 3 flush with the core's corners, so the band keeps its full height
+       (plan, section 16.3); the regions are measured at the trial.
+     - trial run r25: utilization by region (at most 87%, in the strips beside the
+       reliability pairs), overflow at global route (5 and 9 tiles one track over),
+       setup +0.58 and +0.57 ns at global route; sign-off of both levels still to run
+   * - D2
+     - The same cells go into some 30% fewer rows, about 80% outside the fence after
+       repair and spares, the openings beside the reliability pairs shrink to 113 um, and
+       release 1.0's 110,036 um^2 of decap would bring those rows to about 95%.
+     - medium
+     - The share of rows kept free for routing and repair is set first and the decap
+       area derived from what is left; ties grouped by place, planned scan enable and
+       reset trees; the congestion review includes the 113 um openings.
+     - still to run: the rules are not applied in run r25, whose rows reach 77% after
+       global route without decap
+   * - D3
+     - The interface defines ID[15:12] as 0 in base layers and 1 after ECO 2, but the
+       compact levels are new base layers reading 0x5244_1008 and 0x5244_1108, while the
+       integration notes have a driver read the field to choose the FAILED rule.
+     - low
+     - The field is redefined as the function revision, 1 wherever FAILED leaves out
+       codewords with a framing error, and the compact levels join the ID table.
+     - doc/interface.rst, section 6.5; the bench's ID read on the compact levels, shared
+       with the ECO 2 levels (still to run)

@@ -233,7 +233,7 @@ The registers are 32 bits wide at the byte addresses of the next table.
 =======  ===========  ======  ==================  ===============================================
 address  register     access  reset value         contents
 =======  ===========  ======  ==================  ===============================================
-0x00     ID           RO      0x5244_0008 base,   {16'h5244, metal revision [15:12], 3'd0, FINAL,
+0x00     ID           RO      0x5244_0008 base,   {16'h5244, function revision [15:12], 3'd0, FINAL,
                               0x5244_0108 final,  ROOTS_PER_CYCLE[7:0]}
                               ECO 2 section 6.5
 0x04     CONTROL      RW      0x0000_0081         ``correct_enable``, ``last_trial``,
@@ -358,15 +358,18 @@ run of discarded beats starts    0        0                    0             1
 The events and their timing are otherwise those of section 6.3, including the
 simultaneous events of section 8.5.
 
-ID bits [15:12] hold a metal revision. It is 0 in every level whose layers are as first
-made and 1 after ECO 2, so that software can tell the two apart. The fields of ID are
-given in the next table.
+ID bits [15:12] hold the function revision. It is 1 wherever FAILED leaves out codewords
+with a framing error, that is after ECO 2 and in the compact levels of release 1.4, whose
+base layers are new but carry ECO 2's function, and 0 elsewhere, so that software can
+tell the two FAILED rules apart. Up to release 1.3.1 the field was called the metal
+revision, with the same values on every level then released. The fields of ID are given
+in the next table.
 
 ========  =================  ==============================================
 bits      field              value
 ========  =================  ==============================================
 [31:16]   prefix             0x5244
-[15:12]   metal revision     0 before ECO 2, 1 in ECO 2
+[15:12]   function revision  1 where FAILED leaves out framing errors, else 0
 [11:9]    reserved           0
 [8]       ``FINAL``          0 in the base revision, 1 in the final revision
 [7:0]     roots per cycle    P
@@ -375,14 +378,14 @@ bits      field              value
 The values that ID reads at P = 8 are listed in the next table by level.
 
 ===========  ========  ==============  =====================================================
-ID           revision  metal revision  levels
+ID           revision  function rev.   levels
 ===========  ========  ==============  =====================================================
 0x5244_0008  base      0               ``rsdec``, ``rsdec_eco1``, ``rsdec_160``,
                                        ``rsdec_160_spares``
 0x5244_0108  final     0               ``rsdec_final``, ``rsdec_final_eco1``,
                                        ``rsdec_final_160``, ``rsdec_final_160_spares``
-0x5244_1008  base      1               ``rsdec_160_eco2``
-0x5244_1108  final     1               ``rsdec_final_160_eco2``
+0x5244_1008  base      1               ``rsdec_160_eco2``, ``rsdec_compact``
+0x5244_1108  final     1               ``rsdec_final_160_eco2``, ``rsdec_final_compact``
 ===========  ========  ==============  =====================================================
 
 7 Resets

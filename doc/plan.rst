@@ -1348,3 +1348,91 @@ with framing errors, decoding failures and both in mid-traffic, resets each doma
 between them, makes an access in the first cycle after each reset and checks the four
 counters and ID. The own checks (floorplan, scan shift, four-state reset, clock report)
 and their negative runs cover the four levels.
+
+16 Compact derivative (release 1.4)
+===================================
+
+16.1 Purpose
+------------
+
+A second recorder of the family gives the decoder a slot of 2,072 x 1,036 um, 2.147
+mm^2, 83% of release 1.0's outline. The derivative takes ECO 2's function at 140 MHz in
+both revisions, ``rsdec_compact`` and ``rsdec_final_compact``, with spare modules in its
+base layers, and meets every target of the specification but the outline, which the
+chip fixes. Its layout is designed afresh for the slot from the same data flow. The
+levels run the spares levels' stages (section 15) with three files of their own, which
+only their settings name: ``flow/compact/outline.tcl``, ``flow/compact/plan.tcl`` and
+``flow/compact/settings.tcl``. The ten released levels rebuild byte for byte.
+
+16.2 Outline and rows
+---------------------
+
+The die is 2,072.00 x 1,036.00 um. With release 1.0's margins the core is 2,051.52 x
+1,013.04 um, 2.078 mm^2, 268 rows. The base netlist with scan flops covers 761,355 um^2
+and the final one 761,603 um^2 (the spares levels' netlists at 7.142 ns). With the
+macro plan of section 16.3 the rows cover 1,126,909 um^2, so the base netlist fills
+67.6% of them, against 50% in release 1.0; repair, the trees and the spare modules
+bring the placed rows to about 75% and those after global route to about 77% (run r25).
+
+16.3 Macro placement
+--------------------
+
+Release 1.0's arrangement fails in this core. Its north gap keeps 405.5 um between the
+north data macros and about 51,000 um^2 of rows; its south gap holds the list pair with
+a 120 um channel, which rises to y = 397 um under the array fence, so the band above it
+keeps about 561,000 um^2 of rows, and the band and gaps together would need 124% density
+for the units that release 1.0 placed there (doc/design_review.rst, row D1).
+
+The derivative therefore keeps release 1.0's north row, reliability pairs and
+pass-through columns, which set the bus route and the north pins, and moves the south
+row:
+
+==================  ===================================================  ======================
+macros              place                                                orientation
+==================  ===================================================  ======================
+data 0, 1           as release 1.0, set in 120 um                        R0, pins facing south
+data 2, 3           flush with the core's south-west and south-east      MX, pins facing north
+                    corners
+reliability 0 to 3  as release 1.0                                       R0 above MX
+lists 0, 1          in the south row, side by side, 20 um apart and      MX, pins facing north
+                    20 um from data 3
+==================  ===================================================  ======================
+
+The south row needs no set-in, since the pass-through columns lie at the latitude of
+the north row only. Standing in the south row, the list pair leaves the centre band its
+full height from the south row's pin halo (y = 168.3 um) to the north row's (y = 867.0
+um), 698.7 um, and the fence stands in its middle as in release 1.0. The two lists face
+the band like the data macros; their edges without pins keep 20 um of keep-out instead
+of two 40 um halos, since no pin faces them. The south pins keep release 1.0's window,
+from data 2's east edge to list 1, now 91.9 um for the 165 pins (0.56 um a pin, still
+alternating Metal2 and Metal4). The north pins keep the north gap, and the pass-through
+pins the latitude of the north row. Every side keeps release 1.0's order.
+
+16.4 Logic placement
+--------------------
+
+The key-equation array keeps its fence at 65% density, 541.4 x 355.3 um in the middle of
+the band. The trial run r25 left the placer free elsewhere and measured the regions, whose units were not
+broken down: the strips above and below the reliability pairs were the densest rows, at
+80 to 87%, the band beside the fence 76 to 82%, the north gap 61 to 75% and
+the south gap 66 to 83%. Those paths are budgeted by the trial's timing at global route,
++0.58 and +0.57 ns of setup at the slow corner (8% of the period), with the worst path
+inside the Chien unit. The placer's target density is 0.84, above the rows' use after
+repair.
+
+16.5 Cells that the flow adds
+-----------------------------
+
+The trial carries the spares levels' rules: 2,806 tie cells, one per constant load, and
+851 scan enable buffers at 8 loads. Grouping the ties by place (at most 8 loads, no buffer
+behind a tie cell), planned scan enable and core reset trees with the reset's depth
+bounded, the share of rows kept free for routing and repair and the decap area derived
+from what is left (doc/design_review.rst, row D2) are not yet applied.
+
+16.6 Power grid and spares
+--------------------------
+
+The grid keeps section 9.4's layers, widths and 75.6 um TopMetal1 strap pitch across the
+new width. Its IR drop is not yet measured. The spare
+map of section 15.3 gives 97 modules on the base level's new rows and 105 on the final
+level's; their reach is not yet measured.

@@ -103,6 +103,8 @@ r24  160_spares   58bf00b   release           +0.142    0         +0.046    0   
 r24  f160_spares  58bf00b   release           +0.208    0         +0.075    0         0    877,939, 57.9
 r24  160_eco2     58bf00b   release           +0.142    0         +0.046    0         0    879,988, 58.0
 r24  f160_eco2    58bf00b   release           +0.208    0         +0.075    0         0    877,939, 57.9
+r25  compact      7ac2146   global route      +0.581    0         +0.062    5         n/a  863,444, 76.6
+r25  f_compact    7ac2146   global route      +0.571    0         +0.073    9         n/a  866,837, 76.9
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -132,7 +134,11 @@ release run: every level gave SIGNOFF PASS, and ``make views-check`` failed on
 r24 is release 1.3.1's second release run, on the commit that replaces that bound by the
 hold check at the port budgets (``runs/r23_joint_input.rst``): every level gave SIGNOFF
 PASS on r22's files, and ``make signoff`` ended with exit status 0
-(``runs/r24_release.rst``).
+(``runs/r24_release.rst``). Run r25 is the trial of release 1.4's compact derivative,
+``compact`` and ``f_compact`` being ``rsdec_compact`` and ``rsdec_final_compact``, taken
+through global route only; its area is the placed cell area after global-route repair
+over the rows, and its overflow counts tiles over capacity by one track
+(``runs/r25_compact_trial.rst``).
 
 2 Other records
 ===============

@@ -37,7 +37,7 @@ Release 1.3 is the tape-out version of the grade. `rsdec_160_spares` and
 `rsdec_final_160_spares` carry spare modules of 17 cells in their base layers, and
 `rsdec_160_eco2` and `rsdec_final_160_eco2` show their use: ECO 2, made on those routed
 layouts in metal and vias only, counts in FAILED only codewords that fail without a
-framing error and sets ID bits [15:12], the metal revision, to 1 (doc/plan.rst, section
+framing error and sets ID bits [15:12], the function revision, to 1 (doc/plan.rst, section
 15). Release 1.3.1 corrects the module map, which had left the rows right of the macros
 beyond the reach, so the spares levels now carry 129 and 123 modules and reach every
 design cell within 101.2 and 105.6 um, and it checks the ECO 1 levels against a
@@ -47,6 +47,15 @@ signoff`, with the own checks and the views' read-back, and ends with exit statu
 (section Release 1.3.1). The picture `doc/spares_160.png` shows the modules of the base
 revision, and `doc/eco2_160.png` the two changes of ECO 2 on it (run r21, commit 6eeea99,
 `make doc/spares_160.png doc/eco2_160.png`).
+
+Release 1.4, a compact derivative of both revisions in a 2,072 x 1,036 um slot at
+140 MHz with spare modules, is in progress and not signed off. Its levels
+`rsdec_compact` and `rsdec_final_compact` take ECO 2's function with the list pair moved
+into the south macro row (doc/plan.rst, section 16), and trial run r25 took both through
+global route: at most 87% of any region's rows used, 5 and 9 tiles one track over
+capacity, setup +0.58 and +0.57 ns and hold +0.06 and +0.07 ns (`runs/r25_compact_trial.rst`;
+`doc/compact_trial.png`, placed base level, and `doc/compact_trial_congestion.png`, its
+overflow, run r25, `make doc/compact_trial.png doc/compact_trial_congestion.png`).
 
 ## Targets and results
 
@@ -208,6 +217,12 @@ file than its grade level's. CI runs early sign-off on all ten levels and the be
 mutants of the ECO 2 levels, with independent levels side by side (`CI_LEVEL_JOBS`).
 
 Open and not checked here:
+
+- Release 1.4 (compact derivative): both levels are taken through global route only
+  (run r25). No detailed routing, sign-off configuration, sign-off, floorplan check,
+  spare reach, IR drop, cell count by kind, views or CI has run on them; the rules for
+  ties, scan enable and reset trees, the free share and decap (doc/design_review.rst,
+  row D2) are not applied; the final revision's pins are not yet frozen to the base's.
 
 - The bound of 12 rerouted nets of `rsdec_final_160_eco2` was set from its first
   sign-off run, which failed the bound of 10 taken from the base revision's trial. On
@@ -434,12 +449,13 @@ the locked limits when they lie beside the checkout.
 | `make checks` | scan shift, reset and clock checks on the routed level |
 | `make check-negatives` | each own check run on faulty copies of its input, which it must fail |
 | `make views` | the hand-off views of the ten levels in `build/LEVEL/views/` |
-| `make views-check` | the views read back in KLayout and OpenSTA and compared with the layout and the block's timing |
+| `make views-check` | the views read back in KLayout and OpenSTA and compared with the layout and the block's timing, and every port's hold at its budget in the block's own timing |
+| `make LEVEL=rsdec_compact synth floorplan place cts global-route trial-report` | the compact derivative through global route, with utilization by region and the overflow picture (`rsdec_final_compact` likewise; release 1.4, in progress) |
 | `make picture` | layout pictures of the placed and routed level |
 | `make vectors` | regenerates `tests/cases/` and `tests/cases/final_coverage.txt` from the reference model |
 | `python3 model/check_model.py` | checks the reference model against an independent decoder |
 
-The specification is `doc/plan.rst` (section 13 for release 1.1, section 14 for the 160 MHz grade, section 15 for the spares and ECO 2), the ports and registers
+The specification is `doc/plan.rst` (section 13 for release 1.1, section 14 for the 160 MHz grade, section 15 for the spares and ECO 2, section 16 for the compact derivative), the ports and registers
 are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the
 integration notes for the chip, with the choice among the ten levels, are
 `doc/integration.rst`.
