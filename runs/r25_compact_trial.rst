@@ -101,7 +101,23 @@ and reset trees, the free share and decap area) are not applied yet, so the figu
 carry release 1.2's 2,806 tie cells and 851 scan enable buffers. Detailed routing waits
 for those rules and for no overflow.
 
-6. Not done
+6. A second placement
+=====================
+
+The strips and the north gap used more of their rows than the mean, so ``rsdec_compact``
+was placed once more with the placer's target density at 0.80 instead of 0.84 (the
+settings file edited in the working tree only, build folder of its own, same commands).
+After global route: overflow 3 tiles one track over (Metal2 2, Metal3 1), strips 84.5
+and 81.0%, north gap 75.6%, all rows 77.0%, wire length 4.46 m, ``clk`` setup +0.458 ns
+at the slow corner (0.12 ns less) and hold +0.065 ns at the fast corner. Two of the three
+tiles lie at (720 to 734, 137 to 144) um, at the mouth of the south pin window between
+data 2 and list 1, where the 165 south pins' nets and their port buffers leave the
+91.9 um gap between the two macros; the third lies under the north row at (770, 821) um,
+on the Chien unit's lane nets. The change was not kept: it trades setup for two tiles,
+and the pin window, not the density, is the cause left. The next attempt widens the
+window's mouth before placing again.
+
+7. Not done
 ===========
 
 No detailed routing, sign-off, floorplan check, spare reach, IR drop or cell count by
