@@ -114,8 +114,16 @@ tiles lie at (720 to 734, 137 to 144) um, at the mouth of the south pin window b
 data 2 and list 1, where the 165 south pins' nets and their port buffers leave the
 91.9 um gap between the two macros; the third lies under the north row at (770, 821) um,
 on the Chien unit's lane nets. The change was not kept: it trades setup for two tiles,
-and the pin window, not the density, is the cause left. The next attempt widens the
-window's mouth before placing again.
+and the pin window, not the density, is the cause left.
+
+A third placement, at density 0.84 with the south row's gaps narrowed from 20 to 10 um,
+widened the pin window by 20 um to 111.9 um (rows 1,132,719 um^2). It did not help: the
+overflow stayed at 5 (Metal3 4, Metal5 1, eight tiles listed), setup fell to +0.413 ns,
+and the tiles at the window stayed, now at (705 to 727, 137 to 151) um, over data 2's
+north-east corner. So the crowding lies where the south pins' nets turn west over data 2
+towards the output logic, not in the window's width. The gap stays at 20 um; the next
+attempt looks at where the output unit and the port buffers of the south pins are
+placed.
 
 7. Not done
 ===========
