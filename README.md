@@ -416,7 +416,9 @@ bound that r23 replaced (`runs/r22_release.rst`).
 Releases 1.0 to 1.2 stay commits 89d75bf, 8f092dc and d390243, and release 1.3 commit
 7b727b5, whose spares and ECO 2 levels release 1.3.1 replaces. The same `make signoff`
 builds all ten levels, the release 1.3 levels with the corrected map. CI (`.ci/run`,
-empty HOME) passed on commit e02224f in 18.4 minutes at the lowest priority beside r22.
+empty HOME) passed on commit e02224f in 18.4 minutes at the lowest priority beside r22,
+and on commit 25c7a71, with the compact levels' files present but not yet in CI, in
+13.5 minutes alone on the machine, in a fresh clone.
 
 ## Use
 
