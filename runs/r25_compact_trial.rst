@@ -121,9 +121,16 @@ widened the pin window by 20 um to 111.9 um (rows 1,132,719 um^2). It did not he
 overflow stayed at 5 (Metal3 4, Metal5 1, eight tiles listed), setup fell to +0.413 ns,
 and the tiles at the window stayed, now at (705 to 727, 137 to 151) um, over data 2's
 north-east corner. So the crowding lies where the south pins' nets turn west over data 2
-towards the output logic, not in the window's width. The gap stays at 20 um; the next
-attempt looks at where the output unit and the port buffers of the south pins are
-placed.
+towards the output logic, not in the window's width. The gap stays at 20 um.
+
+Where the units stand in the first placement (mean of their named cells' places, read
+from ``3_place.def``): ``u_output``'s 633 cells at x = 449 um (125 to 714), y = 310 um,
+that is above data 2 and west of the pin window, whose west edge is at x = 733 um;
+``u_core_regs`` at the west edge (x = 65 um); ``u_sequencer`` and ``u_chien`` around the
+fence (x = 1,071 and 986 um). So the output unit's nets to the south pins all turn east
+over data 2's north-east corner, which is where the overflow stays. The next attempt
+gives the output logic a region above the pin window and the lists, and weighs that
+against the data ring reads from data 2.
 
 7. Not done
 ===========
