@@ -16,6 +16,13 @@ set_dont_use $dont_use
 # by the incremental routing below. The locked decap cells stay in place.
 remove_fillers
 global_route -start_incremental
+
+# Post-route repair reads the nominal extraction, so a level that asks for
+# it repairs here the limits that the slow corner's wider wires break.
+if {[info exists routed_limit_repair] && $routed_limit_repair} {
+  read_corner_parasitics $build/5_route.spef
+  repair_design
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/6_final_drc.rpt

@@ -58,6 +58,9 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY) ne ""} {
 # Metal1. Added after it, they broke the Metal1 spacing rule M1.b. They are
 # locked, so that the fill steps after routing leave them in place.
 analyze_power_grid -net VDD -corner slow -source_type STRAPS
+if {[info exists free_share]} {
+  set decap_target [decap_from_free_share $free_share $decap_cells]
+}
 insert_decap -target_cap $decap_target -cells $decap_cells
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {

@@ -123,6 +123,17 @@ def cut_net(text, arguments):
     return replace_once(text, found[0], "")
 
 
+# One instance pin taken off its DEF net and put on another
+def move_load(text, arguments):
+    text = cut_net(text, argparse.Namespace(net=None, instance=arguments.instance, pin=arguments.pin))
+    match = statement(text, arguments.net, "NETS")
+    body = match.group(0)
+    head = re.match(r"\s*- \S+", body).group(0)
+    print("break_input: %s %s put on net %s" % (arguments.instance, arguments.pin, arguments.net))
+    return replace_once(text, match, head + " ( %s %s )" % (def_name(arguments.instance), arguments.pin)
+                        + body[len(head):])
+
+
 # ---------------------------------------------------------------------------
 # Netlist faults
 # ---------------------------------------------------------------------------
@@ -269,6 +280,12 @@ def main():
     target.add_argument("--instance")
     fault.add_argument("--pin", default="SCD")
     fault.set_defaults(apply=cut_net)
+
+    fault = faults.add_parser("move-load", help="put one instance pin on another DEF net")
+    fault.add_argument("--instance", required=True)
+    fault.add_argument("--pin", required=True)
+    fault.add_argument("--net", required=True)
+    fault.set_defaults(apply=move_load)
 
     fault = faults.add_parser("tie-pin", help="tie one pin of a netlist instance")
     fault.add_argument("--instance", required=True)

@@ -176,10 +176,13 @@ proc hilbert {order x y} {
 }
 
 proc build_port_tree {name fanout masters} {
+  build_net_tree [[[ord::get_db_block] findBTerm $name] getNet] $name $fanout $masters
+}
+
+proc build_net_tree {source name fanout masters} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set scale [expr {1023.0 / max([$die dx], [$die dy])}]
-  set source [[$block findBTerm $name] getNet]
 
   # Placement's own buffers and inverter pairs come out first.
   set chain {}

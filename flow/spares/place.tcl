@@ -16,6 +16,16 @@ detailed_placement
 check_placement
 global_connect
 
+# On rows as full as the derivative's, later repairs moved modules off their
+# sites, so a level that asks for it fixes them once they are legal.
+if {[info exists spare_fixed] && $spare_fixed} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 estimate_parasitics -placement
 report_design_area
 foreach clock {clk pt_clk pclk} {
