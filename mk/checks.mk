@@ -48,13 +48,15 @@ check_codeword_rsdec_160_spares       := tests/cases/latency.in.hex
 check_codeword_rsdec_final_160_spares := tests/cases/final_latency.in.hex
 check_codeword_rsdec_160_eco2         := tests/cases/latency.in.hex
 check_codeword_rsdec_final_160_eco2   := tests/cases/final_latency.in.hex
+check_codeword_rsdec_compact          := tests/cases/latency.in.hex
+check_codeword_rsdec_final_compact    := tests/cases/final_latency.in.hex
 
 # Cells of the netlist run, for its register list
 check_netlist_liberty := $(check_cells)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                          $(foreach macro,$(MACROS),$(check_memory)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Levels whose layouts hold spare modules
-CHECK_SPARES := $(filter $(LEVEL),$(SPARES_LEVELS) $(METAL_LEVELS))
+CHECK_SPARES := $(filter $(LEVEL),$(SPARES_LEVELS) $(METAL_LEVELS) $(COMPACT_LEVELS))
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -106,6 +108,8 @@ negative_macro_rsdec_160_spares       := FAIL  macros placed as in the base revi
 negative_macro_rsdec_final_160_spares := FAIL  macros placed as in the base revision
 negative_macro_rsdec_160_eco2         := FAIL  macros placed as in the base revision
 negative_macro_rsdec_final_160_eco2   := FAIL  macros placed as in the base revision
+negative_macro_rsdec_compact          := FAIL  u_list_0.u_macro [0-9.]+ um west of u_data_ring_3
+negative_macro_rsdec_final_compact    := FAIL  macros placed as in the base revision
 
 # The output unit's RTL, from release 1.0 or from the ECO's copy
 negative_output_rtl := $(filter %rtl/rsdec_output.sv,$(RTL_FILES))
@@ -129,8 +133,10 @@ negative_reset = python3 scripts/reset_x.py --netlist $(1) --models $(check_cell
   --liberty $(check_netlist_liberty) --codeword $(check_codeword_$(LEVEL)) --simulator "$(CHECK_SIMULATE)" \
   --work $(2)
 
+# The compact levels are held to their own base layout.
+floorplan_base     := $(if $(filter $(LEVEL),$(COMPACT_LEVELS)),rsdec_compact,rsdec)
 negative_floorplan = python3 scripts/check_floorplan.py --level $(LEVEL) --def $(1) \
-  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def
+  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/$(floorplan_base)/2_floorplan.def
 
 # An empty expected line would match any failure.
 check-negatives:
@@ -214,8 +220,10 @@ check-negatives:
 negative_spare   := spare_000_flop
 negative_renamed := u_output.held_flop
 # Modules 000 to 099, the control sites among them, taken out of the routed
-# layout leave the design cells beyond the spare reach.
-negative_reach   := spare_0[0-9][0-9]_\S+
+# layout leave the design cells beyond the spare reach. The compact levels
+# have only about 100 modules, so they lose 000 to 049, and some remain to
+# be measured.
+negative_reach   := $(if $(filter $(LEVEL),$(COMPACT_LEVELS)),spare_0[0-4][0-9]_\S+,spare_0[0-9][0-9]_\S+)
 
 .PHONY: spare-negatives
 
@@ -302,3 +310,39 @@ spares-design-negative:
 	$(call expect_failure,spares_design,FAIL  .* names the grade.s design file,\
 	  python3 scripts/spares_design.py --spares $(NEGATIVE_OUT)/spares_design/$(LEVEL).toml \
 	    --grade signoff/$(spares_grade).toml --make-design $(DESIGN))
+
+# ---------------------------------------------------------------------------
+# Compact design files
+# ---------------------------------------------------------------------------
+# Only clk's period and the SDC list may differ, because the compact levels run ECO 2's design at 140 MHz.
+metal_level_rsdec_compact       := rsdec_160_eco2
+metal_level_rsdec_final_compact := rsdec_final_160_eco2
+compact_metal_design            := $(design_$(metal_level_$(LEVEL)))
+
+.PHONY: compact-design compact-design-negative
+
+compact-design:
+	@test -n "$(compact_metal_design)" || { echo "compact-design: FAIL: $(LEVEL) is not a compact level"; exit 1; }
+	python3 scripts/grade_design.py --grade $(DESIGN) --eco $(compact_metal_design)
+
+# An RTL file, a bench run and the model left out of copies
+compact-design-negative:
+	@test -n "$(compact_metal_design)" || { echo "compact-design-negative: FAIL: $(LEVEL) is not a compact level"; exit 1; }
+	@rm -rf $(addprefix $(NEGATIVE_OUT)/,compact_rtl compact_bench compact_model)
+	@mkdir -p $(addprefix $(NEGATIVE_OUT)/,compact_rtl compact_bench compact_model)
+
+	@$(break_input) --input $(DESIGN) --out $(NEGATIVE_OUT)/compact_rtl/design.json \
+	  drop-line --pattern '/rsdec_output\.sv"'
+	$(call expect_failure,compact_rtl,FAIL  files differs,\
+	  python3 scripts/grade_design.py --grade $(NEGATIVE_OUT)/compact_rtl/design.json --eco $(compact_metal_design))
+
+	@$(break_input) --input $(DESIGN) --out $(NEGATIVE_OUT)/compact_bench/design.json \
+	  drop-line --pattern '"\+test=review"'
+	$(call expect_failure,compact_bench,FAIL  bench.plusargs differs,\
+	  python3 scripts/grade_design.py --grade $(NEGATIVE_OUT)/compact_bench/design.json --eco $(compact_metal_design))
+
+	@$(break_input) --input $(DESIGN) --out $(NEGATIVE_OUT)/compact_model/design.json \
+	  drop-line --pattern '^ *"model":'
+	$(call expect_failure,compact_model,FAIL  model differs,\
+	  python3 scripts/grade_design.py --grade $(NEGATIVE_OUT)/compact_model/design.json --eco $(compact_metal_design))
+	@echo "compact-design-negative: every difference failed the check"

@@ -18,7 +18,8 @@ UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60),
                     "rsdec_eco1": (0.49, 0.51), "rsdec_final_eco1": (0.45, 0.60),
                     "rsdec_160": (0.49, 0.51), "rsdec_final_160": (0.45, 0.60),
                     "rsdec_160_spares": (0.49, 0.51), "rsdec_final_160_spares": (0.45, 0.60),
-                    "rsdec_160_eco2": (0.49, 0.51), "rsdec_final_160_eco2": (0.45, 0.60)}
+                    "rsdec_160_eco2": (0.49, 0.51), "rsdec_final_160_eco2": (0.45, 0.60),
+                    "rsdec_compact": (0.666, 0.686), "rsdec_final_compact": (0.666, 0.686)}
 PLACED_MAX       = 0.62
 SET_IN           = 120.0
 HALO             = 40.0
@@ -30,7 +31,8 @@ TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_PINS      = re.compile(r"Metal[1-5]")
 SUPPLY_LAYERS    = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYER = "TopMetal1"
-GRADE_SETTINGS   = {level: "flow/grade/settings.tcl" for level in UTILIZATION if "_160" in level}
+GRADE_SETTINGS   = {level: "flow/grade/settings.tcl" for level in UTILIZATION
+                    if "_160" in level or level.endswith("_compact")}
 
 MACROS = {
     "u_data_ring_0": ("north", "west", "N"),
@@ -43,6 +45,34 @@ MACROS = {
     "u_rel_ring_3":  ("lower", "east", "FS"),
     "u_list_0":      ("upper", "middle", "N"),
     "u_list_1":      ("south", "middle", "FS"),
+}
+
+# Compact derivative
+# The chip fixes the slot, so the base netlist fills about 67.6% of the rows
+# where release 1.0 filled 50%, and the placed rows may reach 80%.
+COMPACT_LEVELS     = ("rsdec_compact", "rsdec_final_compact")
+COMPACT_DIE        = (2072.0, 1036.0)
+COMPACT_OUTLINE    = "flow/compact/outline.tcl"
+COMPACT_PLAN       = "flow/compact/plan.tcl"
+COMPACT_SETTINGS   = "flow/compact/settings.tcl"
+COMPACT_PLACED_MAX = 0.80
+SOUTH_ROW_GAP      = 20.0
+SITE_WIDTH         = 0.48
+BASE_LEVEL         = {"rsdec_compact": "rsdec_compact", "rsdec_final_compact": "rsdec_compact"}
+
+# A macro in a corner column is flush with that core edge. One whose column
+# names a wrapper stands SOUTH_ROW_GAP west of that wrapper's macro.
+COMPACT_MACROS = {
+    "u_data_ring_0": ("north", "west", "N"),
+    "u_data_ring_1": ("north", "east", "N"),
+    "u_data_ring_2": ("south", "west corner", "FS"),
+    "u_data_ring_3": ("south", "east corner", "FS"),
+    "u_rel_ring_0":  ("upper", "west", "N"),
+    "u_rel_ring_1":  ("lower", "west", "FS"),
+    "u_rel_ring_2":  ("upper", "east", "N"),
+    "u_rel_ring_3":  ("lower", "east", "FS"),
+    "u_list_0":      ("south", "u_data_ring_3", "FS"),
+    "u_list_1":      ("south", "u_list_0", "FS"),
 }
 
 SIDES = [
@@ -215,17 +245,25 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def halo_box(box, orient):
+def halo_box(box, orient, side=HALO):
     south = PIN_HALO if orient == "N" else HALO
     north = PIN_HALO if orient == "FS" else HALO
-    return [box[0] - HALO, box[1] - south, box[2] + HALO, box[3] + north]
+    return [box[0] - side, box[1] - south, box[2] + side, box[3] + north]
 
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-def check_settings(report, settings):
-    report.check(float(settings["core_utilization"]) == 0.50, "flow setting core_utilization is 0.50")
+def check_settings(report, settings, level):
+    if level in COMPACT_LEVELS:
+        outline = read_settings(COMPACT_OUTLINE)
+        size = (float(outline["die_width"]), float(outline["die_height"]))
+        report.check(size == COMPACT_DIE, "flow outline %s sets %g x %g um" % ((COMPACT_OUTLINE,) + size))
+        report.check(settings["floorplan_plan"] == COMPACT_PLAN, "flow setting floorplan_plan is %s" % COMPACT_PLAN)
+        gap = float(read_settings(COMPACT_PLAN)["south_row_gap"])
+        report.check(gap == SOUTH_ROW_GAP, "flow setting south_row_gap is %g um" % SOUTH_ROW_GAP)
+    else:
+        report.check(float(settings["core_utilization"]) == 0.50, "flow setting core_utilization is 0.50")
     report.check(float(settings["die_aspect"]) == DIE_ASPECT, "flow setting die_aspect is 2")
     for name, target in (("macro_set_in", SET_IN), ("macro_halo", HALO), ("macro_pin_halo", PIN_HALO),
                          ("macro_channel", CHANNEL)):
@@ -238,11 +276,14 @@ def check_settings(report, settings):
     report.check(sum(int(count) for count in chains[1::2]) == SCAN_CHAINS, "flow setting scan_chains makes 8 chains")
 
 
-def check_outline(report, design):
+def check_outline(report, design, level):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     report.check(abs(width - DIE_ASPECT * height) < 0.011,
                  "outline %.2f x %.2f um is twice as wide as tall" % (width, height))
+    if level in COMPACT_LEVELS:
+        report.check(abs(width - COMPACT_DIE[0]) < 0.001 and abs(height - COMPACT_DIE[1]) < 0.001,
+                     "outline is the compact slot of %g x %g um" % COMPACT_DIE)
 
 
 def check_utilization(report, design, sizes, level, netlist):
@@ -253,13 +294,15 @@ def check_utilization(report, design, sizes, level, netlist):
     if netlist:
         area, _ = netlist_area(netlist, sizes)
         report.check(low <= area / row_area <= high,
-                     "netlist with scan flops fills %.1f%% of the rows (%.0f of %.0f um2), target %.0f to %.0f%%"
-                     % (100 * area / row_area, area, row_area, 100 * low, 100 * high))
-    report.check(placed / row_area <= PLACED_MAX,
-                 "placed cells fill %.1f%% of the rows, at most %.0f%%" % (100 * placed / row_area, 100 * PLACED_MAX))
+                     "netlist with scan flops fills %.1f%% of the rows (%.0f of %.0f um2), target %g to %g%%"
+                     % (100 * area / row_area, area, row_area, round(100 * low, 1), round(100 * high, 1)))
+    most = COMPACT_PLACED_MAX if level in COMPACT_LEVELS else PLACED_MAX
+    report.check(placed / row_area <= most,
+                 "placed cells fill %.1f%% of the rows, at most %.0f%%" % (100 * placed / row_area, 100 * most))
 
 
-def check_macros(report, design, sizes):
+def check_macros(report, design, sizes, level):
+    compact = level in COMPACT_LEVELS
     x0, y0, x1, y1 = design["die"]
     rows = design["rows"]
     core = [min(r[0] for r in rows), min(r[1] for r in rows),
@@ -267,7 +310,7 @@ def check_macros(report, design, sizes):
     middle_x = (core[0] + core[2]) / 2
     middle_y = (core[1] + core[3]) / 2
     boxes = {}
-    for wrapper, (band, column, orient) in MACROS.items():
+    for wrapper, (band, column, orient) in (COMPACT_MACROS if compact else MACROS).items():
         found = [(name, entry) for name, entry in design["components"].items()
                  if name.startswith(wrapper + ".") and entry[0] in sizes and entry[0].startswith("RM_")]
         if len(found) != 1:
@@ -285,6 +328,15 @@ def check_macros(report, design, sizes):
             report.check(abs(box[0] - core[0] - SET_IN) < 0.5, "%s set in %.1f um from the west edge" % (name, box[0] - core[0]))
         elif column == "east":
             report.check(abs(core[2] - box[2] - SET_IN) < 0.5, "%s set in %.1f um from the east edge" % (name, core[2] - box[2]))
+        elif column in ("west corner", "east corner"):
+            edge = box[0] - core[0] if column == "west corner" else core[2] - box[2]
+            report.check(-0.005 < edge < SITE_WIDTH - 0.005,
+                         "%s flush with the %s edge (%.2f um in)" % (name, column.split()[0], edge))
+        elif column in MACROS:
+            east = [other_box for other, (other_box, _) in boxes.items() if other.startswith(column + ".")]
+            gap = east[0][0] - box[2] if east else float("nan")
+            report.check(-0.005 < gap - SOUTH_ROW_GAP < SITE_WIDTH - 0.005,
+                         "%s %.2f um west of %s, the south row's gap is %g um" % (name, gap, column, SOUTH_ROW_GAP))
         else:
             report.check(box[0] > middle_x - 0.5 * (core[2] - core[0]) / 2 and box[2] < core[2] - SET_IN,
                          "%s lies in the south gap" % name)
@@ -295,7 +347,8 @@ def check_macros(report, design, sizes):
         elif band in ("upper", "lower") and column != "middle":
             report.check((box[1] > middle_y) == (band == "upper"), "%s in the %s half of the centre" % (name, band))
     # Pin-facing pairs keep their channel
-    for upper, lower in (("u_rel_ring_0", "u_rel_ring_1"), ("u_rel_ring_2", "u_rel_ring_3"), ("u_list_0", "u_list_1")):
+    pairs = [("u_rel_ring_0", "u_rel_ring_1"), ("u_rel_ring_2", "u_rel_ring_3")]
+    for upper, lower in pairs if compact else pairs + [("u_list_0", "u_list_1")]:
         top = [box for name, (box, _) in boxes.items() if name.startswith(upper + ".")]
         bottom = [box for name, (box, _) in boxes.items() if name.startswith(lower + ".")]
         if top and bottom:
@@ -303,10 +356,12 @@ def check_macros(report, design, sizes):
             report.check(abs(gap - CHANNEL) < 1.0, "%s and %s face each other across %.1f um" % (upper, lower, gap))
 
     # Keep-outs: no row and no cell inside a halo
+    # The compact south row keeps the gap beside its macros instead of halos.
     height = sizes["sg13g2_inv_1"][1]
     row_hits, cell_hits = 0, 0
     for box, orient in boxes.values():
-        halo = halo_box(box, orient)
+        south_row = compact and orient == "FS" and box[1] - core[1] < 0.5
+        halo = halo_box(box, orient, SOUTH_ROW_GAP if south_row else HALO)
         for x, y, length in rows:
             if overlap(halo, [x, y, x + length, y + height]) > 1e-6:
                 row_hits += 1
@@ -529,8 +584,10 @@ def check_spare_reach(report, design, sizes, sites_path):
                  % (len(control), bound, distance, name))
 
 
-def check_macro_placement(report, design, reference_path):
+def check_macro_placement(report, design, reference_path, level):
     reference = read_def(reference_path)
+    if level in COMPACT_LEVELS:
+        report.check(reference["die"] == design["die"], "base revision's layout %s has the compact die" % reference_path)
 
     def macros(layout):
         return {name: entry for name, entry in layout["components"].items() if entry[0].startswith("RM_")}
@@ -561,12 +618,14 @@ def main():
     sizes, outputs = read_lefs(lefs)
     design = read_def(args.def_path)
     settings = read_settings(args.settings or GRADE_SETTINGS.get(args.level, "flow/setup.tcl"))
+    if args.level in COMPACT_LEVELS:
+        settings.update(read_settings(COMPACT_SETTINGS))
 
     report = Report()
-    check_settings(report, settings)
-    check_outline(report, design)
+    check_settings(report, settings, args.level)
+    check_outline(report, design, args.level)
     check_utilization(report, design, sizes, args.level, args.netlist)
-    boxes = check_macros(report, design, sizes)
+    boxes = check_macros(report, design, sizes, args.level)
     check_pins(report, design, boxes)
     check_layers(report, design)
     check_fence(report, design, sizes)
@@ -576,8 +635,8 @@ def main():
         if args.spares_def:
             print("spare reach measured on %s" % args.spares_def)
         check_spare_reach(report, spares, sizes, args.spare_sites)
-    if args.level != "rsdec" and args.reference_def:
-        check_macro_placement(report, design, args.reference_def)
+    if BASE_LEVEL.get(args.level, "rsdec") != args.level and args.reference_def:
+        check_macro_placement(report, design, args.reference_def, args.level)
 
     print("%s: %d failed" % ("FLOORPLAN FAIL" if report.failures else "FLOORPLAN PASS", report.failures))
     return 1 if report.failures else 0
