@@ -9,8 +9,8 @@ ECO_LEVELS  := rsdec_eco1 rsdec_final_eco1
 GRADE_LEVELS := rsdec_160 rsdec_final_160
 SPARES_LEVELS := rsdec_160_spares rsdec_final_160_spares
 METAL_LEVELS  := rsdec_160_eco2 rsdec_final_160_eco2
-LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS) $(METAL_LEVELS)
 COMPACT_LEVELS := rsdec_compact rsdec_final_compact
+LEVELS      := $(BASE_LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS) $(METAL_LEVELS) $(COMPACT_LEVELS)
 PYTHON_EXE ?= python3
 MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
@@ -109,7 +109,7 @@ define layout
 endef
 
 FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP) $(SPARES_SETUP) \
-              $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) flow/compact/plan.tcl)
+              $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) flow/compact/plan.tcl flow/compact/cells.tcl)
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -241,7 +241,7 @@ floorplan_spares = $(if $(SPARE_SITES),--spare-sites $(SPARE_SITES) --spares-def
 
 check-floorplan: $(FLOORPLAN_DEF) $(OUTLINE)
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_DEF) \
-	  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/rsdec/2_floorplan.def $(call floorplan_spares,$(SPARES_DEF))
+	  --netlist $(OUT)/1_synth.v --reference-def $(BUILD)/$(floorplan_base)/2_floorplan.def $(call floorplan_spares,$(SPARES_DEF))
 
 # ---------------------------------------------------------------------------
 # Bench and sign-off
@@ -253,8 +253,9 @@ bench:
 	signoff run signoff/rsdec.toml --only lock,design,bench --out $(BUILD)/signoff/rsdec.bench
 
 # Every level from its RTL to GDS, the ECO levels from the routed layouts of
-# release 1.0 with their equivalence references, the 160 MHz grade and its spares levels from the ECO's RTL
-# copy, ECO 2 from the spares levels' routed layouts, the whole sign-off
+# release 1.0 with their equivalence references, the 160 MHz grade and its
+# spares levels from the ECO's RTL copy, ECO 2 from the spares levels'
+# routed layouts, the compact levels from ECO 2's copy, the whole sign-off
 # run of two levels at a time, the own checks, and the hand-off views with
 # their read-back. Each level's verdict is kept in its log. A level that is
 # not signed off does not stop the rest, and the target fails at the end
@@ -269,6 +270,7 @@ signoff:
 	$(MAKE) -j 2 $(addprefix flow-,$(SPARES_LEVELS))
 	$(MAKE) eco2-src
 	$(MAKE) -j 2 $(addprefix flow-,$(METAL_LEVELS))
+	$(MAKE) -j 2 $(addprefix flow-,$(COMPACT_LEVELS))
 	for level in $(ECO_LEVELS); do $(MAKE) LEVEL=$$level eco-reference || exit 1; done
 	for level in $(METAL_LEVELS); do $(MAKE) LEVEL=$$level synth eco2-reference || exit 1; done
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level check-floorplan SPARES_DEF=$(BUILD)/$$level/6_final.def || exit 1; done
@@ -277,7 +279,9 @@ signoff:
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(GRADE_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(SPARES_LEVELS))
 	-$(MAKE) -k -j 2 $(addprefix signoff-,$(METAL_LEVELS))
+	-$(MAKE) -k -j 2 $(addprefix signoff-,$(COMPACT_LEVELS))
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level checks check-negatives || exit 1; done
+	for level in $(COMPACT_LEVELS); do $(MAKE) LEVEL=$$level distribution distribution-negatives || exit 1; done
 	for level in $(ECO_LEVELS); do $(MAKE) LEVEL=$$level eco-registers eco-reference-negative eco-reference-equiv \
 	  eco-equiv || exit 1; done
 	for level in $(METAL_LEVELS); do $(MAKE) LEVEL=$$level mask-check eco2-registers eco2-equiv || exit 1; done
@@ -299,30 +303,33 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # ---------------------------------------------------------------------------
 # Each level has its own targets, which run side by side. The bench of both
 # revisions runs with its mutants, coverage of the base one, and the bench
-# and mutants of both ECO 1 and both ECO 2 levels. Release 1.0, grade and
-# spares levels run the flow through placement with the floorplan check,
-# equivalence and early sign-off. The ECO levels place nothing of their own
-# before the routed ECO, so early sign-off judges their synthesized netlists.
+# and mutants of both ECO 1 and both ECO 2 levels. Release 1.0, grade,
+# spares and compact levels run the flow through placement with the
+# floorplan check, equivalence and early sign-off. The ECO levels place
+# nothing of their own before the routed ECO, so early sign-off judges their
+# synthesized netlists.
 #
 # A grade level's bench and mutants are those of the ECO 1 level of its
-# revision, and a spares level's those of its grade level. They are not run
-# again while grade-design and spares-design find the design files alike.
+# revision, a spares level's those of its grade level, and a compact level's
+# those of the ECO 2 level of its revision. They are not run again while
+# grade-design, spares-design and compact-design find the design files alike.
 CI_ECO_CHECKS  ?= ,mutants
 CI_JOBS        ?= 4
 CI_LEVEL_JOBS  ?= 4
 ci_signoff      = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(CI_JOBS)
 ci_bench_levels := $(BASE_LEVELS) $(ECO_LEVELS) $(METAL_LEVELS)
-ci_flow_levels  := $(BASE_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS)
+ci_flow_levels  := $(BASE_LEVELS) $(GRADE_LEVELS) $(SPARES_LEVELS) $(COMPACT_LEVELS)
 ci_synth_levels := $(ECO_LEVELS) $(METAL_LEVELS)
 ci_targets      := $(addprefix ci-bench-,$(ci_bench_levels)) $(addprefix ci-early-,$(ci_flow_levels)) \
-                   $(addprefix ci-design-,$(GRADE_LEVELS) $(SPARES_LEVELS)) \
+                   $(addprefix ci-design-,$(GRADE_LEVELS) $(SPARES_LEVELS) $(COMPACT_LEVELS)) \
                    $(addprefix ci-early-,$(ci_synth_levels))
 
 ci_bench_rsdec       := lock,design,bench,mutants,coverage
 ci_bench_rsdec_final := lock,design,bench,mutants
 $(foreach level,$(ECO_LEVELS) $(METAL_LEVELS),$(eval ci_bench_$(level) := lock,design,bench$(CI_ECO_CHECKS)))
 ci_design_check = $(if $(filter $(1),$(GRADE_LEVELS)),grade-design grade-design-negative,\
-                  spares-design spares-design-negative)
+                  $(if $(filter $(1),$(COMPACT_LEVELS)),compact-design compact-design-negative,\
+                  spares-design spares-design-negative))
 
 .PHONY: ci-sources $(ci_targets)
 
@@ -340,7 +347,7 @@ $(addprefix ci-bench-,$(ci_bench_levels)): ci-bench-%: ci-sources
 	  || { tail -20 $(BUILD)/signoff/$*.ci.log; exit 1; }
 	@tail -1 $(BUILD)/signoff/$*.ci.log
 
-$(addprefix ci-design-,$(GRADE_LEVELS) $(SPARES_LEVELS)): ci-design-%: ci-sources
+$(addprefix ci-design-,$(GRADE_LEVELS) $(SPARES_LEVELS) $(COMPACT_LEVELS)): ci-design-%: ci-sources
 	$(MAKE) LEVEL=$* $(call ci_design_check,$*)
 	$(call ci_signoff,$*) --only lock,design --out $(BUILD)/signoff/$*.ci
 
@@ -361,3 +368,4 @@ include mk/views.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/eco2.mk
+include mk/compact.mk

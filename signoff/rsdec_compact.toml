@@ -1,0 +1,152 @@
+# ---------------------------------------------------------------------------
+# rsdec_compact.toml  Sign-off of the compact derivative, base revision
+# ---------------------------------------------------------------------------
+include = "signoff/rsdec_compact.limits.toml"
+design  = "designs/rsdec_compact.json"
+
+# The flow's build folder, which a run may name with -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/rsdec_compact/1_synth.v"
+def   = "$build/rsdec_compact/6_final.def"
+gds   = "$build/rsdec_compact/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+# The flow reads the kit's own technology and cell views, whose via rules the
+# layout names.
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rsdec_func.sdc", "constraints/rsdec_crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rsdec_shift.sdc", "constraints/rsdec_crossings.sdc"]
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "pt_rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "pt_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode takes each reset port straight to the reset pins of its domain, so that the tester controls them during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.config_req*", "u_apb.snapshot_req*"]
+to     = ["u_core_regs.u_config_req_sync.first_stage*", "u_core_regs.u_snapshot_req_sync.first_stage*"]
+reason = "configuration and snapshot requests, levels held until the core acknowledges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.config_ack*", "u_core_regs.want_config*", "u_core_regs.core_ready*", "u_core_regs.config_pending*", "u_core_regs.snapshot_ack*"]
+to     = ["u_apb.u_config_ack_sync.first_stage*", "u_apb.u_want_config_sync.first_stage*", "u_apb.u_core_ready_sync.first_stage*", "u_apb.u_config_pending_sync.first_stage*", "u_apb.u_snapshot_ack_sync.first_stage*"]
+reason = "acknowledges and core state, levels that change at most once per handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.config_hold*"]
+reason = "the holding register is loaded before the request rises and is taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.snapshot_decoded*", "u_core_regs.snapshot_failed*", "u_core_regs.snapshot_symbols*", "u_core_regs.snapshot_framing*"]
+reason = "the counter snapshot is copied before the acknowledge rises and is read only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en", "test_mode"]
+reason = "held constant in each mode by the tester"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# The patterns name write data bits 1 to 3 and 12 to 31.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_wdata[1]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]",
+          "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[2*]", "apb_wdata[3*]"]
+reason = "CONTROL stores write data bits 0, 7:4 and 11:8 only, and the other registers are read-only"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces every flop by a scan flop and stitches eight chains after global placement"
+
+# ---------------------------------------------------------------------------
+# Power and drop
+# ---------------------------------------------------------------------------
+# Activity comes from the workload run of the bench. Each rail is fed at one
+# point in the middle of each of its TopMetal1 supply pins, so that the drop
+# along the straps counts too.
+[power]
+workload = "test=workload"
+
+# Generated by scripts/power_sources.py from the floorplan DEF.
+# generated by scripts/power_sources.py from the floorplan DEF, do not edit
+[power.sources]
+VDD = [
+  ["TopMetal1", 61.48, 517.86], ["TopMetal1", 137.08, 517.86], ["TopMetal1", 212.68, 517.86], ["TopMetal1", 288.28, 517.86],
+  ["TopMetal1", 363.88, 517.86], ["TopMetal1", 439.48, 517.86], ["TopMetal1", 515.08, 517.86], ["TopMetal1", 590.68, 517.86],
+  ["TopMetal1", 666.28, 517.86], ["TopMetal1", 741.88, 517.86], ["TopMetal1", 817.48, 517.86], ["TopMetal1", 893.08, 517.86],
+  ["TopMetal1", 968.68, 517.86], ["TopMetal1", 1044.28, 517.86], ["TopMetal1", 1119.88, 517.86], ["TopMetal1", 1195.48, 517.86],
+  ["TopMetal1", 1271.08, 517.86], ["TopMetal1", 1346.68, 517.86], ["TopMetal1", 1422.28, 517.86], ["TopMetal1", 1497.88, 517.86],
+  ["TopMetal1", 1573.48, 517.86], ["TopMetal1", 1649.08, 517.86], ["TopMetal1", 1724.68, 517.86], ["TopMetal1", 1800.28, 517.86],
+  ["TopMetal1", 1875.88, 517.86], ["TopMetal1", 1951.48, 517.86], ["TopMetal1", 2027.08, 517.86],
+]
+VSS = [
+  ["TopMetal1", 23.68, 518.07], ["TopMetal1", 99.28, 517.86], ["TopMetal1", 174.88, 517.86], ["TopMetal1", 250.48, 517.86],
+  ["TopMetal1", 326.08, 517.86], ["TopMetal1", 401.68, 517.86], ["TopMetal1", 477.28, 517.86], ["TopMetal1", 552.88, 517.86],
+  ["TopMetal1", 628.48, 517.86], ["TopMetal1", 704.08, 517.86], ["TopMetal1", 779.68, 517.65], ["TopMetal1", 855.28, 517.86],
+  ["TopMetal1", 930.88, 518.07], ["TopMetal1", 1006.48, 518.07], ["TopMetal1", 1082.08, 518.07], ["TopMetal1", 1157.68, 518.07],
+  ["TopMetal1", 1233.28, 517.86], ["TopMetal1", 1308.88, 517.86], ["TopMetal1", 1384.48, 517.86], ["TopMetal1", 1460.08, 517.86],
+  ["TopMetal1", 1535.68, 517.86], ["TopMetal1", 1611.28, 517.86], ["TopMetal1", 1686.88, 517.86], ["TopMetal1", 1762.48, 517.86],
+  ["TopMetal1", 1838.08, 517.86], ["TopMetal1", 1913.68, 517.86], ["TopMetal1", 1989.28, 518.07],
+]
