@@ -18,10 +18,13 @@ remove_fillers
 global_route -start_incremental
 
 # Post-route repair reads the nominal extraction, so a level that asks for
-# it repairs here the limits that the slow corner's wider wires break.
-if {[info exists routed_limit_repair] && $routed_limit_repair} {
+# it repairs here, on the corners' extracted wires, the limits and setup
+# that the slow corner's wider wires break.
+if {[info exists routed_corner_repair] && $routed_corner_repair} {
   read_corner_parasitics $build/5_route.spef
   repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 global_route -end_incremental

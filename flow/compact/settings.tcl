@@ -26,5 +26,5 @@ set reset_fanout  8
 set reset_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set free_share    0.15
 
-# Final stage: slew and load limits at the slow corner's extracted wires
-set routed_limit_repair 1
+# Final stage: limits and setup at the slow corner's extracted wires
+set routed_corner_repair 1
