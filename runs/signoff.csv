@@ -67,6 +67,23 @@ rsdec_160_spares,setup_slack_ns,0.141628
 rsdec_160_spares,synth_cells,42961
 rsdec_160_spares,timed_endpoints,34732
 rsdec_160_spares,wire_length_um,3.49602e+06
+rsdec_compact,bench_cycles_per_codeword,60
+rsdec_compact,bench_first_trial_latency,58
+rsdec_compact,bench_roots_per_cycle,8
+rsdec_compact,cell_area_um2,850874
+rsdec_compact,core_area_um2,2.07827e+06
+rsdec_compact,die_area_um2,2.14659e+06
+rsdec_compact,excepted_endpoints,9904
+rsdec_compact,exceptions,14
+rsdec_compact,first_trial_latency_margin,-4
+rsdec_compact,hold_slack_ns,0.072772
+rsdec_compact,max_delays_ns,7.142
+rsdec_compact,period_ns,7.142
+rsdec_compact,power_mw,61.3857
+rsdec_compact,setup_slack_ns,0.316496
+rsdec_compact,synth_cells,42893
+rsdec_compact,timed_endpoints,34732
+rsdec_compact,wire_length_um,3.42965e+06
 rsdec_eco1,bench_cycles_per_codeword,60
 rsdec_eco1,bench_first_trial_latency,58
 rsdec_eco1,bench_roots_per_cycle,8
@@ -152,6 +169,23 @@ rsdec_final_160_spares,setup_slack_ns,0.207681
 rsdec_final_160_spares,synth_cells,43028
 rsdec_final_160_spares,timed_endpoints,34890
 rsdec_final_160_spares,wire_length_um,3.51403e+06
+rsdec_final_compact,bench_cycles_per_codeword,60
+rsdec_final_compact,bench_first_trial_latency,66
+rsdec_final_compact,bench_roots_per_cycle,8
+rsdec_final_compact,cell_area_um2,848036
+rsdec_final_compact,core_area_um2,2.07827e+06
+rsdec_final_compact,die_area_um2,2.14659e+06
+rsdec_final_compact,excepted_endpoints,9950
+rsdec_final_compact,exceptions,14
+rsdec_final_compact,first_trial_latency_margin,-4
+rsdec_final_compact,hold_slack_ns,0.054908
+rsdec_final_compact,max_delays_ns,7.142
+rsdec_final_compact,period_ns,7.142
+rsdec_final_compact,power_mw,60.2469
+rsdec_final_compact,setup_slack_ns,0.062461
+rsdec_final_compact,synth_cells,42909
+rsdec_final_compact,timed_endpoints,34890
+rsdec_final_compact,wire_length_um,3.40473e+06
 rsdec_final_eco1,bench_cycles_per_codeword,60
 rsdec_final_eco1,bench_first_trial_latency,66
 rsdec_final_eco1,bench_roots_per_cycle,8
