@@ -417,9 +417,8 @@ the equivalence item that stayed open from release 1.1 to 1.3.
 
 The compact derivative of release 1.4 (plan, section 16) was reviewed in one pass against
 the requirements, the plan and the released floorplan, for its outline, routing, the
-cells that the flow adds and the interface. The findings are listed in the next table.
-Release 1.4 is in progress: the column "covered by" names what has run and what is
-still to run.
+cells that the flow adds and the interface. The findings are listed in the next table,
+with the runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -440,9 +439,9 @@ still to run.
      - The list pair moves into the south row, side by side beside the south pins, with
        data 2 and 3 flush with the core's corners, so the band keeps its full height
        (plan, section 16.3); the regions are measured at the trial.
-     - trial run r25: utilization by region (at most 87%, in the strips beside the
-       reliability pairs), overflow at global route (5 and 9 tiles one track over),
-       setup +0.58 and +0.57 ns at global route; sign-off of both levels still to run
+     - trial run r25 and closure run r26: utilization by region after global route
+       (at most 83% of any region's rows, in the strips beside the reliability pairs),
+       sign-off of both levels with setup +0.317 and +0.062 ns at the slow corner
    * - D2
      - The same cells go into some 30% fewer rows, about 80% outside the fence after
        repair and spares, the openings beside the reliability pairs shrink to 113 um, and
@@ -451,8 +450,10 @@ still to run.
      - The share of rows kept free for routing and repair is set first and the decap
        area derived from what is left; ties grouped by place, planned scan enable and
        reset trees; the congestion review includes the 113 um openings.
-     - still to run: the rules are not applied in run r25, whose rows reach 77% after
-       global route without decap
+     - run r26: 752 and 749 tie cells for 2,806 and 2,796 constant loads, core reset 4
+       buffers deep, 85% of the rows used with 109,096 and 111,807 um^2 of decap, global
+       route 17 and 1 gcell edges one track over the adjusted capacity (none short of
+       tracks) and detailed routing clean; ``make distribution`` and its faulty inputs
    * - D3
      - The interface defines ID[15:12] as 0 in base layers and 1 after ECO 2, but the
        compact levels are new base layers reading 0x5244_1008 and 0x5244_1108, while the
@@ -460,5 +461,5 @@ still to run.
      - low
      - The field is redefined as the function revision, 1 wherever FAILED leaves out
        codewords with a framing error, and the compact levels join the ID table.
-     - doc/interface.rst, section 6.5; the bench's ID read on the compact levels, shared
-       with the ECO 2 levels (still to run)
+     - doc/interface.rst, section 6.5; the bench's ID read (``test=framing,counters``)
+       in sign-off's bench check of both compact levels, run r26

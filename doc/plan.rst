@@ -1360,9 +1360,10 @@ mm^2, 83% of release 1.0's outline. The derivative takes ECO 2's function at 140
 both revisions, ``rsdec_compact`` and ``rsdec_final_compact``, with spare modules in its
 base layers, and meets every target of the specification but the outline, which the
 chip fixes. Its layout is designed afresh for the slot from the same data flow. The
-levels run the spares levels' stages (section 15) with three files of their own, which
-only their settings name: ``flow/compact/outline.tcl``, ``flow/compact/plan.tcl`` and
-``flow/compact/settings.tcl``. The ten released levels rebuild byte for byte.
+levels run the spares levels' stages (section 15) with four files of their own, which
+only their settings name: ``flow/compact/outline.tcl``, ``flow/compact/plan.tcl``,
+``flow/compact/settings.tcl`` and ``flow/compact/cells.tcl``. The ten released levels
+rebuild byte for byte.
 
 16.2 Outline and rows
 ---------------------
@@ -1411,28 +1412,91 @@ pins the latitude of the north row. Every side keeps release 1.0's order.
 16.4 Logic placement
 --------------------
 
-The key-equation array keeps its fence at 65% density, 541.4 x 355.3 um in the middle of
-the band. The trial run r25 left the placer free elsewhere and measured the regions, whose units were not
-broken down: the strips above and below the reliability pairs were the densest rows, at
-80 to 87%, the band beside the fence 76 to 82%, the north gap 61 to 75% and
-the south gap 66 to 83%. Those paths are budgeted by the trial's timing at global route,
-+0.58 and +0.57 ns of setup at the slow corner (8% of the period), with the worst path
-inside the Chien unit. The placer's target density is 0.84, above the rows' use after
-repair.
+The key-equation array keeps its fence in the middle of the band. Placement's repair
+adds about 3% to the array's cells, so the fence is sized at 62% of the synthesized
+array and ends at 63.9% (556 x 363 um), under the 65% that the review allows. The
+placer is free elsewhere, at a target density of 0.84. The regions of the routed base
+level carry the following share of their rows after global route (run r26,
+``scripts/region_use.tcl``):
+
+==============  ===========  ===========  ===========
+region          rows (um^2)  base         final
+==============  ===========  ===========  ===========
+fence           201,703      63.9%        64.2%
+north gap       51,129       63.5%        61.6%
+strips west     127,476      81.0%        78.4%
+strips east     127,487      83.0%        79.6%
+band            570,786      76.1%        78.2%
+south gap       23,179       72.7%        70.8%
+all rows        1,126,909    73.5%        73.8%
+==============  ===========  ===========  ===========
+
+The strips beside the reliability pairs stay the densest rows. The paths between them
+and the fence meet at the slow corner, and the tightest path of the base revision runs
+inside the Chien unit. Two ways to place the logic by region were tried and dropped
+(run r26, section 3): routability-driven placement, and a fence for the output unit
+above the south pin window, which crowded the window's mouth.
+
+Global route keeps part of each layer for the detailed router (65% of Metal2, 50% of
+Metal3, 15% of Metal4 and Metal5). On the routed levels it leaves 17 and 1 gcell edges
+one track over that adjusted capacity, at the mouth of the east reliability pair's
+channel, none of them short of physical tracks, and detailed routing ends clean.
 
 16.5 Cells that the flow adds
 -----------------------------
 
-The trial carries the spares levels' rules: 2,806 tie cells, one per constant load, and
-851 scan enable buffers at 8 loads. Grouping the ties by place (at most 8 loads, no buffer
-behind a tie cell), planned scan enable and core reset trees with the reset's depth
-bounded, the share of rows kept free for routing and repair and the decap area derived
-from what is left (doc/design_review.rst, row D2) are not yet applied.
+The flow adds tie cells, a scan enable tree, reset trees, clock buffers, repair buffers
+and decap cells. The derivative sets their rules as follows (``flow/compact/cells.tcl``,
+``flow/compact/settings.tcl``):
+
+* Constant loads are grouped by place in Hilbert order, at most 8 loads within 25 um of
+  the group's first, with one tie cell at the group's centre and no buffer behind it.
+  The tie nets are kept from repair, which would give each far load its own tie cell.
+* The scan enable tree is built by place at 8 loads a level, as in the 160 MHz levels.
+  Hold repair in the shift mode adds delay buffers to it.
+* Each reset net is traced back through placement's buffers to its driver and gets a
+  tree by place at 8 loads a level, whose nets are kept from repair. A reset tree may be
+  at most as deep as a tree of 8 loads a level for its pins (5 for the core reset's
+  4,466 pins); a reset port, which feeds only its synchronizer, is not held to it.
+* 15% of the rows are kept free for routing and repair, and decap cells fill the rows
+  up to the remaining 85% after global route.
+* Spare modules are fixed once placement has made them legal.
+
+``make distribution`` (``scripts/distribution.py``) checks the tie and reset rules on the
+routed layout. The counts on the routed layouts are given in the next table, against
+the 160 MHz spares levels of release 1.3.1 (run r24).
+
+==============================  ================  ================  ================  ================
+cells                           160 MHz spares,   compact, base     160 MHz spares,   compact, final
+                                base                                final
+==============================  ================  ================  ================  ================
+tie cells (design)              2,806             752               2,796             749
+scan enable buffers, depth      1,083, 16         1,125, 25         1,104, 15         1,146, 16
+reset buffers                   1,024             702               962               706
+core reset depth (pins)         29 (4,466)        4 (4,466)         21 (4,489)        4 (4,489)
+clock buffers                   1,136             1,061             1,086             1,041
+hold buffers                    968               756               733               574
+decap cells, area (um^2)        9,502, 110,254    9,458, 109,096    9,338, 110,005    9,746, 111,807
+spare modules, cells            129, 2,193        97, 1,649         123, 2,091        102, 1,734
+design cells (no fill, decap,   53,349            50,049            53,257            50,091
+spares)
+==============================  ================  ================  ================  ================
+
+Grouping the ties removes some 2,050 cells, and the planned reset trees some 300
+buffers, with the core reset 4 buffers deep instead of 21 to 29. The scan enable tree
+keeps its size: its planned 851 buffers are those of the 160 MHz levels, and hold repair
+in the shift mode adds the rest. The rows hold the same decap area as release 1.0 at
+85% use, since the compact flow adds fewer cells. The spare map gives fewer modules on
+the smaller rows.
 
 16.6 Power grid and spares
 --------------------------
 
 The grid keeps section 9.4's layers, widths and 75.6 um TopMetal1 strap pitch across the
-new width. Its IR drop is not yet measured. The spare
-map of section 15.3 gives 97 modules on the base level's new rows and 105 on the final
-level's; their reach is not yet measured.
+new width, 27 straps of each rail. Fed at the middle of each strap, it gives a static
+drop of 0.76% on VDD and 0.74% on VSS for the base revision and 0.68% and 0.63% for the
+final one at the typical corner with the workload's activity (run r26), against the
+3% limit. The spare map of section 15.3 gives 97 modules on the base level's rows and
+102 on the final level's. Every design cell lies within 99.2 and 104.0 um of a
+module's centre and every control register within 78.5 and 82.5 um, against the bounds
+of 125 and 100 um of section 15.3.

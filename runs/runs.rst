@@ -105,6 +105,8 @@ r24  160_eco2     58bf00b   release           +0.142    0         +0.046    0   
 r24  f160_eco2    58bf00b   release           +0.208    0         +0.075    0         0    877,939, 57.9
 r25  compact      7ac2146   global route      +0.581    0         +0.062    5         n/a  863,444, 76.6
 r25  f_compact    7ac2146   global route      +0.571    0         +0.073    9         n/a  866,837, 76.9
+r26  compact      94edcef   sign-off          +0.316    0         +0.073    17        0    850,874, 75.5
+r26  f_compact    94edcef   sign-off          +0.062    0         +0.055    1         0    848,036, 75.3
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -138,7 +140,9 @@ PASS on r22's files, and ``make signoff`` ended with exit status 0
 ``compact`` and ``f_compact`` being ``rsdec_compact`` and ``rsdec_final_compact``, taken
 through global route only; its area is the placed cell area after global-route repair
 over the rows, and its overflow counts tiles over capacity by one track
-(``runs/r25_compact_trial.rst``).
+(``runs/r25_compact_trial.rst``). Run r26 closed both compact levels and recorded their
+sign-off; its overflow counts gcell edges one track over the capacity that global route
+leaves the detailed router, none of them short of tracks (``runs/r26_compact_closure.rst``).
 
 2 Other records
 ===============
