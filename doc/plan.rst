@@ -1475,6 +1475,8 @@ scan enable buffers, depth      1,083, 16         1,125, 25         1,104, 15   
 reset buffers                   1,024             702               962               706
 core reset depth (pins)         29 (4,466)        4 (4,466)         21 (4,489)        4 (4,489)
 clock buffers                   1,136             1,061             1,086             1,041
+repair buffers (setup, slew,    7,249             5,593             7,143             5,882
+fanout, remapped)
 hold buffers                    968               756               733               574
 decap cells, area (um^2)        9,502, 110,254    9,458, 109,096    9,338, 110,005    9,746, 111,807
 spare modules, cells            129, 2,193        97, 1,649         123, 2,091        102, 1,734

@@ -109,8 +109,9 @@ faulty inputs (``make checks check-negatives distribution distribution-negatives
 the views with their read-back passed (``make views-level views-check-level``).
 
 The next table compares the compact levels with release 1.0's level of the same revision
-and with the 160 MHz spares levels (``runs/signoff.csv``, the floorplan check and
-``scripts/distribution.py``; cells by kind in doc/plan.rst, section 16.5).
+and with the 160 MHz spares levels (``runs/signoff.csv``, the floorplan check,
+``scripts/distribution.py`` and cell names in the routed DEF files). Repair buffers are
+the cells that setup, slew and fanout repair added or remapped.
 
 =======================  ===========  ===========  ===========  ===========  ===========  ===========
 figure                   ``rsdec``    ``rsdec_``   ``rsdec_``   ``rsdec_     ``rsdec_``   ``rsdec_
@@ -123,6 +124,9 @@ base netlist / rows      50.0%        50.0%        67.6%        50.2%        50.
 cell area (um^2)         831,999      879,988      850,874      835,548      877,939      848,036
 tie cells                1,710        2,806        752          1,710        2,796        749
 core reset depth         25           29           4            24           21           4
+clock buffers            1,015        1,136        1,061        1,059        1,086        1,041
+hold buffers             648          968          756          746          733          574
+repair buffers           7,410        7,249        5,593        7,498        7,143        5,882
 decap (um^2)             110,051      110,254      109,096      110,081      110,005      111,807
 spare modules            none         129          97           none         123          102
 wire length (m)          3.50         3.50         3.43         3.47         3.51         3.40

@@ -463,10 +463,10 @@ the locked limits when they lie beside the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with mutants of the release 1.0, ECO 1 and ECO 2 levels, coverage of the base level, the grade and spares levels' design files against those they share, flow through global placement of the release 1.0, grade and spares levels with equivalence and the floorplan check, and early sign-off on all ten levels, four targets side by side (run by `.ci/run`) |
+| `make ci` | the test command: bench with mutants of the release 1.0, ECO 1 and ECO 2 levels, coverage of the base level, the grade, spares and compact levels' design files against those they share, flow through global placement of the release 1.0, grade, spares and compact levels with equivalence and the floorplan check, and early sign-off on all twelve levels, four targets side by side (run by `.ci/run`) |
 | `make LEVEL=rsdec place` | synthesis, floorplan, scan and global placement of one level |
 | `make LEVEL=rsdec_eco1 final` | the patched copy's synthesis and the check reserve ECO on release 1.0's routed layout (`rsdec_final_eco1` likewise) |
-| `make signoff` | all ten levels to GDS, the sign-off command on each, the own checks with their faulty inputs, and the hand-off views with their read-back; fails unless every level gives SIGNOFF PASS |
+| `make signoff` | all twelve levels to GDS, the sign-off command on each, the own checks with their faulty inputs, and the hand-off views with their read-back; fails unless every level gives SIGNOFF PASS |
 | `make LEVEL=rsdec_160 final` | the 160 MHz grade from the patched copy's synthesis to GDS (`rsdec_final_160` likewise) |
 | `make LEVEL=rsdec_160_spares final` | the grade with spare modules from synthesis to GDS (`rsdec_final_160_spares` likewise) |
 | `make eco2-src` | the copy of release 1.1's patched files with the ECO 2 patches of `eco/` applied, under `build/eco2/src` |
@@ -483,14 +483,17 @@ the locked limits when they lie beside the checkout.
 | `make eco-vectors` | regenerates `eco/cases/` and its coverage listing from the patched model |
 | `make checks` | scan shift, reset and clock checks on the routed level |
 | `make check-negatives` | each own check run on faulty copies of its input, which it must fail |
-| `make views` | the hand-off views of the ten levels in `build/LEVEL/views/` |
+| `make views` | the hand-off views of the twelve levels in `build/LEVEL/views/` |
 | `make views-check` | the views read back in KLayout and OpenSTA and compared with the layout and the block's timing, and every port's hold at its budget in the block's own timing |
-| `make LEVEL=rsdec_compact synth floorplan place cts global-route trial-report` | the compact derivative through global route, with utilization by region and the overflow picture (`rsdec_final_compact` likewise; release 1.4, in progress) |
+| `make LEVEL=rsdec_compact final` | the compact derivative from ECO 2's copy to GDS in the 2,072 x 1,036 um slot (`rsdec_final_compact` likewise) |
+| `make LEVEL=rsdec_compact global-route trial-report` | the compact level through global route, with utilization by region and the overflow picture |
+| `make LEVEL=rsdec_compact distribution distribution-negatives` | tie loads and reset tree depth of the routed layout, and both rules on faulty copies |
+| `make LEVEL=rsdec_compact compact-design compact-design-negative` | the compact design file against its ECO 2 level's, and the check on three faulty copies |
 | `make picture` | layout pictures of the placed and routed level |
 | `make vectors` | regenerates `tests/cases/` and `tests/cases/final_coverage.txt` from the reference model |
 | `python3 model/check_model.py` | checks the reference model against an independent decoder |
 
 The specification is `doc/plan.rst` (section 13 for release 1.1, section 14 for the 160 MHz grade, section 15 for the spares and ECO 2, section 16 for the compact derivative), the ports and registers
 are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the
-integration notes for the chip, with the choice among the ten levels, are
+integration notes for the chip, with the choice among the twelve levels, are
 `doc/integration.rst`.
