@@ -219,7 +219,10 @@ were recorded in `runs/signoff.csv`. The own checks, `make distribution` and the
 faulty inputs, and the views with their read-back passed on both routed layouts. CI
 holds each compact design file to its ECO 2 level's (`make LEVEL=rsdec_compact
 compact-design`, seen to fail on three faulty copies), so it does not run their bench
-and mutants again.
+and mutants again. CI (`.ci/run`, empty HOME, fresh clone) passed on commit 82c229b with
+the compact levels' flow through placement, floorplan check, equivalence, early sign-off
+and design check added, in 31.1 minutes at the lowest priority beside release run r27,
+so that time is an upper bound; it was not yet measured alone.
 
 Closed: function, coverage and mutants of the bench, timing in both modes at all three
 corners, DRC, LVS, IR drop, power, the outline goal, the frozen pins of the final
