@@ -107,6 +107,8 @@ r25  compact      7ac2146   global route      +0.581    0         +0.062    5   
 r25  f_compact    7ac2146   global route      +0.571    0         +0.073    9         n/a  866,837, 76.9
 r26  compact      94edcef   sign-off          +0.316    0         +0.073    17        0    850,874, 75.5
 r26  f_compact    94edcef   sign-off          +0.062    0         +0.055    1         0    848,036, 75.3
+r27  compact      e3e0bef   release           +0.316    0         +0.073    17        0    850,874, 75.5
+r27  f_compact    e3e0bef   release           +0.062    0         +0.055    1         0    848,036, 75.3
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -142,7 +144,11 @@ through global route only; its area is the placed cell area after global-route r
 over the rows, and its overflow counts tiles over capacity by one track
 (``runs/r25_compact_trial.rst``). Run r26 closed both compact levels and recorded their
 sign-off; its overflow counts gcell edges one track over the capacity that global route
-leaves the detailed router, none of them short of tracks (``runs/r26_compact_closure.rst``).
+leaves the detailed router, none of them short of tracks (``runs/r26_compact_closure.rst``). Run r27
+is release 1.4's release run: all twelve levels gave SIGNOFF PASS, the ten released
+levels on r22's files and the compact levels on r26's, and ``make signoff`` ended with
+exit status 0 (``runs/r27_release.rst``); its rows for the ten released levels are those
+of r24.
 
 2 Other records
 ===============

@@ -53,7 +53,9 @@ Release 1.4 is a compact derivative of both revisions for a 2,072 x 1,036 um slo
 function with the list pair moved into the south macro row (doc/plan.rst, section 16),
 tie loads grouped by place, planned reset trees and decap derived from a 15% free share
 of the rows. Both gave SIGNOFF PASS in run r26 (`runs/r26_compact_closure.rst`), with
-setup +0.316 and +0.062 ns at 7.142 ns. The picture below shows the routed base level
+setup +0.316 and +0.062 ns at 7.142 ns, and release run r27 on commit e3e0bef signed
+off all twelve levels from one clean `make signoff`, ending with exit status 0 (section
+Release 1.4). The picture below shows the routed base level
 of run r26 (commit 94edcef, `make doc/layout_compact.png`): data 2 and 3 in the south
 corners with the list pair between them, the south pin window between data 2 and list
 1, and the array fence in the middle of the band. The trial placement of run r25 is in
@@ -455,6 +457,21 @@ builds all ten levels, the release 1.3 levels with the corrected map. CI (`.ci/r
 empty HOME) passed on commit e02224f in 18.4 minutes at the lowest priority beside r22,
 and on commit 25c7a71, with the compact levels' files present but not yet in CI, in
 13.5 minutes alone on the machine, in a fresh clone.
+
+## Release 1.4
+
+Release 1.4 is commit e3e0bef. Its release run r27 (`make signoff SIGNOFF_ARGS=--release`
+in a fresh clone with an empty build folder) built all twelve levels and gave SIGNOFF
+PASS on each, with the record check matching 19 of 19 figures on every level, the compact
+levels' against run r26. The 30 netlists and DEF files of the ten released levels are
+byte for byte those of r22, and the compact levels' those of r26
+(`runs/excerpts/r27_compact_hashes.txt`). The own checks with their faulty inputs, the
+distribution check, the ECO 1 and ECO 2 checks and the views' read-back passed on every
+level, and `make signoff` ended with exit status 0 after 248 minutes
+(`runs/r27_release.rst`, `runs/excerpts/r27_release.txt`). Signed off: both compact
+levels at 140 MHz in the 2,072 x 1,036 um slot, with identical pins, pin order and outline
+between them, and the ten levels of releases 1.0 to 1.3.1 as before. Not closed: the
+global-route overflow against the router's reserve listed under Status.
 
 ## Use
 
