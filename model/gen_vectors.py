@@ -380,17 +380,59 @@ def set_framing(rng, final):
     return beats, sent
 
 
+# Positions in one search cycle at P = 8
+GROUP = 8
+
+
+def word_nine_clustered(rng, final):
+    """Needs all nine trials, with the 16 least reliable symbols in two
+    adjacent search groups and the first nine of them wrong, so that every
+    trial after the first reaches the search."""
+    while True:
+        codeword = random_codeword(rng)
+        group = rng.randrange(model.SYMBOLS // GROUP - 1)
+        rels = [15] * model.SYMBOLS
+        for j in range(GROUP * group, GROUP * group + 2 * GROUP):
+            rels[j] = 14
+        ranked = model.rank(rels)
+        word = corrupt(rng, codeword, ranked[:9])
+        result = model.decode_detail(word, rels, final)
+        if (len(result.trials) == 9
+                and all(trial.verdict != model.REJECT_LENGTH for trial in result.trials[1:])):
+            return codeword, word, rels
+
+
+def word_clustered(rng, final, certain):
+    """Decodes at trial 0 with its roots clustered: 16 wrong symbols of code 0
+    in two adjacent search groups when certain, or else 8 errors in one group."""
+    lowest = 1 if final else 0
+    while True:
+        codeword = random_codeword(rng)
+        rels = [rng.randrange(lowest, 16) for _ in range(model.SYMBOLS)]
+        if certain:
+            group = rng.randrange(model.SYMBOLS // GROUP - 1)
+            wrong = range(GROUP * group, GROUP * group + 2 * GROUP)
+            for j in wrong:
+                rels[j] = 0
+        else:
+            group = rng.randrange(model.SYMBOLS // GROUP)
+            wrong = range(GROUP * group, GROUP * group + GROUP)
+        word = corrupt(rng, codeword, wrong)
+        if decodes_as(word, rels, final, 0, codeword):
+            return codeword, word, rels
+
+
 def set_workload(rng, final):
+    """The requirement's hardest legal mix: the last codeword of every window
+    of 16 needs all nine trials, and the other 15 decode at trial 0 with
+    clustered roots, about half of them with 16 certain erasures in the
+    final revision."""
     words = []
     for n in range(512):
-        if n % 16 == 7:
-            if n % 32 == 7:
-                words.append(word_for_trial(rng, final, 8))
-            else:
-                words.append(word_failing_all(rng, final))
+        if n % 16 == 15:
+            words.append(word_nine_clustered(rng, final))
         else:
-            f0 = rng.choice((0, 0, 0, 1, 2, 4)) if final else 0
-            words.append(word_for_trial(rng, final, 0, f0))
+            words.append(word_clustered(rng, final, final and rng.random() < 0.5))
     return beats_of(words)
 
 
