@@ -109,10 +109,11 @@ A beat is transferred at a rising edge of ``clk`` at which valid and ready are b
 cycle. The block looks only at transfers, so ``in_valid`` may fall between beats and the
 data may change while no transfer takes place. ``in_ready`` is low during a core reset
 and until the first configuration has arrived. Otherwise it is low only while the block
-cannot store the beat, for example when all 16 ring slots are in use or while it fills
-the missing beats of a short codeword (section 3.3). With ``out_ready`` held high and at
-most one codeword in 16 needing all trials, ``in_ready`` stays high and one codeword is
-taken every 60 cycles.
+cannot store the beat, for example when all 16 ring slots are in use and two beats of
+the next codeword wait in the input registers, or while it fills the missing beats of a
+short codeword (section 3.3). With ``out_ready`` held high, at most one codeword in 16
+needing all trials and the others decoding at their first trial, whatever their errors
+and certain erasures, ``in_ready`` stays high and one codeword is taken every 60 cycles.
 
 The block never withdraws an output beat. Once ``out_valid`` is 1, it stays 1 and the
 other outputs stay unchanged until the beat is transferred. ``out_ready`` may be low for
@@ -217,9 +218,11 @@ The slave follows APB with wait states. An access begins with a setup cycle
 (``apb_sel`` = 1, ``apb_enable`` = 0), followed by access cycles (``apb_enable`` = 1),
 and completes at the first rising ``pclk`` edge of an access cycle with
 ``apb_ready`` = 1. ``apb_ready`` comes from a flop, so every access has at least one
-wait state. An access to ID, CONTROL or STATUS, and every access that is refused at its
-start, completes within 4 ``pclk`` cycles of its setup cycle. A counter read completes
-within 16, also when it ends with an error.
+wait state. The cycles of an access are counted in rising ``pclk`` edges, from the edge
+that ends the setup cycle to the completing edge. An access to ID, CONTROL or STATUS,
+and every access that is refused at its start, completes within 4 such edges. A counter
+read completes within 16, also when it ends with an error. The design takes 2 edges for
+ID, CONTROL and STATUS and 7 for a counter read.
 
 In the completing cycle ``apb_rdata`` holds the register of a read without error and is
 zero otherwise. ``apb_slverr`` is 1 only in the completing cycle of an access with an
@@ -265,9 +268,12 @@ STATUS        [1]     ``config_pending``   1      a configuration transfer is du
 
 ``core_ready`` follows the core through a synchronizer and is not set by ``presetn``.
 ``config_pending`` is 1 from a write to CONTROL, from the release of ``presetn`` and
-from a request of the core after its reset, until the transfer has completed and no
-further transfer is due. When a codeword takes the new value is specified in section
-8.3.
+from a request of the core after its reset, until the core has applied the value and no
+further transfer is due. The core applies a new value to all of its units at once, when
+the output is between codewords, so ``config_pending`` stays 1 while the output holds
+part of a codeword, for example while ``out_ready`` is low. When a codeword takes the
+new value is specified in section 8.3. The first access after the release of ``presetn``
+waits until the domain is ready (section 7).
 
 The accesses that end with an error are listed in the next table. Every other access
 completes without error.
@@ -297,9 +303,14 @@ FAILED       1                                      a codeword with ``decoded`` 
                                                     one with a framing error in ECO 2
 SYMBOLS      the status field ``corrections``       every codeword that leaves
 FRAMING      1                                      a codeword with a framing error leaves
-FRAMING      1                                      the first beat of a run of discarded input
-                                                    beats is transferred
+FRAMING      1                                      the input takes the first beat of a run of
+                                                    discarded input beats, after the codeword
+                                                    before it has a slot and is filled
 ===========  =====================================  ===========================================
+
+The input takes that beat from its registers only then, so a run of discarded beats can
+be counted up to about 62 cycles after the transfer of its first beat, and later while
+all 16 ring slots are in use.
 
 With ``correct_enable`` = 0, SYMBOLS counts the symbols that would have been corrected.
 Every counter read takes a new snapshot of all four counters at one ``clk`` edge between
@@ -505,7 +516,7 @@ The outcome of events that fall into one cycle is given in the next table.
 events                                             outcome
 =================================================  ============================================
 a codeword with a framing error leaves as a run    FRAMING adds 2
-of discarded beats starts
+of discarded beats is counted
 ``in_sop`` on the beat after a beat 59 without     that beat starts a new codeword, and no beat
 ``in_eop``                                         is discarded
 ``in_sop`` and ``in_eop`` on beat k > 0            the open codeword ends with beat k - 1, and a
