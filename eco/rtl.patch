@@ -70,7 +70,7 @@ diff -ruN a/rtl/rsdec_apb.sv b/rtl/rsdec_apb.sv
      end
  
    // ---------------------------------------------------------------------------
-@@ -176,6 +179,7 @@
+@@ -181,6 +184,7 @@
  
    logic       control_correct;
    logic [3:0] control_last_trial;
@@ -78,7 +78,7 @@ diff -ruN a/rtl/rsdec_apb.sv b/rtl/rsdec_apb.sv
  
    always_ff @(posedge pclk or negedge rst_n)
      if (!rst_n) begin
-@@ -186,6 +190,14 @@
+@@ -191,6 +195,14 @@
        control_last_trial <= wdata_trial_q;
      end
  
@@ -93,7 +93,7 @@ diff -ruN a/rtl/rsdec_apb.sv b/rtl/rsdec_apb.sv
    // ---------------------------------------------------------------------------
    // Configuration transfer
    // ---------------------------------------------------------------------------
-@@ -217,7 +229,7 @@
+@@ -229,7 +241,7 @@
    // core never samples it while it changes
    always_ff @(posedge pclk)
      if (config_load)
@@ -102,13 +102,13 @@ diff -ruN a/rtl/rsdec_apb.sv b/rtl/rsdec_apb.sv
  
    // ---------------------------------------------------------------------------
    // Counter reads
-@@ -270,7 +282,7 @@
+@@ -282,7 +294,7 @@
      end else if (!write_q) begin
        case (addr_q)
          ADDR_ID:      read_value = ID_VALUE;
 -        ADDR_CONTROL: read_value = {24'd0, control_last_trial, 3'd0, control_correct};
 +        ADDR_CONTROL: read_value = {20'd0, control_reserve, control_last_trial, 3'd0, control_correct};
-         ADDR_STATUS:  read_value = {30'd0, config_pending_sync, core_ready_sync};
+         ADDR_STATUS:  read_value = {30'd0, status_pending, core_ready_sync};
          default:      read_value = '0;
        endcase
 diff -ruN a/rtl/rsdec_core_regs.sv b/rtl/rsdec_core_regs.sv

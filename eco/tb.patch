@@ -186,16 +186,16 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
      next_either     = 1'b0;
    endtask
  
-@@ -1231,7 +1281,7 @@
+@@ -1248,7 +1298,7 @@
      #(APB_PERIOD_NS * 0.41);
      presetn = 1'b0;
  
 -    allow_either(1'b0, NO_LIMIT);
 +    allow_either(1'b0, NO_LIMIT, 0);
-     repeat (8) @(posedge pclk);
-     #(APB_PERIOD_NS * 0.29);
+     #(APB_PERIOD_NS * low_cycles);
      presetn = 1'b1;
-@@ -1243,6 +1293,7 @@
+     case (first)
+@@ -1267,6 +1317,7 @@
      wait_status(32'h3, 32'h1, "the reset configuration taken after presetn");
      next_detect     = 1'b0;
      next_last_trial = NO_LIMIT;
@@ -203,7 +203,26 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
      next_either     = 1'b0;
    endtask
  
-@@ -1331,7 +1382,7 @@
+@@ -1384,8 +1435,8 @@
+     later_trial = -1;
+     early       = -1;
+     for (int codeword = 0; codeword < codeword_count; codeword++) begin
+-      outcome_from = expected_beat(codeword, 0, !from[0], int'(from[7:4]));
+-      outcome_to   = expected_beat(codeword, 0, !to[0], int'(to[7:4]));
++      outcome_from = expected_beat(codeword, 0, !from[0], int'(from[7:4]), int'(from[11:8]));
++      outcome_to   = expected_beat(codeword, 0, !to[0], int'(to[7:4]), int'(to[11:8]));
+       if (outcome_from[48] !== 1'b1 || outcome_to[48] !== 1'b0)
+         continue;
+       if (outcome_from[53:50] == 4'd0) begin
+@@ -1433,6 +1484,7 @@
+ 
+     next_detect     = !to[0];
+     next_last_trial = int'(to[7:4]);
++    next_reserve    = int'(to[11:8]);
+     if (later >= 0)
+       send_codeword(later, -1, 0, aborted);
+     if (early >= 0)
+@@ -1468,7 +1520,7 @@
      expect_write(ADDRESS_CONTROL, 32'h0000_0000, "CONTROL");
      expect_read(ADDRESS_CONTROL, 32'h0000_0000, "CONTROL");
      expect_write(ADDRESS_CONTROL, 32'h0000_0A5E, "CONTROL");
@@ -211,8 +230,8 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
 +    expect_read(ADDRESS_CONTROL, 32'h0000_0A50, "CONTROL");
      expect_write(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL");
  
-     // Read-only registers
-@@ -1628,13 +1679,17 @@
+     // STATUS in the access right after a CONTROL write, output idle
+@@ -1776,13 +1828,17 @@
    // Workload and latency
    // ---------------------------------------------------------------------------
    task automatic test_workload();
@@ -231,7 +250,7 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
      windows = codeword_count / WINDOW;
      if (windows < WINDOWS_MINIMUM)
        fail($sformatf("%s holds %0d codewords, fewer than %0d windows of %0d", set_name, codeword_count,
-@@ -1691,21 +1746,203 @@
+@@ -1839,21 +1895,207 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -396,6 +415,10 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
 +    reserve_during_decode(1, 0);
 +    check_counters(0);
 +
++    // Check reserve and last_trial in one transfer with the output held
++    change_with_output_held(reserve_control(0), 32'h0000_0101);
++    check_counters(0);
++
 +    // Two writes in a row, of which the core takes the last
 +    wait_drain(STALL_LIMIT, "before two CONTROL writes");
 +    expect_write(ADDRESS_CONTROL, reserve_control(8), "CONTROL");
@@ -447,7 +470,7 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
        "trials":      test_set("trials");
        "beyond":      test_set("beyond");
        "review":      test_set("review");
-@@ -1718,8 +1955,36 @@
+@@ -1866,8 +2108,36 @@
        "bypass":      test_bypass();
        "workload":    test_workload();
        "latency":     test_latency();

@@ -128,10 +128,15 @@ module rsdec_apb
 
   // The acknowledge synchronizers read low while they leave reset. No new
   // request is raised until they have had time to show the true level.
+  // An access waits only until every synchronizer shows the core's state,
+  // one edge less, so that the first one after presetn still ends within 4
+  // cycles with test_mode.
   logic [1:0] settle_count;
   logic       settled;
+  logic       synced;
 
   assign settled = settle_count == SETTLE_DONE;
+  assign synced  = settle_count >= 2'd2;
 
   always_ff @(posedge pclk or negedge rst_n)
     if (!rst_n)
@@ -153,7 +158,7 @@ module rsdec_apb
   logic       immediate_read;
   logic [1:0] counter_select;
 
-  assign start = sel_q && !busy && !apb_ready && !(finished && enable_q);
+  assign start = synced && sel_q && !busy && !apb_ready && !(finished && enable_q);
 
   assign counter_access = !write_q
                        && (addr_q == ADDR_DECODED || addr_q == ADDR_FAILED
@@ -192,6 +197,7 @@ module rsdec_apb
 
   logic config_dirty;
   logic config_load;
+  logic status_pending;
 
   assign config_load = settled && !config_req && !config_ack_sync
                     && (config_dirty || want_config_sync);
@@ -212,6 +218,12 @@ module rsdec_apb
       config_req <= 1'b1;
     else if (config_ack_sync)
       config_req <= 1'b0;
+
+  // The acknowledge and the core's config_pending rise at one clk edge but
+  // may cross a cycle apart, so the acknowledge, which stays high until the
+  // core has seen the request fall, covers the gap after the request.
+  assign status_pending = config_dirty || want_config_sync || config_req || config_ack_sync
+                       || config_pending_sync;
 
   // Holding register, kept through a reset of this domain so that the
   // core never samples it while it changes
@@ -271,7 +283,7 @@ module rsdec_apb
       case (addr_q)
         ADDR_ID:      read_value = ID_VALUE;
         ADDR_CONTROL: read_value = {24'd0, control_last_trial, 3'd0, control_correct};
-        ADDR_STATUS:  read_value = {30'd0, config_pending_sync, core_ready_sync};
+        ADDR_STATUS:  read_value = {30'd0, status_pending, core_ready_sync};
         default:      read_value = '0;
       endcase
     end

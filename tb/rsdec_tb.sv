@@ -1211,20 +1211,37 @@ module rsdec_tb;
     next_either     = 1'b0;
   endtask
 
+  function automatic longint bench_count(input logic [7:0] address);
+    return (address == ADDRESS_FAILED) ? failed_total : decoded_total;
+  endfunction
+
   // A counter read under traffic lies between the totals before and after it
-  task automatic check_counter_in_flight();
+  task automatic check_counter_in_flight(input logic [7:0] address = ADDRESS_DECODED, input bit now = 1'b0);
+    string       name;
     longint      low;
     logic [31:0] data;
     logic        error;
-    low = decoded_total;
-    apb_read(ADDRESS_DECODED, data, error);
+    name = (address == ADDRESS_FAILED) ? "FAILED" : "DECODED";
+    low  = bench_count(address);
+    apb_transfer(1'b0, address, '0, now, data, error);
     if (error)
-      fail("read of DECODED under traffic ended with apb_slverr");
-    if (longint'(data) + 1 < low || longint'(data) > decoded_total)
-      fail($sformatf("DECODED reads %0d under traffic, expected %0d to %0d", data, low, decoded_total));
+      fail($sformatf("read of %s under traffic ended with apb_slverr", name));
+    if (longint'(data) + 1 < low || longint'(data) > bench_count(address))
+      fail($sformatf("%s reads %0d under traffic, expected %0d to %0d", name, data, low, bench_count(address)));
   endtask
 
-  task automatic pulse_apb_reset();
+  // The access is set up in the cycle after the previous one completes
+  task automatic expect_status_next(input logic [31:0] value, input string when);
+    logic [31:0] data;
+    logic        error;
+    apb_transfer(1'b0, ADDRESS_STATUS, '0, 1'b1, data, error);
+    if (error || data !== value)
+      fail($sformatf("STATUS reads %h (slverr %b) %s, expected %h", data, error, when, value));
+  endtask
+
+  // The access set up as presetn rises waits for the domain and is then
+  // served like any other, with the core still ready.
+  task automatic pulse_apb_reset(input real low_cycles = 7.88, input logic [7:0] first = ADDRESS_CONTROL);
     logic [31:0] data;
     logic        error;
     @(posedge pclk);
@@ -1232,13 +1249,20 @@ module rsdec_tb;
     presetn = 1'b0;
 
     allow_either(1'b0, NO_LIMIT);
-    repeat (8) @(posedge pclk);
-    #(APB_PERIOD_NS * 0.29);
+    #(APB_PERIOD_NS * low_cycles);
     presetn = 1'b1;
-    apb_transfer(1'b0, ADDRESS_CONTROL, '0, 1'b1, data, error);
-    if (error || data !== CONTROL_RESET)
-      fail($sformatf("CONTROL reads %h (slverr %b) just after presetn release, expected %h", data, error,
-                     CONTROL_RESET));
+    case (first)
+      ADDRESS_CONTROL: begin
+        apb_transfer(1'b0, ADDRESS_CONTROL, '0, 1'b1, data, error);
+        if (error || data !== CONTROL_RESET)
+          fail($sformatf("CONTROL reads %h (slverr %b) just after presetn release, expected %h", data, error,
+                         CONTROL_RESET));
+      end
+      ADDRESS_STATUS:
+        expect_status_next(32'h3, $sformatf("just after a presetn pulse of %0.2f cycles", low_cycles));
+      default:
+        check_counter_in_flight(first, 1'b1);
+    endcase
     repeat (50) @(posedge pclk);
     wait_status(32'h3, 32'h1, "the reset configuration taken after presetn");
     next_detect     = 1'b0;
@@ -1260,6 +1284,10 @@ module rsdec_tb;
   endtask
 
   task automatic test_resets();
+    real        apb_pulse_cycles[8] = '{0.3, 0.3, 0.8, 1.0, 1.0, 2.5, 4.0, 4.0};
+    logic [7:0] apb_pulse_first[8]  = '{ADDRESS_STATUS, ADDRESS_FAILED, ADDRESS_DECODED, ADDRESS_STATUS,
+                                        ADDRESS_FAILED, ADDRESS_STATUS, ADDRESS_STATUS, ADDRESS_DECODED};
+    bit         aborted;
     load_set("trials", 1'b1);
     check_variant("detect", 1'b1, NO_LIMIT);
     wait_status(32'h3, 32'h1, "core_ready");
@@ -1287,6 +1315,12 @@ module rsdec_tb;
     pulse_apb_reset();
     wait_output(8);
 
+    // Short APB resets, each followed at once by a STATUS or counter read
+    foreach (apb_pulse_cycles[i]) begin
+      pulse_apb_reset(apb_pulse_cycles[i], apb_pulse_first[i]);
+      wait_output(2);
+    end
+
     // Core reset with the ring full and the output held
     ready_mode = READY_HOLD;
     idle_accept = 0;
@@ -1301,11 +1335,114 @@ module rsdec_tb;
       @(posedge clk);
     wait_drain(STALL_LIMIT, "resets");
     check_counters(0);
+
+    // Both resets, presetn released 100 clk cycles after rst_n
+    @(posedge clk);
+    #(clock_period_ns * 0.37);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    flush_expectations();
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b1;
+    wait_cycles(100);
+    #(clock_period_ns * 0.52);
+    presetn = 1'b1;
+    expect_status_next(32'h2, "just after presetn with the core waiting for its configuration");
+    wait_status(32'h3, 32'h1, "core_ready after rst_n and a later presetn");
+    expect_read(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL after rst_n and a later presetn");
+    next_detect     = 1'b0;
+    next_last_trial = NO_LIMIT;
+    next_either     = 1'b0;
+    traffic(10, 4, READY_RANDOM, 80);
+    for (int codeword = 0; codeword < codeword_count; codeword += 4)
+      send_codeword(codeword, -1, 0, aborted);
+    wait_drain(STALL_LIMIT, "codewords after rst_n and a later presetn");
+    traffic(0, 1, READY_ALWAYS, 100);
+    check_counters(0);
   endtask
 
   // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
+  // CONTROL changes while the output holds part of a codeword, so the core
+  // cannot apply the value yet. Codewords sent once STATUS has cleared
+  // config_pending must leave under the new value of every field.
+  task automatic change_with_output_held(input logic [31:0] from, input logic [31:0] to);
+    logic [67:0] outcome_from;
+    logic [67:0] outcome_to;
+    logic [31:0] data;
+    logic        error;
+    int          later;
+    int          later_trial;
+    int          early;
+    int          polls;
+    bit          aborted;
+
+    // A codeword taken after trial 0, at trial 2 where the set has one, and
+    // one taken at trial 0, each failing under the new value
+    later       = -1;
+    later_trial = -1;
+    early       = -1;
+    for (int codeword = 0; codeword < codeword_count; codeword++) begin
+      outcome_from = expected_beat(codeword, 0, !from[0], int'(from[7:4]));
+      outcome_to   = expected_beat(codeword, 0, !to[0], int'(to[7:4]));
+      if (outcome_from[48] !== 1'b1 || outcome_to[48] !== 1'b0)
+        continue;
+      if (outcome_from[53:50] == 4'd0) begin
+        if (early < 0)
+          early = codeword;
+      end else if (later < 0 || (outcome_from[53:50] == 4'd2 && later_trial != 2)) begin
+        later       = codeword;
+        later_trial = int'(outcome_from[53:50]);
+      end
+    end
+    if (later < 0 && early < 0)
+      fail($sformatf("%s holds no codeword that CONTROL %h decodes and %h does not", set_name, from, to));
+
+    // Output held inside a codeword sent under the old value
+    wait_drain(STALL_LIMIT, "before a CONTROL change with the output held");
+    write_control(from);
+    traffic(0, 1, READY_ALWAYS, 100);
+    send_codeword(0, -1, 0, aborted);
+    input_idle();
+    while (head_beat == 0)
+      @(posedge clk);
+    ready_mode = READY_HOLD;
+    wait_cycles(4);
+    if (head_beat == 0 || expectations.size() != 1)
+      fail("the output is not holding part of a codeword");
+
+    expect_write(ADDRESS_CONTROL, to, "CONTROL");
+
+    // STATUS polled from the next cycle on, the output released on the way
+    polls = 0;
+    do begin
+      if (polls == 20)
+        ready_mode = READY_ALWAYS;
+      apb_transfer(1'b0, ADDRESS_STATUS, '0, polls == 0, data, error);
+      if (error)
+        fail("read of STATUS ended with apb_slverr");
+      if (polls == 0 && data !== 32'h3)
+        fail($sformatf("STATUS reads %h just after a CONTROL write with the output held, expected 00000003", data));
+      polls++;
+      if (polls > 200)
+        fail($sformatf("STATUS never cleared config_pending after a CONTROL write (last %h)", data));
+    end while (data[1] !== 1'b0);
+    if (data !== 32'h1)
+      fail($sformatf("STATUS reads %h once config_pending has cleared, expected 00000001", data));
+
+    next_detect     = !to[0];
+    next_last_trial = int'(to[7:4]);
+    if (later >= 0)
+      send_codeword(later, -1, 0, aborted);
+    if (early >= 0)
+      send_codeword(early, -1, 0, aborted);
+    input_idle();
+    ready_mode = READY_ALWAYS;
+    wait_drain(STALL_LIMIT, "codewords sent after config_pending cleared");
+    write_control(from);
+  endtask
+
   task automatic test_apb();
     logic [31:0] control_values[6] = '{32'h80, 32'h81, 32'h31, 32'h81, 32'h01, 32'h81};
     logic [31:0] identity;
@@ -1333,6 +1470,14 @@ module rsdec_tb;
     expect_write(ADDRESS_CONTROL, 32'h0000_0A5E, "CONTROL");
     expect_read(ADDRESS_CONTROL, 32'h0000_0050, "CONTROL");
     expect_write(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL");
+
+    // STATUS in the access right after a CONTROL write, output idle
+    wait_status(32'h3, 32'h1, "core_ready with no configuration pending");
+    expect_write(ADDRESS_CONTROL, 32'h0000_0031, "CONTROL");
+    expect_status_next(32'h3, "just after a CONTROL write");
+    wait_status(32'h3, 32'h1, "the configuration taken after a CONTROL write");
+    expect_write(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL");
+    expect_status_next(32'h3, "just after a CONTROL write");
 
     // Read-only registers
     expect_error(1'b1, ADDRESS_ID, "ID");
@@ -1405,6 +1550,9 @@ module rsdec_tb;
     while (!background_done)
       @(posedge clk);
     wait_drain(STALL_LIMIT, "configuration changes");
+    check_counters(0);
+
+    change_with_output_held(CONTROL_RESET, 32'h0000_0001);
     check_counters(0);
   endtask
 
