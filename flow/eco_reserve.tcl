@@ -56,7 +56,15 @@ read_corner_parasitics $build/eco/start.spef
 report_stage_timing eco_start
 
 # The edits below change nets, whose extracted wires no longer hold, so the
-# session works on estimates from the routes until the edit is routed.
+# session works on estimates from the global routes until the edit is
+# routed. A diode that the detailed router adds is missing from its net's
+# global route, which the session refuses, so the global routes are made
+# again first. The detailed wires stay as they are.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
 estimate_parasitics -global_routing
 run_hook ECO_OPEN_TCL
 
@@ -505,6 +513,19 @@ report_stage_timing eco_route
 
 # Repair on extracted wires
 run_hook POST_DETAIL_ROUTE_TCL
+
+# That repair reads the nominal extraction, so the limits and timing that
+# the corners' wires break are repaired on those, and routed again.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/eco/routed.spef
+read_corner_parasitics $build/eco/routed.spef
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/6_final_drc.rpt
 
 # Fill, and the start cells back to their own status
 filler_placement $fill_cells

@@ -23,9 +23,9 @@ gds   = "$build/rsdec_eco1/6_final.gds"
 start  = "$build/rsdec/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_31170_", "_31171_", "_31172_", "_31173_", "_31174_", "_31175_", "_31176_", "_31177_",
-  "_31178_", "_31180_", "_31181_", "_31182_", "_31185_", "_31188_", "_31189_", "_31190_",
-  "_55535_", "_55536_", "rebuffer12206",
+  "_30407_", "_30410_", "_30411_", "_30412_", "_30413_", "_30414_", "_30415_", "_30416_",
+  "_30417_", "_30418_", "_30419_", "_30420_", "_30421_", "_30422_", "_30423_", "_30424_",
+  "_55547_",
 ]
 reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 

@@ -23,9 +23,9 @@ gds   = "$build/rsdec_final_eco1/6_final.gds"
 start  = "$build/rsdec_final/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_30265_", "_30268_", "_30269_", "_30270_", "_30271_", "_30272_", "_30273_", "_30274_",
-  "_30275_", "_30276_", "_30277_", "_30278_", "_30279_", "_30280_", "_30281_", "_30282_",
-  "_55786_",
+  "_30293_", "_30296_", "_30298_", "_30299_", "_30301_", "_30303_", "_30305_", "_30306_",
+  "_30307_", "_30308_", "_30309_", "_30310_", "_30312_", "_30313_", "_30314_", "_30315_",
+  "_55722_",
 ]
 reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 
