@@ -306,36 +306,53 @@ for K only when a codeword fails trial 0. While C scans the codeword before code
 (36 cycles), K runs trial 0 of A (20) and then a speculative trial 1 of the codeword
 before (27). At most 20 + 27 - 36 = 11 cycles of that trial remain when it is discarded.
 K then runs trial 0 of the next codeword (20) and trial 1 of A (27), and C waits at most
-11 + 20 + 27 - 36 = 22 cycles. The specification's throughput is one codeword per 60
-cycles when at most one codeword in 16 needs all nine trials. The budget of such a
-window is given in the next table.
+11 + 20 + 27 - 36 = 22 cycles. In the final revision a trial 0 takes up to 28 cycles,
+so up to 28 + 27 - 36 = 19 cycles of the discarded trial remain and the wait grows to
+19 + 28 + 27 - 36 = 38 cycles. Without speculation C waits for every trial after the
+first.
+
+The scan also stalls, as section 5.3 gives. A search cycle with n > 2 roots costs
+ceil(n/2) - 1 more cycles, which is 3 for eight roots in one group of P positions and 6
+for sixteen roots in two adjacent groups. The correction queue takes two corrections a
+cycle and the list memory one, so a burst of corrections fills it, and the scan waits
+while it has no room. Both stalls depend on where the roots lie, so the budget takes
+them from the workload of section 11, whose roots are clustered in every trial that
+reaches the search. The specification's throughput is one codeword per 60 cycles when
+at most one codeword in 16 needs all nine trials and the others decode at their first
+trial, whatever their errors and certain erasures. The budget of such a window is given
+in the next table, with the stalls as measured in the workload run (run r28).
 
 ===============================================  ====================================  ===========
 case                                             C cycles at P = 8                     of 960
 ===============================================  ====================================  ===========
-codeword decoding at trial 0                     36
-codeword needing nine trials                     9 x 36 + 22 = 346
+codeword decoding at trial 0, no stall           36
+codeword needing nine trials, no stall           9 x 36 + 22 = 346
 16 codewords, one needing nine trials            15 x 36 + 346 = 886                   92%
 the same in the final revision                   15 x 36 + 9 x 36 + 38 = 902           94%
 the same without speculation                     15 x 36 + 9 x 36 + 132 = 996          104%
+stalls of the base revision, per window          73 for roots, 13 for the queue
+base revision, measured                          726 + 86 + 24 x 6 = 956               100%
+stalls of the final revision, per window         97 for roots, 50 for the queue
+final revision, measured                         731 + 147 + 24 x 6 = 1,022            106%
 ===============================================  ====================================  ===========
 
-In the final revision a trial 0 takes up to 28 cycles, so up to 28 + 27 - 36 = 19 cycles
-of the discarded trial remain and the wait grows to 19 + 28 + 27 - 36 = 38 cycles. The
-margin is 74 cycles in the base revision and 58 in the final one. Without speculation C
-waits for every trial after the first, and the target is missed. At P = 10 a trial costs
-C 30 cycles and the window about 750. P below 8 misses the target with any schedule of
-one Chien unit, because 24 trials x (240/6 + 2) = 1,008 cycles exceed 960 even with an
-overhead of only 2.
+The measured rows add the search cycles that advance, the stalls and 6 cycles of
+loading, distance sum and verdict for each of the 24 trials of a window. The base
+revision meets the target with 956 of 960 cycles, and the workload run measures 60.00
+cycles per codeword. The final revision misses it with 1,022 cycles, which matches its
+measured mean of 63.97 cycles per codeword. Its worst window takes 1,107 cycles, which
+is 69.19 cycles per codeword. The miss comes from the sixteen certain erasures in two adjacent
+groups, which cost the scan about 6 cycles for the roots and 7 for the queue each.
+Three changes were measured on the bench, and none meets 60 cycles: a correction queue
+of 16 or 32 entries gives 67.50 in the worst window, P = 10 with 32 entries 60.50, and
+P = 12 60.19.
 
-The output streams at four symbols per cycle, the input rate, so it runs a fixed delay
-behind the input, and that delay grows by the longest decode seen. A nine-trial codeword
-delays the output by 346 - 36 = 310 cycles. The following codewords win back
-60 - 36 = 24 cycles each, so the delay is gone after 13 codewords, before the next such
-codeword arrives. The peak delay of about 60 + 310 = 370 cycles holds about six
-codewords in waiting, plus the one being received and the one leaving, so about 8 of the
-16 ring slots are in use. The input therefore never stalls in the workload, and the
-workload run measures 60.00 cycles per codeword in both revisions.
+P below 8 misses the target with any schedule of one Chien unit, because 24 trials x
+(240/6 + 2) = 1,008 cycles exceed 960 even with an overhead of only 2. The output
+streams at four symbols per cycle, the input rate, so it runs a fixed delay behind the
+input, and that delay grows by the longest decode seen. A nine-trial codeword without
+stalls delays the output by 346 - 36 = 310 cycles, and the following codewords win back
+up to 60 - 36 = 24 cycles each. The input stalls only when all 16 ring slots are in use.
 
 5.3 Latency
 -----------
@@ -507,11 +524,10 @@ has been released, so that the ack synchronizer shows the core's real ack level 
 therefore never hand a mixed value to a core that is still sampling it.
 
 The core takes the value into a pending register when it sees req and then raises ack.
-It applies the pending value at the next codeword boundary of each unit that uses it.
-The sequencer applies ``last_trial`` before trial 0 of a codeword, and the output
-applies ``correct_enable`` before the first beat of a codeword. A unit without a
-codeword applies the value at once. The outcome at the ports is specified in the
-interface document, section 8.3.
+It applies the pending value to all units at once, when the output is between
+codewords. The sequencer takes ``last_trial`` and ``check_reserve`` (release 1.1) when a
+codeword's decoding opens, and the output takes ``correct_enable`` at a codeword's first
+beat. The outcome at the ports is specified in the interface document, section 8.3.
 
 After ``rst_n`` the core raises ``want_config`` and keeps ``in_ready`` low until a
 transfer has completed. The APB side answers ``want_config`` with a transfer of its
@@ -730,10 +746,19 @@ FIGURE                    measurement                                           
 ``roots_per_cycle``       P, read from the ID register                                 6 to 12
 ========================  ===========================================================  ====================
 
-The workload is 512 codewords in which one in 16 needs all trials and the rest decode at
-trial 0. It also gives the activity for the power and IR-drop analysis. Utilization, pin
-sides, macro orientation, scan chains, the pass-through latency and the pin identity of
-the two revisions are measured by the project's own scripts.
+The workload is the hardest mix that the throughput condition allows (interface
+document, section 3.2), in which one codeword in 16 needs all trials and the others
+decode at their first trial, whatever their errors and certain erasures. The function
+``set_workload`` in ``model/gen_vectors.py`` builds its 512 codewords in 32 windows
+of 16. The last codeword of every window needs all nine trials. Its 16 least reliable
+symbols lie in two adjacent search groups (positions 8g to 8g + 15, code 14 against 15
+elsewhere), and the first nine of them are wrong, so that every trial after the first
+reaches the search. The other 15 decode at trial 0 with their roots clustered, each with
+8 errors in one group of eight positions (8g to 8g + 7). In the final revision about
+half of them carry instead 16 wrong symbols of code 0 (certain erasures) in two adjacent
+groups. The workload also gives the activity for the power and IR-drop analysis.
+Utilization, pin sides, macro orientation, scan chains, the pass-through latency and the
+pin identity of the two revisions are measured by the project's own scripts.
 
 12 Final revision
 =================
@@ -771,9 +796,10 @@ than 16. Software tells the revisions apart by bit 8 of the ID register.
 
 A first-trial codeword with f0 >= 1 spends up to 8 more cycles on Psi formation in trial
 0 (section 5.3), so the latency bound grows by 8 cycles to 40 + 240/P, which is 70
-cycles at P = 8. The latency run measures 66 cycles (run r03). The throughput budget is
-902 of 960 cycles per window (section 5.2), and the workload run measures 60.00 cycles
-per codeword.
+cycles at P = 8. The latency run measures 66 cycles (run r03). The throughput target
+is missed in the final revision. With its stalls a window takes 1,022 of 960 cycles
+(section 5.2), and the workload run measures 69.19 cycles per codeword in its
+worst window.
 
 12.2 Size
 ---------
@@ -963,10 +989,13 @@ base trial 8 under R = 1, and final f0 = 16 - R and 17 - R, as
 during a nine-trial decode, pulses ``rst_n`` alone and ``presetn`` alone with R = 8
 programmed, with an access in the first cycle after each, writes CONTROL twice in a
 row, and checks the idle first-trial latency of the interface document (section 3.5)
-exactly. A workload at R = 2 runs on a set of its own, because the stock workload set
-has 79 of 512 codewords (83 in the final revision) that run all nine trials at R = 2,
-which breaks the workload's load condition. It gives 60.00 cycles per codeword, as
-R = 0 does, and the first-trial latency stays 58 and 66 cycles.
+exactly. A workload at R = 2 runs on a set of its own, because at R = 2 trial 0 no longer
+takes the stock set's 8 errors in a group or 16 certain erasures, which breaks the
+workload's load condition. Its light codewords carry 7 errors in one group or 14
+certain erasures in two adjacent groups, and its nine-trial codewords are the stock
+set's. It gives 60.00 cycles per codeword in both revisions, where the stock set at
+R = 0 gives 69.19 in the final revision (section 5.2), and the first-trial latency
+stays 58 and 66 cycles.
 
 The reserve sets are generated from the patched model (``make eco-vectors``), which
 reproduces ``tests/cases`` of release 1.0 unchanged when run without the reserve.
