@@ -514,15 +514,16 @@ report_stage_timing eco_route
 # Repair on extracted wires
 run_hook POST_DETAIL_ROUTE_TCL
 
-# That repair reads the nominal extraction, so the limits and timing that
-# the corners' wires break are repaired on those, and routed again.
+# That repair reads the nominal extraction, so the limits and setup that the
+# corners' wires break are repaired on those, and routed again. Hold is left
+# to the repair above, since padding to the margin again took 58 buffers, over
+# the ECO's size bound.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/eco/routed.spef
 read_corner_parasitics $build/eco/routed.spef
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/6_final_drc.rpt
