@@ -52,8 +52,8 @@ metal_from_rsdec_160_eco2       := rsdec_160_spares
 metal_from_rsdec_final_160_eco2 := rsdec_final_160_spares
 
 # The grade levels repair on the corners' extracted wires in the final stage.
-settings_rsdec_160           := flow/grade/final.tcl
-settings_rsdec_final_160     := flow/grade/final.tcl
+settings_rsdec_160           := flow/grade/level.tcl
+settings_rsdec_final_160     := flow/grade/level.tcl
 
 # The compact derivative runs the spares levels' stages in its own outline,
 # with its own macro plan and settings, from ECO 2's patched copy at 140 MHz.
@@ -113,7 +113,8 @@ define layout
 endef
 
 FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP) $(SPARES_SETUP) \
-              $(LEVEL_SETTINGS) $(if $(filter $(LEVEL),$(COMPACT_LEVELS)),flow/compact/plan.tcl flow/compact/cells.tcl)
+              $(LEVEL_SETTINGS) $(if $(filter $(LEVEL),$(COMPACT_LEVELS)),flow/compact/plan.tcl) \
+              $(if $(LEVEL_SETTINGS),flow/compact/cells.tcl)
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb

@@ -29,14 +29,17 @@ build_port_tree scan_en 8 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Tie cells at their loads
 # Sign-off reads the slew of constant nets too. With a separation set,
 # repair no longer merges tie cells again. A derivative that names a tie
-# span groups the loads by place instead, and builds its reset trees.
+# span groups the loads by place instead. A level that names a reset fanout
+# builds its reset trees.
 retie_constant_nets
 if {[info exists tie_span]} {
   group_tie_cells $tie_fanout $tie_span
-  build_reset_trees $reset_fanout $reset_buffers
 } else {
   repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
   repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+}
+if {[info exists reset_fanout]} {
+  build_reset_trees $reset_fanout $reset_buffers
 }
 
 # Every port that switches gets a buffer of its own. Timing repair at
