@@ -55,6 +55,11 @@ metal_from_rsdec_final_160_eco2 := rsdec_final_160_spares
 settings_rsdec_160           := flow/grade/level.tcl
 settings_rsdec_final_160     := flow/grade/level.tcl
 
+# The final revision's spares level takes them too, since its pass-through
+# reset missed the shift-mode bound without the trees. The base revision's
+# spares level met it and keeps the spares flow.
+settings_rsdec_final_160_spares := flow/grade/level.tcl
+
 # The compact derivative runs the spares levels' stages in its own outline,
 # with its own macro plan and settings, from ECO 2's patched copy at 140 MHz.
 design_rsdec_compact        := designs/rsdec_compact.json
