@@ -109,6 +109,18 @@ r26  compact      94edcef   sign-off          +0.316    0         +0.073    17  
 r26  f_compact    94edcef   sign-off          +0.062    0         +0.055    1         0    848,036, 75.3
 r27  compact      e3e0bef   release           +0.316    0         +0.073    17        0    850,874, 75.5
 r27  f_compact    e3e0bef   release           +0.062    0         +0.055    1         0    848,036, 75.3
+r28  rsdec        dce597c   sign-off          +0.518    0         +0.037    2         0    832,847, 54.9
+r28  rsdec_final  dce597c   sign-off, goals   +0.270    0         +0.038    1         0    833,970, 54.9
+r28  rsdec_eco1   1b1f0ab   sign-off          +0.503    0         +0.054    0         0    837,599, 55.2
+r28  final_eco1   1b1f0ab   sign-off, goals   +0.168    0         +0.077    0         0    839,025, 55.3
+r28  rsdec_160    eb5985f   sign-off          +0.129    0         +0.065    4         0    845,724, 55.7
+r28  final_160    eb5985f   sign-off, goals   +0.215    0         +0.066    17        0    855,955, 56.4
+r28  160_spares   dce597c   sign-off          +0.082    0         +0.050    9         0    876,627, 57.8
+r28  f160_spares  b0f9960   sign-off, goals   +0.210    0         +0.062    8         0    881,199, 58.1
+r28  160_eco2     dce597c   sign-off          +0.082    0         +0.050    0         0    876,627, 57.8
+r28  f160_eco2    b0f9960   frozen, goals     +0.210    0         +0.062    0         0    881,199, 58.1
+r28  compact      dce597c   sign-off          +0.243    0         +0.060    1         0    849,618, 75.4
+r28  f_compact    dce597c   sign-off, goals   +0.483    0         +0.059    18        0    854,667, 75.8
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -148,7 +160,12 @@ leaves the detailed router, none of them short of tracks (``runs/r26_compact_clo
 is release 1.4's release run: all twelve levels gave SIGNOFF PASS, the ten released
 levels on r22's files and the compact levels on r26's, and ``make signoff`` ended with
 exit status 0 (``runs/r27_release.rst``); its rows for the ten released levels are those
-of r24.
+of r24. Run r28 signed off every level laid out again from the RTL with the APB mends and
+the clustered workload, each on the commit that its row names (``runs/r28_release15.rst``);
+its overflow counts gcell edges one track over the capacity that global route leaves
+the detailed router, none short of tracks, and the ECO rows give the edit session's
+own overflow. The final revision's rows are not signed off: their throughput goal is
+open.
 
 2 Other records
 ===============
