@@ -163,4 +163,4 @@ The hand-off views and their read-back (``make views views-check``) were not run
 layouts; a start of the views target was stopped, since it rewrites each level's sign-off
 folder. No release run and no clean ``make signoff`` from a fresh clone were made, and
 no level of the final revision was mended for throughput. CI passed on commit dce597c in
-57 minutes beside three sign-off runs, which is an upper bound.
+57 minutes beside three sign-off runs, and on commit b8d8411 in 11.4 minutes alone.

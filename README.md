@@ -138,9 +138,8 @@ register and equivalence checks on both ECO 2 levels, except the mask comparison
 changed after their layouts were made, were built again into an empty folder and gave
 the same DEF files byte for byte.
 
-CI (`.ci/run`, empty HOME, fresh clone) passed on commit dce597c in 57 minutes at the
-lowest priority beside three sign-off runs, so that time is an upper bound; it was not
-measured alone, and its aim is 20 minutes.
+CI (`.ci/run`, empty HOME, fresh clone) passed on commit b8d8411 in 11.4 minutes alone
+on the machine, against its aim of 20 minutes.
 
 Not run here: the release run (`make signoff SIGNOFF_ARGS=--release`) of this tree, which
 would refuse the open row of the final revision; one clean `make signoff` from a fresh
