@@ -250,7 +250,7 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
      windows = codeword_count / WINDOW;
      if (windows < WINDOWS_MINIMUM)
        fail($sformatf("%s holds %0d codewords, fewer than %0d windows of %0d", set_name, codeword_count,
-@@ -1839,21 +1895,207 @@
+@@ -1839,21 +1895,210 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -296,12 +296,15 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
 +    return reference_line(codeword, 0, reserve)[63:48];
 +  endfunction
 +
-+  // The found stage passes two roots a cycle, so a scan cycle with n > 2
-+  // changed symbols among its lanes stalls the scan for ceil(n / 2) - 1.
++  // The found stage passes two roots a cycle in the base revision and four
++  // in the final one, so a scan cycle with n changed symbols among its
++  // lanes stalls the scan for ceil(n / paths) - 1.
 +  function automatic int root_stalls(input int codeword, input int reserve);
 +    logic [67:0] line;
 +    int          roots;
 +    int          stalls;
++    int          paths;
++    paths  = final_revision ? 4 : 2;
 +    roots  = 0;
 +    stalls = 0;
 +    for (int j = 0; j < 4 * BEATS; j++) begin
@@ -309,8 +312,8 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
 +      if (line[8 * (j % 4) +: 8] !== input_lines[codeword * BEATS + j / 4][8 * (j % 4) +: 8])
 +        roots++;
 +      if (j % roots_per_cycle == roots_per_cycle - 1) begin
-+        if (roots > 2)
-+          stalls += (roots + 1) / 2 - 1;
++        if (roots > paths)
++          stalls += (roots + paths - 1) / paths - 1;
 +        roots = 0;
 +      end
 +    end
@@ -470,7 +473,7 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
        "trials":      test_set("trials");
        "beyond":      test_set("beyond");
        "review":      test_set("review");
-@@ -1866,8 +2108,36 @@
+@@ -1866,8 +2111,36 @@
        "bypass":      test_bypass();
        "workload":    test_workload();
        "latency":     test_latency();

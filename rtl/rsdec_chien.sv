@@ -54,7 +54,9 @@ module rsdec_chien
   localparam int         CYCLES        = SYMBOLS / LANES;
   localparam int         CYCLE_BITS    = $clog2(CYCLES);
   localparam int         LANE_BITS     = $clog2(LANES);
-  localparam int         QUEUE_DEPTH   = 8;
+  localparam int         PATHS         = rsdec_rev_pkg::VALUE_PATHS;
+  localparam int         PICK_BITS     = $clog2(PATHS + 1);
+  localparam int         QUEUE_DEPTH   = rsdec_rev_pkg::QUEUE_DEPTH;
   localparam int         QUEUE_BITS    = $clog2(QUEUE_DEPTH);
   localparam int         ROOM_BITS     = QUEUE_BITS + 2;
   localparam int         ENTRY_BITS    = 25;
@@ -74,6 +76,11 @@ module rsdec_chien
 
   if (SYMBOLS % LANES != 0 || CYCLES < RANKED) begin : g_lanes_check
     $error("LANES must divide %0d and leave at least %0d cycles", SYMBOLS, RANKED);
+  end
+
+  if (PATHS < 2 || PATHS > LANES || QUEUE_DEPTH < 2 * PATHS
+      || QUEUE_DEPTH != 2 ** QUEUE_BITS) begin : g_paths_check
+    $error("VALUE_PATHS must lie in 2 to LANES, QUEUE_DEPTH be a power of two and at least twice it");
   end
 
   // ---------------------------------------------------------------------------
@@ -309,42 +316,59 @@ module rsdec_chien
   // Found stage
   // ---------------------------------------------------------------------------
 
-  // Roots of one scan cycle leave here two per cycle, lowest lanes first.
-  // The scan stalls while more than two are left, and the omega registers
-  // then stay one cycle ahead. Only the mask of the roots left and whether
-  // it holds two at most are stored, and the two to leave are picked from
-  // the mask, so that the lane evaluation ends at a register.
-  logic                      found_clk;
-  logic [LANES-1:0]          found_mask;
-  logic [1:0][LANES-1:0]     found_pick;
-  logic [1:0][LANE_BITS-1:0] found_lane;
-  logic                      found_end;
-  logic                      found_tag;
-  logic                      found_ctx;
-  logic [4:0]                found_erasures;
-  logic [CYCLE_BITS-1:0]     found_cycle;
-  logic [7:0]                found_position;
-  logic [LANES-1:0][7:0]     found_odd;
-  logic [LANES-1:0]          found_rest;
-  logic                      found_last_pair;
-  logic                      found_free;
-  logic                      emit;
-  logic                      emit_root;
-  logic                      emit_end;
-  logic                      queue_room;
-  logic                      status_pending;
-  logic                      root_end;
-  logic                      value_end;
+  // Roots of one scan cycle leave here PATHS per cycle, lowest lanes
+  // first. The scan stalls while more than PATHS are left, and the omega
+  // registers then stay one cycle ahead. Only the mask of the roots left
+  // and whether it holds PATHS at most are stored, and the roots to leave
+  // are picked from the mask, so that the lane evaluation ends at a
+  // register.
+  logic                            found_clk;
+  logic [LANES-1:0]                found_mask;
+  logic [PATHS-1:0][LANES-1:0]     found_pick;
+  logic [PATHS-1:0][LANE_BITS-1:0] found_lane;
+  logic                            found_end;
+  logic                            found_tag;
+  logic                            found_ctx;
+  logic [4:0]                      found_erasures;
+  logic [CYCLE_BITS-1:0]           found_cycle;
+  logic [7:0]                      found_position;
+  logic [LANES-1:0][7:0]           found_odd;
+  logic [LANES-1:0]                found_rest;
+  logic                            found_last_pick;
+  logic                            found_free;
+  logic                            emit;
+  logic                            emit_root;
+  logic                            emit_end;
+  logic                            queue_room;
+  logic                            status_pending;
+  logic                            root_end;
+  logic                            value_end;
 
-  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] mask);
-    return mask & (~mask + 1'b1);
+  // Lane l is picked as root r when r roots of the mask lie below it.
+  function automatic logic [PATHS-1:0][LANES-1:0] picks(input logic [LANES-1:0] mask);
+    logic [LANE_BITS:0] below;
+    picks = '0;
+    below = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int r = 0; r < PATHS; r++)
+        if (mask[l] && below == (LANE_BITS + 1)'(r))
+          picks[r][l] = 1'b1;
+      below = below + (LANE_BITS + 1)'(mask[l]);
+    end
   endfunction
 
-  function automatic logic two_at_most(input logic [LANES-1:0] mask);
-    logic [LANES-1:0] rest;
-    rest = mask & ~lowest(mask);
-    rest = rest & ~lowest(rest);
-    return rest == '0;
+  function automatic logic [LANES-1:0] beyond_picks(input logic [LANES-1:0] mask);
+    logic [LANE_BITS:0] below;
+    beyond_picks = '0;
+    below        = '0;
+    for (int l = 0; l < LANES; l++) begin
+      beyond_picks[l] = mask[l] && below >= (LANE_BITS + 1)'(PATHS);
+      below           = below + (LANE_BITS + 1)'(mask[l]);
+    end
+  endfunction
+
+  function automatic logic paths_at_most(input logic [LANES-1:0] mask);
+    return beyond_picks(mask) == '0;
   endfunction
 
   function automatic logic [LANE_BITS-1:0] lane_number(input logic [LANES-1:0] one_hot);
@@ -354,14 +378,15 @@ module rsdec_chien
         lane_number = lane_number | LANE_BITS'(l);
   endfunction
 
-  assign found_pick[0] = lowest(found_mask);
-  assign found_pick[1] = lowest(found_mask & ~found_pick[0]);
-  assign found_lane[0] = lane_number(found_pick[0]);
-  assign found_lane[1] = lane_number(found_pick[1]);
-  assign found_rest    = found_mask & ~found_pick[0] & ~found_pick[1];
+  assign found_pick = picks(found_mask);
+  assign found_rest = beyond_picks(found_mask);
 
-  assign emit_root       = found_mask != '0;
-  assign emit_end        = found_end && found_last_pair;
+  for (genvar r = 0; r < PATHS; r++) begin : g_found_lane
+    assign found_lane[r] = lane_number(found_pick[r]);
+  end
+
+  assign emit_root = found_mask != '0;
+  assign emit_end  = found_end && found_last_pick;
 
   // Roots wait for room in the correction queue. The end of a trial waits
   // for a free status register and for the end before it to pass the value
@@ -369,25 +394,25 @@ module rsdec_chien
   assign emit = (emit_root ? queue_room : found_end)
              && !(found_end && (status_pending || root_end || value_end));
 
-  assign found_free = (!emit_root && !found_end) || (emit && found_last_pair);
+  assign found_free = (!emit_root && !found_end) || (emit && found_last_pick);
   assign advance    = scan_active && found_free;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       found_mask      <= '0;
-      found_last_pair <= 1'b1;
+      found_last_pick <= 1'b1;
       found_end       <= 1'b0;
     end else if (conclude) begin
       found_mask      <= '0;
-      found_last_pair <= 1'b1;
+      found_last_pick <= 1'b1;
       found_end       <= 1'b0;
     end else if (advance) begin
       found_mask      <= lane_root;
-      found_last_pair <= two_at_most(lane_root);
+      found_last_pick <= paths_at_most(lane_root);
       found_end       <= scan_last;
     end else if (emit) begin
       found_mask      <= found_rest;
-      found_last_pair <= two_at_most(found_rest);
+      found_last_pick <= paths_at_most(found_rest);
       found_end       <= found_end && !emit_end;
     end
 
@@ -437,17 +462,19 @@ module rsdec_chien
 
   // Omega value, its test for zero and the entry in the ranked list of
   // each picked root
-  logic [1:0][7:0] pick_omega;
-  logic [1:0]      pick_changed;
-  logic [1:0][7:0] pick_odd;
-  logic [1:0][7:0] pick_position;
-  logic [1:0]      pick_erased;
-  logic [1:0][3:0] pick_rel;
+  logic [PATHS-1:0][7:0] pick_omega;
+  logic [PATHS-1:0]      pick_changed;
+  logic [PATHS-1:0][7:0] pick_odd;
+  logic [PATHS-1:0][7:0] pick_position;
+  logic [PATHS-1:0]      pick_erased;
+  logic [PATHS-1:0][3:0] pick_rel;
+  logic [PATHS-1:0]      pick_valid;
 
-  for (genvar r = 0; r < 2; r++) begin : g_pick
+  for (genvar r = 0; r < PATHS; r++) begin : g_pick
     logic [PARTS-1:0][7:0] pick_part;
     logic [RANKED-1:0]     match;
 
+    assign pick_valid[r]    = found_pick[r] != '0;
     assign pick_position[r] = found_position + 8'(found_lane[r]);
     assign pick_changed[r]  = (lane_changed & found_pick[r]) != '0;
 
@@ -482,22 +509,22 @@ module rsdec_chien
   // Root stage
   // ---------------------------------------------------------------------------
 
-  logic [1:0]      root_valid;
-  logic            root_tag;
-  logic [1:0][7:0] root_position;
-  logic [1:0][7:0] root_omega;
-  logic [1:0][7:0] root_odd;
-  logic [1:0]      root_erased;
-  logic [1:0][3:0] root_rel;
-  logic [1:0][7:0] root_inverse;
-  logic [1:0]      root_changed;
+  logic [PATHS-1:0]      root_valid;
+  logic                  root_tag;
+  logic [PATHS-1:0][7:0] root_position;
+  logic [PATHS-1:0][7:0] root_omega;
+  logic [PATHS-1:0][7:0] root_odd;
+  logic [PATHS-1:0]      root_erased;
+  logic [PATHS-1:0][3:0] root_rel;
+  logic [PATHS-1:0][7:0] root_inverse;
+  logic [PATHS-1:0]      root_changed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       root_valid <= '0;
       root_end   <= 1'b0;
     end else begin
-      root_valid <= emit && !conclude ? {found_pick[1] != '0, emit_root} : 2'b00;
+      root_valid <= emit && !conclude ? pick_valid : '0;
       root_end   <= emit && emit_end && !conclude;
     end
 
@@ -513,7 +540,7 @@ module rsdec_chien
 
   // A root where the derivative is zero is a repeated one, and its trial
   // fails the root count whatever value it gets.
-  for (genvar r = 0; r < 2; r++) begin : g_root
+  for (genvar r = 0; r < PATHS; r++) begin : g_root
     rsdec_gf_inverse u_inverse (
       .value   (root_odd[r]),
       .inverse (root_inverse[r])
@@ -524,53 +551,63 @@ module rsdec_chien
   // Accumulation and decision
   // ---------------------------------------------------------------------------
 
-  logic [4:0]  root_count;
-  logic [4:0]  correction_count;
-  logic [7:0]  distance;
-  logic        zero_fault;
-  logic [1:0]  root_correction;
-  logic [1:0]  root_fault;
-  logic [5:0]  root_total;
-  logic [4:0]  root_count_next;
-  logic [4:0]  correction_count_next;
-  logic [7:0]  distance_next;
-  logic        zero_fault_next;
-  logic        count_match;
-  logic [4:0]  root_distance;
-  logic [9:0]  distance_margin;
-  logic [3:0]  distance_fit;
-  logic        distance_pass;
-  logic        accept;
-  logic [15:0] status_next;
-  logic [31:0] first_mask;
+  logic [4:0]          root_count;
+  logic [4:0]          correction_count;
+  logic [7:0]          distance;
+  logic                zero_fault;
+  logic [PATHS-1:0]    root_correction;
+  logic [PATHS-1:0]    root_fault;
+  logic [5:0]          root_total;
+  logic [4:0]          root_count_next;
+  logic [4:0]          correction_count_next;
+  logic [7:0]          distance_next;
+  logic                zero_fault_next;
+  logic                count_match;
+  logic [7:0]          root_distance;
+  logic [9:0]          distance_margin;
+  logic [2**PATHS-1:0] distance_fit;
+  logic                distance_pass;
+  logic                accept;
+  logic [15:0]         status_next;
+  logic [31:0]         first_mask;
 
   assign root_correction = root_valid & root_changed;
   assign root_fault      = root_valid & ~root_changed & ~root_erased;
 
   // Saturates, so that a Psi of all zeros, a root everywhere, cannot pass.
-  assign root_total            = 6'(root_count) + 6'(root_valid[0]) + 6'(root_valid[1]);
+  always_comb begin
+    root_total            = 6'(root_count);
+    correction_count_next = correction_count;
+    root_distance         = '0;
+    for (int r = 0; r < PATHS; r++) begin
+      root_total            = root_total + 6'(root_valid[r]);
+      correction_count_next = correction_count_next + 5'(root_correction[r]);
+      if (root_correction[r])
+        root_distance = root_distance + 8'(root_rel[r]);
+    end
+  end
+
   assign root_count_next       = root_total > 6'h1f ? 5'h1f : root_total[4:0];
-  assign correction_count_next = correction_count + 5'(root_correction[0])
-                               + 5'(root_correction[1]);
-  assign root_distance         = (root_correction[0] ? 5'(root_rel[0]) : 5'd0)
-                               + (root_correction[1] ? 5'(root_rel[1]) : 5'd0);
-  assign distance_next         = distance + 8'(root_distance);
+  assign distance_next         = distance + root_distance;
   assign zero_fault_next       = zero_fault || root_fault != '0;
 
   assign count_match = root_count_next == held[root_tag].degree;
 
   // The test 2 (D + a + b) <= SLACK + ranked sum is taken as
   // a + b <= (SLACK + ranked sum) / 2 - D, whose right side comes from
-  // registers alone. It is made for each pair of correction flags, which
+  // registers alone. It is made for each set of correction flags, which
   // come last, and they select the outcome. With more than sixteen roots D
   // may wrap, but such a trial fails the root count.
   assign distance_margin = ((SLACK + 10'(rank_sum[root_tag])) >> 1) - 10'(distance);
 
   always_comb
-    for (int c = 0; c < 4; c++) begin
-      logic [4:0] pair_distance;
-      pair_distance   = (c[0] ? 5'(root_rel[0]) : 5'd0) + (c[1] ? 5'(root_rel[1]) : 5'd0);
-      distance_fit[c] = !distance_margin[9] && 10'(pair_distance) <= distance_margin;
+    for (int c = 0; c < 2 ** PATHS; c++) begin
+      logic [7:0] set_distance;
+      set_distance = '0;
+      for (int r = 0; r < PATHS; r++)
+        if (c[r])
+          set_distance = set_distance + 8'(root_rel[r]);
+      distance_fit[c] = !distance_margin[9] && 10'(set_distance) <= distance_margin;
     end
 
   assign distance_pass   = held[root_tag].skip || distance_fit[root_correction];
@@ -639,14 +676,15 @@ module rsdec_chien
   // Value stage
   // ---------------------------------------------------------------------------
 
-  logic [1:0]      value_push;
-  logic            value_conclude;
-  logic            value_tag;
-  logic [1:0][7:0] value_position;
-  logic [1:0][7:0] value_omega;
-  logic [1:0][7:0] value_inverse;
-  logic [1:0][3:0] value_index;
-  logic [1:0][7:0] value;
+  logic [PATHS-1:0]      value_push;
+  logic                  value_conclude;
+  logic                  value_tag;
+  logic [PATHS-1:0][7:0] value_position;
+  logic [PATHS-1:0][7:0] value_omega;
+  logic [PATHS-1:0][7:0] value_inverse;
+  logic [PATHS-1:0][3:0] value_index;
+  logic [PATHS-1:0][3:0] value_index_next;
+  logic [PATHS-1:0][7:0] value;
   logic [31:0]     first_mask_next;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -665,11 +703,18 @@ module rsdec_chien
     value_position <= root_position;
     value_omega    <= root_omega;
     value_inverse  <= root_inverse;
-    value_index[0] <= correction_count[3:0];
-    value_index[1] <= correction_count[3:0] + 4'(root_correction[0]);
+    value_index    <= value_index_next;
   end
 
-  for (genvar r = 0; r < 2; r++) begin : g_value
+  // Each correction's index follows those of the lower paths.
+  always_comb
+    for (int r = 0; r < PATHS; r++) begin
+      value_index_next[r] = correction_count[3:0];
+      for (int q = 0; q < r; q++)
+        value_index_next[r] = value_index_next[r] + 4'(root_correction[q]);
+    end
+
+  for (genvar r = 0; r < PATHS; r++) begin : g_value
     assign value[r] = gf_mul(value_omega[r], value_inverse[r]);
   end
 
@@ -679,7 +724,7 @@ module rsdec_chien
   // constant, so that no part-select has a variable base.
   always_comb begin
     first_mask_next = first_mask;
-    for (int r = 0; r < 2; r++)
+    for (int r = 0; r < PATHS; r++)
       for (int b = 0; b < 4; b++)
         if (value_push[r] && value_position[r] == 8'(b))
           first_mask_next[8 * b +: 8] = value[r];
@@ -728,33 +773,46 @@ module rsdec_chien
   // Correction queue
   // ---------------------------------------------------------------------------
 
-  // Up to two corrections enter per cycle and one leaves to the list port.
+  // Up to PATHS corrections enter per cycle and one leaves to the list
+  // port. Each enters at the write pointer plus the entries of the lower
+  // paths.
   logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
   logic [QUEUE_BITS:0]                    queue_count;
   logic [QUEUE_BITS-1:0]                  queue_write;
   logic [QUEUE_BITS-1:0]                  queue_read;
-  logic [QUEUE_BITS-1:0]                  queue_second;
+  logic [PATHS-1:0][QUEUE_BITS-1:0]       push_place;
+  logic [PICK_BITS-1:0]                   push_total;
+  logic [PICK_BITS-1:0]                   arriving;
   logic                                   queue_pop;
   logic [QUEUE_BITS:0]                    queue_after;
-  logic [1:0][ENTRY_BITS-1:0]             push_entry;
+  logic [PATHS-1:0][ENTRY_BITS-1:0]       push_entry;
   logic [3:0]                             push_slot;
 
-  // Entries that may still arrive from the root and value stages count as taken.
-  assign queue_room = ROOM_BITS'(queue_count) + ROOM_BITS'(root_valid[0]) + ROOM_BITS'(root_valid[1])
-                    + ROOM_BITS'(value_push[0]) + ROOM_BITS'(value_push[1])
-                    <= ROOM_BITS'(QUEUE_DEPTH - 2);
+  // Entries that may still arrive from the root and value stages count as
+  // taken.
+  always_comb begin
+    push_total = '0;
+    arriving   = '0;
+    for (int r = 0; r < PATHS; r++) begin
+      push_place[r] = queue_write + QUEUE_BITS'(push_total);
+      push_total    = push_total + PICK_BITS'(value_push[r]);
+      arriving      = arriving + PICK_BITS'(root_valid[r]);
+    end
+  end
+
+  assign queue_room = ROOM_BITS'(queue_count) + ROOM_BITS'(arriving) + ROOM_BITS'(push_total)
+                    <= ROOM_BITS'(QUEUE_DEPTH - PATHS);
 
   assign push_slot = held[value_tag].slot;
 
-  for (genvar r = 0; r < 2; r++) begin : g_push
+  for (genvar r = 0; r < PATHS; r++) begin : g_push
     assign push_entry[r] = {push_slot[0], push_slot[3:1],
                             5'(WORD_CORRECTIONS) | 5'(value_index[r]),
                             value[r], value_position[r]};
   end
 
-  assign queue_second = queue_write + QUEUE_BITS'(value_push[0]);
-  assign queue_after  = queue_count + (QUEUE_BITS + 1)'(value_push[0])
-                      + (QUEUE_BITS + 1)'(value_push[1]) - (QUEUE_BITS + 1)'(queue_pop);
+  assign queue_after = queue_count + (QUEUE_BITS + 1)'(push_total)
+                     - (QUEUE_BITS + 1)'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -764,12 +822,11 @@ module rsdec_chien
       queue_read  <= '0;
     end else begin
       for (int e = 0; e < QUEUE_DEPTH; e++)
-        if (value_push[0] && QUEUE_BITS'(e) == queue_write)
-          queue_entry[e] <= push_entry[0];
-        else if (value_push[1] && QUEUE_BITS'(e) == queue_second)
-          queue_entry[e] <= push_entry[1];
+        for (int r = 0; r < PATHS; r++)
+          if (value_push[r] && QUEUE_BITS'(e) == push_place[r])
+            queue_entry[e] <= push_entry[r];
       queue_count <= queue_after;
-      queue_write <= queue_write + QUEUE_BITS'(value_push[0]) + QUEUE_BITS'(value_push[1]);
+      queue_write <= queue_write + QUEUE_BITS'(push_total);
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
     end
@@ -827,7 +884,7 @@ module rsdec_chien
   // A new trial may load only when no root of the last cycle still needs
   // the omega registers, and never while a decision is being made.
   assign trial_ready = !scan_active && !held_busy[load_tag]
-                    && (!emit_root || (emit && found_last_pair))
+                    && (!emit_root || (emit && found_last_pick))
                     && !root_end && !resolve_valid;
 
 endmodule

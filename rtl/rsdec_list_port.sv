@@ -56,11 +56,11 @@ module rsdec_list_port (
   always_comb
     for (int m = 0; m < 2; m++) begin
       out_grant[m]   = out_rd_valid && out_rd_macro == 1'(m);
-      chien_grant[m] = chien_wr_valid && chien_wr_macro == 1'(m) && !out_grant[m];
-      seq_grant[m]   = seq_rd_valid && seq_rd_macro == 1'(m)
-                    && !out_grant[m] && !chien_grant[m];
+      seq_grant[m]   = seq_rd_valid && seq_rd_macro == 1'(m) && !out_grant[m];
       desc_grant[m]  = desc_wr_valid && desc_wr_macro == 1'(m)
-                    && !out_grant[m] && !chien_grant[m] && !seq_grant[m];
+                    && !out_grant[m] && !seq_grant[m];
+      chien_grant[m] = chien_wr_valid && chien_wr_macro == 1'(m)
+                    && !out_grant[m] && !seq_grant[m] && !desc_grant[m];
     end
 
   assign out_rd_ready   = out_grant[out_rd_macro];

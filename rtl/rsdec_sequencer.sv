@@ -337,12 +337,14 @@ module rsdec_sequencer
                     && !ctx_fail_queued[young] && queue_ctx_count[young] == 2'd0
                     && queue_count < 2'd2 && (ctx_exhausted[young] || ctx_can_trial[young]);
   assign trial_old   = ctx_can_trial[oldest] && !ctx_exhausted[oldest]
-                    && queue_ctx_count[oldest] < 2'd2 && !young_loading;
+                    && queue_ctx_count[oldest] < 2'd2
+                    && (!young_loading || ctx_next_trial[oldest] == 4'd0);
 
   // A speculative trial waits while a complete descriptor is being loaded.
   // Trial 0 of that codeword then reaches the queue before the Chien unit
   // finishes the oldest one, which matters at every codeword, whereas the
   // speculative trial is needed only when the oldest fails its trial.
+  // Trial 0 of the oldest codeword is never speculative and does not wait.
   assign young_loading = open_now || (load_busy && !ctx_head_ready[load_ctx]);
 
   assign go          = direct
