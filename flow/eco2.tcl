@@ -95,6 +95,15 @@ proc sources {inst} {
   return $nets
 }
 
+# The gate behind a net, through buffers
+proc gate {net} {
+  set inst [driver $net]
+  while {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set inst [driver [[$inst findITerm A] getNet]]
+  }
+  return $inst
+}
+
 proc require {condition text} {
   if {![uplevel 1 [list expr $condition]]} {
     error "eco2: $text"
@@ -111,7 +120,9 @@ set increment [net $failed_increment]
 set select    [net $id_select]
 require {[lsort [sources [driver $increment]]] eq [lsort [list [$event getName] [$decoded getName]]]} \
   "$failed_increment is not driven from codeword_event and codeword_status\[0\]"
-require {[$write_q getName] in [sources [driver $select]]} "$id_select is not driven from write_q"
+set select_gate [gate $select]
+require {[$write_q getName] in [sources $select_gate] || "![$write_q getName]" in [sources $select_gate]} \
+  "$id_select is not driven from write_q"
 
 # ---------------------------------------------------------------------------
 # Spare modules
@@ -186,7 +197,9 @@ proc new_net {name} {
 
 # The edit is routed by the tool's own steps for small edits. The new
 # routes keep to Metal2 and Metal3, so that Via4 and Metal5 do not change.
-# The nets that change leave their old routes, which reach Metal4.
+# The nets that change leave their old routes, which reach Metal4. A net
+# whose route reaches Metal5 cannot change in these layers, so the nets
+# named for a level carry none.
 set_routing_layers -signal Metal2-Metal3
 estimate_parasitics -global_routing
 run_hook ECO_OPEN_TCL

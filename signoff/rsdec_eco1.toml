@@ -23,9 +23,9 @@ gds   = "$build/rsdec_eco1/6_final.gds"
 start  = "$build/rsdec/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_30407_", "_30410_", "_30411_", "_30412_", "_30413_", "_30414_", "_30415_", "_30416_",
-  "_30417_", "_30418_", "_30419_", "_30420_", "_30421_", "_30422_", "_30423_", "_30424_",
-  "_55547_",
+  "_30445_", "_30446_", "_30447_", "_30448_", "_30449_", "_30452_", "_30453_", "_30454_",
+  "_30457_", "_30458_", "_30459_", "_30460_", "_30461_", "_30463_", "_30464_", "_30465_",
+  "_55462_", "rebuffer3771",
 ]
 reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 

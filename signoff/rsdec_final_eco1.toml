@@ -23,9 +23,9 @@ gds   = "$build/rsdec_final_eco1/6_final.gds"
 start  = "$build/rsdec_final/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_30293_", "_30296_", "_30298_", "_30299_", "_30301_", "_30303_", "_30305_", "_30306_",
-  "_30307_", "_30308_", "_30309_", "_30310_", "_30312_", "_30313_", "_30314_", "_30315_",
-  "_55722_",
+  "_36915_", "_36920_", "_36921_", "_36922_", "_36925_", "_36928_", "_36930_", "_36931_",
+  "_36932_", "_36933_", "_36934_", "_36935_", "_36936_", "_36938_", "_36939_", "_36940_",
+  "_63136_",
 ]
 reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 

@@ -4,5 +4,5 @@
 
 # Nets of the spares level's routed netlist, found from the registers that
 # they feed. The stage checks each against its drivers before the edit.
-set failed_increment _03255_
-set id_select        _03063_
+set failed_increment _04893_
+set id_select        _04703_
