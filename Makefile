@@ -56,9 +56,11 @@ settings_rsdec_160           := flow/grade/level.tcl
 settings_rsdec_final_160     := flow/grade/level.tcl
 
 # The final revision's spares level takes them too, since its pass-through
-# reset missed the shift-mode bound without the trees. The base revision's
-# spares level met it and keeps the spares flow.
-settings_rsdec_final_160_spares := flow/grade/level.tcl
+# reset missed the shift-mode bound without the trees, and it fixes its spare
+# modules once they are legal. The base revision's spares level met both and
+# keeps the spares flow.
+settings_rsdec_final_160_spares      := flow/spares/final.tcl
+settings_deps_rsdec_final_160_spares := flow/grade/level.tcl
 
 # The compact derivative runs the spares levels' stages in its own outline,
 # with its own macro plan and settings, from ECO 2's patched copy at 140 MHz.
@@ -118,7 +120,7 @@ define layout
 endef
 
 FLOW_SETUP := flow/setup.tcl $(SDC_FILES) tools/tools.mk tools/stage.tcl $(GRADE_SETUP) $(SPARES_SETUP) \
-              $(LEVEL_SETTINGS) $(if $(filter $(LEVEL),$(COMPACT_LEVELS)),flow/compact/plan.tcl) \
+              $(LEVEL_SETTINGS) $(settings_deps_$(LEVEL)) $(if $(filter $(LEVEL),$(COMPACT_LEVELS)),flow/compact/plan.tcl) \
               $(if $(LEVEL_SETTINGS),flow/compact/cells.tcl)
 
 synth: $(OUT)/1_synth.v

@@ -14,12 +14,15 @@ import sys
 # Targets
 # ---------------------------------------------------------------------------
 DIE_ASPECT       = 2.0
+# The base netlist fills 50% of the rows (67.6% in the compact slot). The
+# final revision adds about 8% of logic, to roughly 54%, so its windows take
+# 0.9 to 1.2 times the base target.
 UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60),
                     "rsdec_eco1": (0.49, 0.51), "rsdec_final_eco1": (0.45, 0.60),
                     "rsdec_160": (0.49, 0.51), "rsdec_final_160": (0.45, 0.60),
                     "rsdec_160_spares": (0.49, 0.51), "rsdec_final_160_spares": (0.45, 0.60),
                     "rsdec_160_eco2": (0.49, 0.51), "rsdec_final_160_eco2": (0.45, 0.60),
-                    "rsdec_compact": (0.666, 0.686), "rsdec_final_compact": (0.666, 0.686)}
+                    "rsdec_compact": (0.666, 0.686), "rsdec_final_compact": (0.608, 0.811)}
 PLACED_MAX       = 0.62
 SET_IN           = 120.0
 HALO             = 40.0
