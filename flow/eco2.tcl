@@ -197,9 +197,10 @@ proc new_net {name} {
 
 # The edit is routed by the tool's own steps for small edits. The new
 # routes keep to Metal2 and Metal3, so that Via4 and Metal5 do not change.
-# The nets that change leave their old routes, which reach Metal4. A net
-# whose route reaches Metal5 cannot change in these layers, so the nets
-# named for a level carry none.
+# The router keeps the old wires of the nets that change where it can, and
+# joins new loads to them. Those wires reach Metal4, and Metal5 for the ID
+# select of the final revision; a join on Metal5 would need a Via4, which
+# the mask check and sign-off's frozen check refuse.
 set_routing_layers -signal Metal2-Metal3
 estimate_parasitics -global_routing
 run_hook ECO_OPEN_TCL

@@ -23,7 +23,11 @@ UTILIZATION      = {"rsdec": (0.49, 0.51), "rsdec_final": (0.45, 0.60),
                     "rsdec_160_spares": (0.49, 0.51), "rsdec_final_160_spares": (0.45, 0.60),
                     "rsdec_160_eco2": (0.49, 0.51), "rsdec_final_160_eco2": (0.45, 0.60),
                     "rsdec_compact": (0.666, 0.686), "rsdec_final_compact": (0.608, 0.811)}
+# Placed cells, the spare modules and the routed level's trees and repairs
+# included, against the base target of 50%. The final revision's bound
+# scales by its 54% against 50%.
 PLACED_MAX       = 0.62
+PLACED_MAX_FINAL = 0.67
 SET_IN           = 120.0
 HALO             = 40.0
 PIN_HALO         = 20.0
@@ -299,7 +303,8 @@ def check_utilization(report, design, sizes, level, netlist):
         report.check(low <= area / row_area <= high,
                      "netlist with scan flops fills %.1f%% of the rows (%.0f of %.0f um2), target %g to %g%%"
                      % (100 * area / row_area, area, row_area, round(100 * low, 1), round(100 * high, 1)))
-    most = COMPACT_PLACED_MAX if level in COMPACT_LEVELS else PLACED_MAX
+    most = (COMPACT_PLACED_MAX if level in COMPACT_LEVELS
+            else PLACED_MAX_FINAL if level.startswith("rsdec_final") else PLACED_MAX)
     report.check(placed / row_area <= most,
                  "placed cells fill %.1f%% of the rows, at most %.0f%%" % (100 * placed / row_area, 100 * most))
 
