@@ -51,7 +51,9 @@ grade_rsdec_final_160_spares := spares/
 metal_from_rsdec_160_eco2       := rsdec_160_spares
 metal_from_rsdec_final_160_eco2 := rsdec_final_160_spares
 
-# The grade levels repair on the corners' extracted wires in the final stage.
+# The grade levels repair on the corners' extracted wires in the final stage,
+# and so does the base revision's level from RTL.
+settings_rsdec               := flow/base_level.tcl
 settings_rsdec_160           := flow/grade/level.tcl
 settings_rsdec_final_160     := flow/grade/level.tcl
 
