@@ -196,12 +196,14 @@ proc new_net {name} {
 }
 
 # The edit is routed by the tool's own steps for small edits. The new
-# routes keep to Metal2 and Metal3, so that Via4 and Metal5 do not change.
-# The router keeps the old wires of the nets that change where it can, and
-# joins new loads to them. Those wires reach Metal4, and Metal5 for the ID
-# select of the final revision; a join on Metal5 would need a Via4, which
-# the mask check and sign-off's frozen check refuse.
-set_routing_layers -signal Metal2-Metal3
+# routes keep to Metal2 to Metal4, so that Via4 and Metal5 do not change.
+# Held to Metal2 and Metal3, the base revision's routes pushed three
+# neighbours aside, against one with Metal4. The router keeps the old wires
+# of the nets that change where it can, and joins new loads to them. Those
+# wires reach Metal4, and Metal5 for the ID select of the final revision; a
+# join on Metal5 would need a Via4, which the mask check and sign-off's
+# frozen check refuse.
+set_routing_layers -signal Metal2-Metal4
 estimate_parasitics -global_routing
 run_hook ECO_OPEN_TCL
 set touched {}

@@ -17,20 +17,20 @@ def   = "$build/rsdec_final_160_eco2/6_final.def"
 gds   = "$build/rsdec_final_160_eco2/6_final.gds"
 
 # ECO 2 is made in metal and via layers on the routed spares level. Its
-# routes keep to Metal2 and Metal3, and the old routes of the changed nets
-# reach Metal4, so Via4, Metal5 and the top grid layers stay as they are.
+# routes keep to Metal2 to Metal4, and the old routes of the changed nets
+# reach Metal4, or Metal5 for the ID select, whose Metal5 wires stay, so
+# Via4, Metal5 and the top grid layers stay as they are.
 [frozen]
 start  = "$build/rsdec_final_160_spares/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "ECO 2 reconnects spare gates of the base layers and routes the touched nets in Metal2 and Metal3, so every cell, fill included, Via4, Metal5 and the top grid stay as they are"
+reason = "ECO 2 reconnects spare gates of the base layers and routes the touched nets in Metal2 to Metal4, so every cell, fill included, Via4, Metal5 and the top grid stay as they are"
 
-# No cell is added, removed, moved or resized. The first run of this level
-# rerouted the ten nets whose pins change and two neighbours that the router
-# moved to reach them: the two old nets that lose their loads, the three new
-# ones, the framing bit and ID term that gain a load, three tie nets of the
-# two modules, the output of the ID term's gate and one net beside the ID
-# change's spare module.
+# No cell is added, removed, moved or resized. The trial run of run r29
+# rerouted the ten nets whose pins change and one neighbour that the router
+# moved, u_core_regs.snapshot_framing_low[2]: the two old nets that lose
+# their loads, the three new ones, the framing bit and ID select that gain
+# a load, and three tie nets of the two modules.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -49,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 11
 
 # ---------------------------------------------------------------------------
 # Kit views
