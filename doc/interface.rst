@@ -172,11 +172,12 @@ codeword ahead of it in the block), is accepted at trial 0 and has no certain er
 (f0 = 0), at P = 8.
 
 Such a codeword leaves after exactly 55 + S cycles. The Chien unit tests the eight
-positions 8g to 8g + 7 in one scan cycle and passes two roots per cycle to the Forney
-stage, so a group g that holds n >= 3 changed symbols stalls the scan for ceil(n / 2) - 1
-cycles, and S is the sum over the 30 groups. A codeword with at most two changed symbols
-in every group therefore leaves after 55 cycles, and one with eight changed symbols in
-one group after 58. The check reserve does not change the latency (release 1.1).
+positions 8g to 8g + 7 in one scan cycle and passes V roots per cycle to the Forney
+stage, V = 2 in the base revision and 4 in the final one. A group g that holds n > V
+changed symbols stalls the scan for ceil(n / V) - 1 cycles, and S is the sum over the 30
+groups. A codeword with at most V changed symbols in every group therefore leaves after
+55 cycles, and one with eight changed symbols in one group after 58 in the base
+revision and 56 in the final one. The check reserve does not change the latency (release 1.1).
 
 4 Status word
 =============
@@ -442,8 +443,8 @@ the block at that time may use the earlier R or 0.
 -----------------
 
 Each list memory is a single-port macro shared by four requesters. Per macro and per
-cycle one request is granted, in the fixed order output read, correction or status
-write, descriptor read, descriptor write. A request that is not granted waits and is not
+cycle one request is granted, in the fixed order output read, descriptor read,
+descriptor write, correction or status write. A request that is not granted waits and is not
 lost. Read data return 2 cycles after the grant cycle, in the order of the grants. A
 read granted after a write to the same address returns the written word. The sequencer
 reads a descriptor only after ``desc_done``, so it never reads a descriptor word that is

@@ -237,11 +237,13 @@ the Chien unit. The Chien unit decides on the codeword, and the output streams i
 and frees the slot with ``slot_release``.
 
 The Chien unit evaluates Psi at P positions per cycle. The roots found in one search
-cycle leave the search two per cycle, lowest position first, and the search stalls while
-more than two of them are left. Each root gets its error value and its reliability in
-one of two parallel value paths. The corrections pass a queue of eight entries on their
-way to the list memory, which takes one write per cycle, and the search also stalls
-while that queue has no room. A trial concludes its codeword when its candidate is
+cycle leave the search V per cycle, lowest position first, and the search stalls while
+more than V of them are left. Each root gets its error value and its reliability in one
+of V parallel value paths. The corrections pass a queue on their way to the list memory,
+which takes one write per cycle, and the search also stalls while that queue has no
+room. The base revision has V = 2 and a queue of 8 entries. The final revision has V = 4
+and 16 entries, because a trial-0 codeword can carry 16 certain erasures in two adjacent
+search groups (section 5.2). Both come from the revision package. A trial concludes its codeword when its candidate is
 accepted, when it is the codeword's last trial, or when it is a fail entry. The unit
 then makes the decision at the end of the search, which a fail entry passes in one
 cycle, and sends it to the output at once, with the status word, the slot and the
@@ -311,16 +313,17 @@ so up to 28 + 27 - 36 = 19 cycles of the discarded trial remain and the wait gro
 19 + 28 + 27 - 36 = 38 cycles. Without speculation C waits for every trial after the
 first.
 
-The scan also stalls, as section 5.3 gives. A search cycle with n > 2 roots costs
-ceil(n/2) - 1 more cycles, which is 3 for eight roots in one group of P positions and 6
-for sixteen roots in two adjacent groups. The correction queue takes two corrections a
-cycle and the list memory one, so a burst of corrections fills it, and the scan waits
-while it has no room. Both stalls depend on where the roots lie, so the budget takes
-them from the workload of section 11, whose roots are clustered in every trial that
-reaches the search. The specification's throughput is one codeword per 60 cycles when
-at most one codeword in 16 needs all nine trials and the others decode at their first
-trial, whatever their errors and certain erasures. The budget of such a window is given
-in the next table, with the stalls as measured in the workload run (run r28).
+The scan also stalls, as section 5.3 gives. A search cycle with n > V roots costs
+ceil(n/V) - 1 more cycles. In the base revision (V = 2) that is 3 for eight roots in one
+group of P positions. In the final revision (V = 4) it is 1, and 2 for sixteen roots in
+two adjacent groups. The correction queue takes V corrections a cycle and the list
+memory one, so a burst of corrections fills it, and the scan waits while it has no room.
+Both stalls depend on where the roots lie, so the budget takes them from the workload of
+section 11, whose roots are clustered in every trial that reaches the search. The
+specification's throughput is one codeword per 60 cycles when at most one codeword in
+16 needs all nine trials and the others decode at their first trial, whatever their
+errors and certain erasures. The budget of such a window is given in the next table,
+with the stalls as measured in the workload run (run r29).
 
 ===============================================  ====================================  ===========
 case                                             C cycles at P = 8                     of 960
@@ -330,22 +333,25 @@ codeword needing nine trials, no stall           9 x 36 + 22 = 346
 16 codewords, one needing nine trials            15 x 36 + 346 = 886                   92%
 the same in the final revision                   15 x 36 + 9 x 36 + 38 = 902           94%
 the same without speculation                     15 x 36 + 9 x 36 + 132 = 996          104%
-stalls of the base revision, per window          73 for roots, 13 for the queue
-base revision, measured                          726 + 86 + 24 x 6 = 956               100%
-stalls of the final revision, per window         97 for roots, 50 for the queue
-final revision, measured                         731 + 147 + 24 x 6 = 1,022            106%
+stalls of the base revision, per window          74 for roots, 27 for the queue
+base revision, search measured                   725 + 101 = 826                       86%
+stalls of the final revision, per window         32 for roots, 9 for the queue
+final revision, search measured                  731 + 41 = 772                        80%
 ===============================================  ====================================  ===========
 
-The measured rows add the search cycles that advance, the stalls and 6 cycles of
-loading, distance sum and verdict for each of the 24 trials of a window. The base
-revision meets the target with 956 of 960 cycles, and the workload run measures 60.00
-cycles per codeword. The final revision misses it with 1,022 cycles, which matches its
-measured mean of 63.97 cycles per codeword. Its worst window takes 1,107 cycles, which
-is 69.19 cycles per codeword. The miss comes from the sixteen certain erasures in two adjacent
-groups, which cost the scan about 6 cycles for the roots and 7 for the queue each.
-Three changes were measured on the bench, and none meets 60 cycles: a correction queue
-of 16 or 32 entries gives 67.50 in the worst window, P = 10 with 32 entries 60.50, and
-P = 12 60.19.
+The measured rows add the search cycles that advance and the stalls, as a mean over
+windows 1 to 30 of the workload run. The rest of each window goes to loading, distance
+sum and verdict of its 24 trials and to cycles in which C waits for a trial. The
+workload run measures 60.00 cycles per codeword in every window in both revisions.
+
+C also waits when the sequencer is late with a trial, and the sequencer depends on the
+list memories. It reads each descriptor there before the trials of its codeword, and
+trial 0 of a codeword with certain erasures needs the whole ranked list. The list port
+therefore grants descriptor reads and then descriptor writes before correction and
+status writes (section 6.2). The corrections wait in their queue, whereas a descriptor
+read that waits delays a trial 0, and a descriptor write that waits holds the next
+codeword's last beat. Trial 0 of the oldest codeword is not speculative, so it starts
+while a younger descriptor is still loading.
 
 P below 8 misses the target with any schedule of one Chien unit, because 24 trials x
 (240/6 + 2) = 1,008 cycles exceed 960 even with an overhead of only 2. The output
@@ -386,15 +392,16 @@ Two terms can add to this path. They are given in the next table.
 =============================================  ==========================================
 term                                           cycles
 =============================================  ==========================================
-search cycle with n > 2 roots                  ceil(n/2) - 1, which is 3 for n = 8
+search cycle with n > V roots                  ceil(n/V) - 1, which is 3 for n = 8 in the
+                                               base revision and 1 in the final one
 Psi formation, final with f0 >= 1              deg sigma + 1, at most 8
 =============================================  ==========================================
 
 The search also stalls while the correction queue has no room. This takes many
 corrections close together, as in a codeword with sixteen certain erasures.
 
-The latency runs measure 58 cycles in the base revision and 66 in the final one, which
-leaves 4 cycles to the specification's bound (section 11) in each. The base set holds codewords with
+The latency runs measure 58 cycles in the base revision and 64 in the final one, which
+leaves 4 and 6 cycles to the specification's bounds (section 11). The base set holds codewords with
 eight roots in the last search cycle. The final set adds codewords with sixteen certain
 erasures and codewords with the longest Psi formation.
 
@@ -447,8 +454,9 @@ The corrections are sorted by ascending j. Only the first entries, as many as th
 word's ``corrections`` field gives, are valid. The syndromes of a slot stay in its ring
 words 60 to 63, so a queued codeword costs no flop storage.
 
-The list port arbitrates each macro in a fixed order with output reads first (interface
-document, section 8.1). A first-trial codeword needs at most 17 output reads, 17 writes,
+The list port arbitrates each macro in the fixed order output read, descriptor read,
+descriptor write, correction or status write (interface document, section 8.1, and
+section 5.2 for the reason). A first-trial codeword needs at most 17 output reads, 17 writes,
 13 descriptor reads and 13 descriptor writes, about 60 accesses in 120 macro cycles.
 
 6.3 Wrappers
@@ -718,12 +726,14 @@ formation, and the odd last trial. P is set after the first synthesis to the val
 target (section 5.2).
 
 The first synthesis (run r01) gave 38,669 cells, so P is 8, the smallest value that
-meets the throughput target. The frozen RTL (run r03) gives 42,793 cells with 5,899
-registers in the base revision and 42,999 cells in the final one. The final revision
-adds only 0.5%, not the 8% estimated, because its trial schedule and certain-erasure
-count were designed into the base RTL and only the revision package switches them. The
-sequencer is the largest excess over the estimate, with its two saved contexts, two
-erasure locators and the payload of the trial queue.
+meets the throughput target. The RTL of run r29 gives 42,767 cells with 5,899 registers
+in the base revision and 46,933 cells with 6,246 registers in the final one. The
+final revision adds 9.7%, near the 8% estimated, but not where the estimate put it. Its
+trial schedule and certain-erasure count were designed into the base RTL, and only the
+revision package switches them. What it adds is the Chien unit's four value paths and
+correction queue of 16 entries (section 4). The sequencer is the largest excess over the
+estimate, with its two saved contexts, two erasure locators and the payload of the trial
+queue.
 
 11 Figures
 ==========
@@ -796,10 +806,10 @@ than 16. Software tells the revisions apart by bit 8 of the ID register.
 
 A first-trial codeword with f0 >= 1 spends up to 8 more cycles on Psi formation in trial
 0 (section 5.3), so the latency bound grows by 8 cycles to 40 + 240/P, which is 70
-cycles at P = 8. The latency run measures 66 cycles (run r03). The throughput target
-is missed in the final revision. With its stalls a window takes 1,022 of 960 cycles
-(section 5.2), and the workload run measures 69.19 cycles per codeword in its
-worst window.
+cycles at P = 8. The latency run measures 64 cycles (run r29). Four value paths and a
+correction queue of 16 entries keep the stalls of 16 certain erasures in two adjacent
+search groups short, and the workload run measures 60.00 cycles per codeword in every
+window (section 5.2).
 
 12.2 Size
 ---------
@@ -807,31 +817,29 @@ worst window.
 The specification estimated that the final revision adds about 8% of logic, to roughly
 31,500 cells and 54% utilization in the same outline. The measured figures of both
 revisions are compared in the next table. Synthesis, floorplan and placement are those
-of the flow run on commit f0f0dfc (its synthesis, floorplan and placement logs), and
-the routed figures are those of run r06. Cell counts include the ten macros.
-Utilization is the standard-cell area over the 1,517,900 um^2 of placement rows, as in
-section 9.1.
+of the flow of run r29 (its synthesis, floorplan and placement logs), and the routed
+figures are its sign-off's. Cell counts include the ten macros, and areas leave out
+their 671,403 um^2. Utilization is the standard-cell area over the 1,517,900 um^2 of
+placement rows, as in section 9.1.
 
 =====================================  ===============  ===============  ================
 figure                                 ``rsdec``        ``rsdec_final``  change
 =====================================  ===============  ===============  ================
-synthesized cells                      42,818           42,961           +143 (+0.33%)
-registers                              5,899            5,922            +23 (+0.39%)
-standard-cell area, synthesized        673,679 um^2     675,642 um^2     +1,963 (+0.29%)
-cell area with scan flops, floorplan   759,519 um^2     761,818 um^2     +2,299 (+0.30%)
-utilization at floorplan               50.0%            50.2%            +0.2 points
-placed cells                           49,635           49,540           -95
-placed cell area                       807,882 um^2     807,791 um^2     -91 (0.0%)
-placed utilization                     53.2%            53.2%            0.0 points
-routed cell area, run r06              831,999 um^2     835,548 um^2     +3,549 (+0.43%)
-routed utilization, run r06            54.8%            55.0%            +0.2 points
+synthesized cells                      42,767           46,933           +4,166 (+9.7%)
+registers                              5,899            6,246            +347 (+5.9%)
+standard-cell area, synthesized        673,221 um^2     728,902 um^2     +55,681 (+8.3%)
+cell area with scan flops, floorplan   759,063 um^2     819,811 um^2     +60,748 (+8.0%)
+utilization at floorplan               50.0%            54.0%            +4.0 points
+placed cell area                       807,764 um^2     866,728 um^2     +58,964 (+7.3%)
+placed utilization                     53.2%            57.1%            +3.9 points
+routed cell area, run r29              834,002 um^2     891,188 um^2     +57,186 (+6.9%)
+routed utilization, run r29            54.9%            58.7%            +3.8 points
 =====================================  ===============  ===============  ================
 
-The final netlist therefore adds 0.3% where 8% was estimated, and it fills 50.2% of the
-rows by the specification's measure where 54% was estimated. Placement adds timing
-repair and port buffers to each revision (6,817 cells to the base and 6,579 to the
-final), which brings both to 53.2% of the rows. Clock trees, hold repair and routing
-bring them to 54.8% and 55.0% (runs/r05_cells_decap.rst). Decap cells are counted apart.
+The final netlist therefore adds 8.3% of standard-cell area where 8% was estimated, and
+it fills 54.0% of the rows by the specification's measure, as estimated. Placement adds
+timing repair and port buffers to each revision, and clock trees, hold repair and
+routing add the rest. Decap cells are counted apart.
 
 The estimate counted the f0 count, trial 0 with an erasure phase and its Psi formation,
 and the odd last trial as new logic (section 10). The base RTL already holds all of
@@ -841,10 +849,13 @@ erasure count saturates at 16 in both revisions. Trial 0 takes its erasure count
 multiplexer that the base ties to 0 and the final revision feeds with f0. The descriptor
 word and the status field that carry f0 are the same in both. The bit ``FINAL``
 therefore switches on only the input's code-0 counter with its hold register, the f0
-field of the two saved contexts and the comparisons against 16. The register names of
-the two synthesized netlists differ by exactly these 23 flops: 13 in the input
-(``g_certain.f0_count``, ``g_certain.write_zero_codes``, ``hold_f0``) and 5 in each
-saved context (``u_context.f0``).
+field of the two saved contexts and the comparisons against 16, and the revision
+package sets the Chien unit's value paths and correction queue (section 4). The
+register names of the two synthesized netlists differ by exactly 347 flops, all in the
+final one: 23 for f0, 13 in the input (``g_certain.f0_count``,
+``g_certain.write_zero_codes``, ``hold_f0``) and 5 in each saved context
+(``u_context.f0``), and 324 in ``u_chien``, of which 200 are the eight more queue entries
+and 120 the root and value registers of the two more paths.
 
 12.3 Verification
 -----------------
@@ -993,9 +1004,8 @@ exactly. A workload at R = 2 runs on a set of its own, because at R = 2 trial 0 
 takes the stock set's 8 errors in a group or 16 certain erasures, which breaks the
 workload's load condition. Its light codewords carry 7 errors in one group or 14
 certain erasures in two adjacent groups, and its nine-trial codewords are the stock
-set's. It gives 60.00 cycles per codeword in both revisions, where the stock set at
-R = 0 gives 69.19 in the final revision (section 5.2), and the first-trial latency
-stays 58 and 66 cycles.
+set's. It gives 60.00 cycles per codeword in both revisions, as the stock set does at
+R = 0 (section 5.2), and the first-trial latency stays 58 and 64 cycles.
 
 The reserve sets are generated from the patched model (``make eco-vectors``), which
 reproduces ``tests/cases`` of release 1.0 unchanged when run without the reserve.
@@ -1318,11 +1328,11 @@ module, as given in the next table.
 ==================  ==========================================  ===================
 change              gates                                       modules used
 ==================  ==========================================  ===================
-FAILED              inverter on the framing status bit, AND2    ``spare_028``
+FAILED              inverter on the framing status bit, AND2    ``spare_003``
                     of the old increment and that inverse,      (base),
-                    driving the two loads of the old increment  ``spare_006`` (final)
-ID bit 12           OR2 of the old next state of                ``spare_001`` (base),
-                    ``apb_rdata[12]`` and the ID read term      ``spare_007`` (final)
+                    driving the two loads of the old increment  ``spare_002`` (final)
+ID bit 12           OR2 of the old next state of                ``spare_002`` (base),
+                    ``apb_rdata[12]`` and the ID read term      ``spare_038`` (final)
                     that already sets bit 3
 ==================  ==========================================  ===================
 
@@ -1330,12 +1340,14 @@ The stage ``flow/eco2.tcl`` reads the spares level's routed database, locks ever
 fill and decap included, and checks the named nets against the registers that drive
 them. It takes the chosen spare inputs off their ties, moves the old loads to the new
 nets and routes the touched nets with the router's steps for small edits, with the new
-routes held to Metal2 and Metal3. Ten nets change on each revision (the two old nets,
+routes held to Metal2 to Metal4. Ten nets change on each revision (the two old nets,
 three new ones, the framing bit and the ID term that gain a load, and three tie nets).
-The router also rerouted two neighbours in the final revision, so 10 and 12 nets are
-rerouted, and no cell is added, removed, moved or resized. The old routes of the changed
-nets reach Metal4, so the masks that change are Metal2 to Metal4 and Via1 to Via3, six
-in all. The layer comparison finds the Metal1 geometry unchanged, since the router's
+The router also moved one neighbour in each revision, so 11 nets are rerouted (run r29),
+and no cell is added, removed, moved or resized. Held to Metal2 and Metal3, the base
+revision's routes moved three neighbours. The router keeps the old wires of the changed
+nets where it can and joins the new loads to them. In the final revision the ID term
+runs on Metal5, and its Metal5 wires and vias stay. The masks that change are Metal2 to
+Metal4 and Via1 to Via3, six in all, in both revisions. The layer comparison finds the Metal1 geometry unchanged, since the router's
 Metal1 pieces of the touched nets lie within Metal1 shapes that were there before. Via4,
 Metal5, TopVia1 and TopMetal1 are kept by sign-off's frozen check, and ``make
 mask-check`` compares the two GDS files layer by layer and fails on any change below
@@ -1399,10 +1411,13 @@ rebuild byte for byte.
 
 The die is 2,072.00 x 1,036.00 um. With release 1.0's margins the core is 2,051.52 x
 1,013.04 um, 2.078 mm^2, 268 rows. The base netlist with scan flops covers 761,355 um^2
-and the final one 761,603 um^2 (the spares levels' netlists at 7.142 ns). With the
-macro plan of section 16.3 the rows cover 1,126,909 um^2, so the base netlist fills
-67.6% of them, against 50% in release 1.0; repair, the trees and the spare modules
-bring the placed rows to about 75% and those after global route to about 77% (run r25).
+(the spares levels' netlists at 7.142 ns). With the macro plan of section 16.3 the rows
+cover 1,126,909 um^2, so the base netlist fills 67.6% of them, against 50% in release
+1.0; repair, the trees and the spare modules bring the placed rows to about 75% and
+those after global route to about 77% (run r25). The final netlist covers 821,595 um^2,
+72.9% of the rows (run r29), 8% more, as the specification allows for the final
+revision (section 12.2), and the floorplan check holds it to 0.9 to 1.2 times the base
+target, as for the other final levels.
 
 16.3 Macro placement
 --------------------
