@@ -1507,33 +1507,36 @@ and decap cells. The derivative sets their rules as follows (``flow/compact/cell
 * Spare modules are fixed once placement has made them legal.
 
 ``make distribution`` (``scripts/distribution.py``) checks the tie and reset rules on the
-routed layout. The counts on the routed layouts are given in the next table, against
-the 160 MHz spares levels of release 1.3.1 (run r24).
+routed layout. The counts on the routed layouts are given in the next table, the compact
+levels' from run r29 (``scripts/cell_kinds.py`` and ``make distribution``), against the
+160 MHz spares levels of release 1.3.1 (run r24).
 
 ==============================  ================  ================  ================  ================
 cells                           160 MHz spares,   compact, base     160 MHz spares,   compact, final
                                 base                                final
 ==============================  ================  ================  ================  ================
-tie cells (design)              2,806             752               2,796             749
-scan enable buffers, depth      1,083, 16         1,125, 25         1,104, 15         1,146, 16
-reset buffers                   1,024             702               962               706
-core reset depth (pins)         29 (4,466)        4 (4,466)         21 (4,489)        4 (4,489)
-clock buffers                   1,136             1,061             1,086             1,041
-repair buffers (setup, slew,    7,249             5,593             7,143             5,882
+tie cells (design)              2,806             748               2,796             776
+scan enable buffers, depth      1,083, 16         1,124, 27         1,104, 15         1,216, 16
+reset buffers                   1,024             714               962               740
+core reset depth (pins)         29 (4,466)        4 (4,466)         21 (4,489)        4 (4,697)
+clock buffers                   1,136             1,053             1,086             1,060
+repair buffers (setup, slew,    7,249             5,543             7,143             7,157
 fanout, remapped)
-hold buffers                    968               756               733               574
-decap cells, area (um^2)        9,502, 110,254    9,458, 109,096    9,338, 110,005    9,746, 111,807
-spare modules, cells            129, 2,193        97, 1,649         123, 2,091        102, 1,734
-design cells (no fill, decap,   53,349            50,049            53,257            50,091
+hold buffers                    968               782               733               859
+decap cells, area (um^2)        9,502, 110,254    9,551, 109,907    9,338, 110,005    4,359, 47,868
+spare modules, cells            129, 2,193        102, 1,734        123, 2,091        106, 1,802
+design cells (no fill, decap,   53,349            50,215            53,257            55,065
 spares)
 ==============================  ================  ================  ================  ================
 
 Grouping the ties removes some 2,050 cells, and the planned reset trees some 300
 buffers, with the core reset 4 buffers deep instead of 21 to 29. The scan enable tree
 keeps its size: its planned 851 buffers are those of the 160 MHz levels, and hold repair
-in the shift mode adds the rest. The rows hold the same decap area as release 1.0 at
-85% use, since the compact flow adds fewer cells. The spare map gives fewer modules on
-the smaller rows.
+in the shift mode adds the rest. In the base revision the rows hold the same decap area
+as release 1.0 at 85% use, since the compact flow adds fewer cells. The final revision's
+8% more logic leaves its cells at 80.8% of the rows after global route, so its decap
+area is 47,868 um^2, 129 pF against the base revision's 299 pF (the flow's route log).
+The spare map gives fewer modules on the smaller rows.
 
 16.6 Power grid and spares
 --------------------------

@@ -2,37 +2,37 @@ name,figure,value
 rsdec,bench_cycles_per_codeword,60
 rsdec,bench_first_trial_latency,58
 rsdec,bench_roots_per_cycle,8
-rsdec,cell_area_um2,832848
+rsdec,cell_area_um2,834002
 rsdec,core_area_um2,2.51406e+06
 rsdec,die_area_um2,2.58704e+06
 rsdec,excepted_endpoints,9840
 rsdec,exceptions,14
 rsdec,first_trial_latency_margin,-4
-rsdec,hold_slack_ns,0.037068
+rsdec,hold_slack_ns,0.073938
 rsdec,max_delays_ns,7.142
 rsdec,period_ns,7.142
-rsdec,power_mw,61.0724
-rsdec,setup_slack_ns,0.518109
-rsdec,synth_cells,42776
+rsdec,power_mw,60.9871
+rsdec,setup_slack_ns,0.468217
+rsdec,synth_cells,42757
 rsdec,timed_endpoints,34572
-rsdec,wire_length_um,3.48881e+06
+rsdec,wire_length_um,3.52368e+06
 rsdec_160,bench_cycles_per_codeword,60
 rsdec_160,bench_first_trial_latency,58
 rsdec_160,bench_roots_per_cycle,8
-rsdec_160,cell_area_um2,845724
+rsdec_160,cell_area_um2,849152
 rsdec_160,core_area_um2,2.51406e+06
 rsdec_160,die_area_um2,2.58704e+06
 rsdec_160,excepted_endpoints,9904
 rsdec_160,exceptions,14
 rsdec_160,first_trial_latency_margin,-4
-rsdec_160,hold_slack_ns,0.065437
+rsdec_160,hold_slack_ns,0.072508
 rsdec_160,max_delays_ns,13.392
 rsdec_160,period_ns,6.25
-rsdec_160,power_mw,68.3537
-rsdec_160,setup_slack_ns,0.1285
-rsdec_160,synth_cells,42841
+rsdec_160,power_mw,69.832
+rsdec_160,setup_slack_ns,0.143274
+rsdec_160,synth_cells,42747
 rsdec_160,timed_endpoints,34732
-rsdec_160,wire_length_um,3.53059e+06
+rsdec_160,wire_length_um,3.53727e+06
 rsdec_160_eco2,bench_cycles_per_codeword,60
 rsdec_160_eco2,bench_first_trial_latency,58
 rsdec_160_eco2,bench_roots_per_cycle,8
@@ -53,37 +53,37 @@ rsdec_160_eco2,wire_length_um,3.53897e+06
 rsdec_160_spares,bench_cycles_per_codeword,60
 rsdec_160_spares,bench_first_trial_latency,58
 rsdec_160_spares,bench_roots_per_cycle,8
-rsdec_160_spares,cell_area_um2,876627
+rsdec_160_spares,cell_area_um2,875374
 rsdec_160_spares,core_area_um2,2.51406e+06
 rsdec_160_spares,die_area_um2,2.58704e+06
 rsdec_160_spares,excepted_endpoints,9904
 rsdec_160_spares,exceptions,14
 rsdec_160_spares,first_trial_latency_margin,-4
-rsdec_160_spares,hold_slack_ns,0.049741
+rsdec_160_spares,hold_slack_ns,0.026133
 rsdec_160_spares,max_delays_ns,13.392
 rsdec_160_spares,period_ns,6.25
-rsdec_160_spares,power_mw,70.8469
-rsdec_160_spares,setup_slack_ns,0.081892
-rsdec_160_spares,synth_cells,42841
+rsdec_160_spares,power_mw,71.2179
+rsdec_160_spares,setup_slack_ns,0.127661
+rsdec_160_spares,synth_cells,42747
 rsdec_160_spares,timed_endpoints,34732
-rsdec_160_spares,wire_length_um,3.53807e+06
+rsdec_160_spares,wire_length_um,3.55004e+06
 rsdec_compact,bench_cycles_per_codeword,60
 rsdec_compact,bench_first_trial_latency,58
 rsdec_compact,bench_roots_per_cycle,8
-rsdec_compact,cell_area_um2,849618
+rsdec_compact,cell_area_um2,849791
 rsdec_compact,core_area_um2,2.07827e+06
 rsdec_compact,die_area_um2,2.14659e+06
 rsdec_compact,excepted_endpoints,9904
 rsdec_compact,exceptions,14
 rsdec_compact,first_trial_latency_margin,-4
-rsdec_compact,hold_slack_ns,0.060425
+rsdec_compact,hold_slack_ns,0.075681
 rsdec_compact,max_delays_ns,7.142
 rsdec_compact,period_ns,7.142
-rsdec_compact,power_mw,61.8644
-rsdec_compact,setup_slack_ns,0.24343
-rsdec_compact,synth_cells,42853
+rsdec_compact,power_mw,62.6512
+rsdec_compact,setup_slack_ns,0.173686
+rsdec_compact,synth_cells,42845
 rsdec_compact,timed_endpoints,34732
-rsdec_compact,wire_length_um,3.38354e+06
+rsdec_compact,wire_length_um,3.41293e+06
 rsdec_eco1,bench_cycles_per_codeword,60
 rsdec_eco1,bench_first_trial_latency,58
 rsdec_eco1,bench_roots_per_cycle,8
@@ -101,40 +101,40 @@ rsdec_eco1,setup_slack_ns,0.503419
 rsdec_eco1,synth_cells,43007
 rsdec_eco1,timed_endpoints,34732
 rsdec_eco1,wire_length_um,3.5334e+06
-rsdec_final,bench_cycles_per_codeword,69.19
-rsdec_final,bench_first_trial_latency,66
+rsdec_final,bench_cycles_per_codeword,60
+rsdec_final,bench_first_trial_latency,64
 rsdec_final,bench_roots_per_cycle,8
-rsdec_final,cell_area_um2,833971
+rsdec_final,cell_area_um2,891188
 rsdec_final,core_area_um2,2.51406e+06
 rsdec_final,die_area_um2,2.58704e+06
-rsdec_final,excepted_endpoints,9886
+rsdec_final,excepted_endpoints,10302
 rsdec_final,exceptions,14
-rsdec_final,first_trial_latency_margin,-4
-rsdec_final,hold_slack_ns,0.038373
+rsdec_final,first_trial_latency_margin,-6
+rsdec_final,hold_slack_ns,0.072417
 rsdec_final,max_delays_ns,7.142
 rsdec_final,period_ns,7.142
-rsdec_final,power_mw,58.4648
-rsdec_final,setup_slack_ns,0.270278
-rsdec_final,synth_cells,42867
-rsdec_final,timed_endpoints,34730
-rsdec_final,wire_length_um,3.53175e+06
-rsdec_final_160,bench_cycles_per_codeword,69.19
-rsdec_final_160,bench_first_trial_latency,66
+rsdec_final,power_mw,64.2634
+rsdec_final,setup_slack_ns,0.629572
+rsdec_final,synth_cells,46923
+rsdec_final,timed_endpoints,36442
+rsdec_final,wire_length_um,3.77564e+06
+rsdec_final_160,bench_cycles_per_codeword,60
+rsdec_final_160,bench_first_trial_latency,64
 rsdec_final_160,bench_roots_per_cycle,8
-rsdec_final_160,cell_area_um2,855956
+rsdec_final_160,cell_area_um2,917061
 rsdec_final_160,core_area_um2,2.51406e+06
 rsdec_final_160,die_area_um2,2.58704e+06
-rsdec_final_160,excepted_endpoints,9950
+rsdec_final_160,excepted_endpoints,10366
 rsdec_final_160,exceptions,14
-rsdec_final_160,first_trial_latency_margin,-4
-rsdec_final_160,hold_slack_ns,0.066148
+rsdec_final_160,first_trial_latency_margin,-6
+rsdec_final_160,hold_slack_ns,0.088991
 rsdec_final_160,max_delays_ns,13.392
 rsdec_final_160,period_ns,6.25
-rsdec_final_160,power_mw,66.4774
-rsdec_final_160,setup_slack_ns,0.214771
-rsdec_final_160,synth_cells,42947
-rsdec_final_160,timed_endpoints,34890
-rsdec_final_160,wire_length_um,3.59775e+06
+rsdec_final_160,power_mw,74.2297
+rsdec_final_160,setup_slack_ns,0.178725
+rsdec_final_160,synth_cells,47115
+rsdec_final_160,timed_endpoints,36602
+rsdec_final_160,wire_length_um,3.91389e+06
 rsdec_final_160_eco2,bench_cycles_per_codeword,69.19
 rsdec_final_160_eco2,bench_first_trial_latency,66
 rsdec_final_160_eco2,bench_roots_per_cycle,8
@@ -169,37 +169,37 @@ rsdec_final_160_spares,setup_slack_ns,0.210196
 rsdec_final_160_spares,synth_cells,42947
 rsdec_final_160_spares,timed_endpoints,34890
 rsdec_final_160_spares,wire_length_um,3.62672e+06
-rsdec_final_compact,bench_cycles_per_codeword,69.19
-rsdec_final_compact,bench_first_trial_latency,66
+rsdec_final_compact,bench_cycles_per_codeword,60
+rsdec_final_compact,bench_first_trial_latency,64
 rsdec_final_compact,bench_roots_per_cycle,8
-rsdec_final_compact,cell_area_um2,854668
+rsdec_final_compact,cell_area_um2,911961
 rsdec_final_compact,core_area_um2,2.07827e+06
 rsdec_final_compact,die_area_um2,2.14659e+06
-rsdec_final_compact,excepted_endpoints,9950
+rsdec_final_compact,excepted_endpoints,10366
 rsdec_final_compact,exceptions,14
-rsdec_final_compact,first_trial_latency_margin,-4
-rsdec_final_compact,hold_slack_ns,0.058785
+rsdec_final_compact,first_trial_latency_margin,-6
+rsdec_final_compact,hold_slack_ns,0.067817
 rsdec_final_compact,max_delays_ns,7.142
 rsdec_final_compact,period_ns,7.142
-rsdec_final_compact,power_mw,60.2108
-rsdec_final_compact,setup_slack_ns,0.482618
-rsdec_final_compact,synth_cells,42969
-rsdec_final_compact,timed_endpoints,34890
-rsdec_final_compact,wire_length_um,3.43321e+06
-rsdec_final_eco1,bench_cycles_per_codeword,69.19
-rsdec_final_eco1,bench_first_trial_latency,66
+rsdec_final_compact,power_mw,65.934
+rsdec_final_compact,setup_slack_ns,0.35291
+rsdec_final_compact,synth_cells,46998
+rsdec_final_compact,timed_endpoints,36602
+rsdec_final_compact,wire_length_um,3.71067e+06
+rsdec_final_eco1,bench_cycles_per_codeword,60
+rsdec_final_eco1,bench_first_trial_latency,64
 rsdec_final_eco1,bench_roots_per_cycle,8
-rsdec_final_eco1,cell_area_um2,839026
+rsdec_final_eco1,cell_area_um2,895082
 rsdec_final_eco1,core_area_um2,2.51406e+06
 rsdec_final_eco1,die_area_um2,2.58704e+06
-rsdec_final_eco1,excepted_endpoints,9950
+rsdec_final_eco1,excepted_endpoints,10366
 rsdec_final_eco1,exceptions,14
-rsdec_final_eco1,first_trial_latency_margin,-4
-rsdec_final_eco1,hold_slack_ns,0.076768
+rsdec_final_eco1,first_trial_latency_margin,-6
+rsdec_final_eco1,hold_slack_ns,0.073192
 rsdec_final_eco1,max_delays_ns,7.142
 rsdec_final_eco1,period_ns,7.142
-rsdec_final_eco1,power_mw,58.7597
-rsdec_final_eco1,setup_slack_ns,0.168027
-rsdec_final_eco1,synth_cells,43111
-rsdec_final_eco1,timed_endpoints,34890
-rsdec_final_eco1,wire_length_um,3.5819e+06
+rsdec_final_eco1,power_mw,64.5296
+rsdec_final_eco1,setup_slack_ns,0.630212
+rsdec_final_eco1,synth_cells,47158
+rsdec_final_eco1,timed_endpoints,36602
+rsdec_final_eco1,wire_length_um,3.81918e+06
