@@ -121,6 +121,18 @@ r28  160_eco2     dce597c   sign-off          +0.082    0         +0.050    0   
 r28  f160_eco2    b0f9960   frozen, goals     +0.210    0         +0.062    0         0    881,199, 58.1
 r28  compact      dce597c   sign-off          +0.243    0         +0.060    1         0    849,618, 75.4
 r28  f_compact    dce597c   sign-off, goals   +0.483    0         +0.059    18        0    854,667, 75.8
+r29  rsdec        99d1f43   sign-off          +0.468    0         +0.074    1         0    834,002, 54.9
+r29  rsdec_final  99d1f43   sign-off          +0.630    0         +0.072    1         0    891,188, 58.7
+r29  rsdec_eco1   99d1f43   sign-off          +0.474    0         +0.073    0         0    837,950, 55.2
+r29  final_eco1   99d1f43   sign-off          +0.630    0         +0.073    0         0    895,082, 59.0
+r29  rsdec_160    99d1f43   sign-off          +0.143    0         +0.073    2         0    849,152, 55.9
+r29  final_160    99d1f43   sign-off          +0.179    0         +0.089    4         0    917,061, 60.4
+r29  160_spares   99d1f43   sign-off          +0.128    0         +0.026    1         0    875,374, 57.7
+r29  f160_spares  99d1f43   sign-off          +0.197    0         +0.081    2         0    947,494, 62.4
+r29  160_eco2     99d1f43   sign-off          +0.128    0         +0.026    0         0    875,374, 57.7
+r29  f160_eco2    99d1f43   sign-off          +0.197    0         +0.081    0         0    947,494, 62.4
+r29  compact      99d1f43   sign-off          +0.174    0         +0.076    8         0    849,791, 75.4
+r29  f_compact    99d1f43   sign-off          +0.353    0         +0.068    15        0    911,961, 80.9
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -164,8 +176,11 @@ of r24. Run r28 signed off every level laid out again from the RTL with the APB 
 the clustered workload, each on the commit that its row names (``runs/r28_release15.rst``);
 its overflow counts gcell edges one track over the capacity that global route leaves
 the detailed router, none short of tracks, and the ECO rows give the edit session's
-own overflow. The final revision's rows are not signed off: their throughput goal is
-open.
+own overflow. The final revision's rows were not signed off: their throughput goal was
+open. Run r29 signed off every level laid out again from the RTL with the final
+revision's throughput mended (``runs/r29_throughput.rst``). Its layouts were built level
+by level from commit 99d1f43 into an empty build folder, and its rows count overflow as
+r28's do.
 
 2 Other records
 ===============

@@ -36,20 +36,20 @@ rsdec_160,wire_length_um,3.53727e+06
 rsdec_160_eco2,bench_cycles_per_codeword,60
 rsdec_160_eco2,bench_first_trial_latency,58
 rsdec_160_eco2,bench_roots_per_cycle,8
-rsdec_160_eco2,cell_area_um2,876627
+rsdec_160_eco2,cell_area_um2,875374
 rsdec_160_eco2,core_area_um2,2.51406e+06
 rsdec_160_eco2,die_area_um2,2.58704e+06
 rsdec_160_eco2,excepted_endpoints,9904
 rsdec_160_eco2,exceptions,14
 rsdec_160_eco2,first_trial_latency_margin,-4
-rsdec_160_eco2,hold_slack_ns,0.04975
+rsdec_160_eco2,hold_slack_ns,0.026133
 rsdec_160_eco2,max_delays_ns,13.392
 rsdec_160_eco2,period_ns,6.25
-rsdec_160_eco2,power_mw,70.8473
-rsdec_160_eco2,setup_slack_ns,0.081892
-rsdec_160_eco2,synth_cells,42889
+rsdec_160_eco2,power_mw,71.2183
+rsdec_160_eco2,setup_slack_ns,0.127661
+rsdec_160_eco2,synth_cells,42786
 rsdec_160_eco2,timed_endpoints,34732
-rsdec_160_eco2,wire_length_um,3.53897e+06
+rsdec_160_eco2,wire_length_um,3.55059e+06
 rsdec_160_spares,bench_cycles_per_codeword,60
 rsdec_160_spares,bench_first_trial_latency,58
 rsdec_160_spares,bench_roots_per_cycle,8
@@ -87,20 +87,20 @@ rsdec_compact,wire_length_um,3.41293e+06
 rsdec_eco1,bench_cycles_per_codeword,60
 rsdec_eco1,bench_first_trial_latency,58
 rsdec_eco1,bench_roots_per_cycle,8
-rsdec_eco1,cell_area_um2,837600
+rsdec_eco1,cell_area_um2,837950
 rsdec_eco1,core_area_um2,2.51406e+06
 rsdec_eco1,die_area_um2,2.58704e+06
 rsdec_eco1,excepted_endpoints,9904
 rsdec_eco1,exceptions,14
 rsdec_eco1,first_trial_latency_margin,-4
-rsdec_eco1,hold_slack_ns,0.05408
+rsdec_eco1,hold_slack_ns,0.073174
 rsdec_eco1,max_delays_ns,7.142
 rsdec_eco1,period_ns,7.142
-rsdec_eco1,power_mw,61.3576
-rsdec_eco1,setup_slack_ns,0.503419
-rsdec_eco1,synth_cells,43007
+rsdec_eco1,power_mw,61.2423
+rsdec_eco1,setup_slack_ns,0.473534
+rsdec_eco1,synth_cells,42983
 rsdec_eco1,timed_endpoints,34732
-rsdec_eco1,wire_length_um,3.5334e+06
+rsdec_eco1,wire_length_um,3.57042e+06
 rsdec_final,bench_cycles_per_codeword,60
 rsdec_final,bench_first_trial_latency,64
 rsdec_final,bench_roots_per_cycle,8
@@ -135,40 +135,40 @@ rsdec_final_160,setup_slack_ns,0.178725
 rsdec_final_160,synth_cells,47115
 rsdec_final_160,timed_endpoints,36602
 rsdec_final_160,wire_length_um,3.91389e+06
-rsdec_final_160_eco2,bench_cycles_per_codeword,69.19
-rsdec_final_160_eco2,bench_first_trial_latency,66
+rsdec_final_160_eco2,bench_cycles_per_codeword,60
+rsdec_final_160_eco2,bench_first_trial_latency,64
 rsdec_final_160_eco2,bench_roots_per_cycle,8
-rsdec_final_160_eco2,cell_area_um2,881200
+rsdec_final_160_eco2,cell_area_um2,947494
 rsdec_final_160_eco2,core_area_um2,2.51406e+06
 rsdec_final_160_eco2,die_area_um2,2.58704e+06
-rsdec_final_160_eco2,excepted_endpoints,9950
+rsdec_final_160_eco2,excepted_endpoints,10366
 rsdec_final_160_eco2,exceptions,14
-rsdec_final_160_eco2,first_trial_latency_margin,-4
-rsdec_final_160_eco2,hold_slack_ns,0.061518
+rsdec_final_160_eco2,first_trial_latency_margin,-6
+rsdec_final_160_eco2,hold_slack_ns,0.081171
 rsdec_final_160_eco2,max_delays_ns,13.392
 rsdec_final_160_eco2,period_ns,6.25
-rsdec_final_160_eco2,power_mw,67.7131
-rsdec_final_160_eco2,setup_slack_ns,0.210196
-rsdec_final_160_eco2,synth_cells,43001
-rsdec_final_160_eco2,timed_endpoints,34890
-rsdec_final_160_eco2,wire_length_um,3.6271e+06
-rsdec_final_160_spares,bench_cycles_per_codeword,69.19
-rsdec_final_160_spares,bench_first_trial_latency,66
+rsdec_final_160_eco2,power_mw,76.3799
+rsdec_final_160_eco2,setup_slack_ns,0.197049
+rsdec_final_160_eco2,synth_cells,47161
+rsdec_final_160_eco2,timed_endpoints,36602
+rsdec_final_160_eco2,wire_length_um,3.94921e+06
+rsdec_final_160_spares,bench_cycles_per_codeword,60
+rsdec_final_160_spares,bench_first_trial_latency,64
 rsdec_final_160_spares,bench_roots_per_cycle,8
-rsdec_final_160_spares,cell_area_um2,881200
+rsdec_final_160_spares,cell_area_um2,947494
 rsdec_final_160_spares,core_area_um2,2.51406e+06
 rsdec_final_160_spares,die_area_um2,2.58704e+06
-rsdec_final_160_spares,excepted_endpoints,9950
+rsdec_final_160_spares,excepted_endpoints,10366
 rsdec_final_160_spares,exceptions,14
-rsdec_final_160_spares,first_trial_latency_margin,-4
-rsdec_final_160_spares,hold_slack_ns,0.061518
+rsdec_final_160_spares,first_trial_latency_margin,-6
+rsdec_final_160_spares,hold_slack_ns,0.081171
 rsdec_final_160_spares,max_delays_ns,13.392
 rsdec_final_160_spares,period_ns,6.25
-rsdec_final_160_spares,power_mw,67.7128
-rsdec_final_160_spares,setup_slack_ns,0.210196
-rsdec_final_160_spares,synth_cells,42947
-rsdec_final_160_spares,timed_endpoints,34890
-rsdec_final_160_spares,wire_length_um,3.62672e+06
+rsdec_final_160_spares,power_mw,76.3796
+rsdec_final_160_spares,setup_slack_ns,0.197049
+rsdec_final_160_spares,synth_cells,47115
+rsdec_final_160_spares,timed_endpoints,36602
+rsdec_final_160_spares,wire_length_um,3.94861e+06
 rsdec_final_compact,bench_cycles_per_codeword,60
 rsdec_final_compact,bench_first_trial_latency,64
 rsdec_final_compact,bench_roots_per_cycle,8

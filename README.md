@@ -13,7 +13,7 @@ pin placement and one macro placement.
 
 ![Routed base revision](doc/layout.png)
 
-The picture shows the routed base revision of run r28 (commit dce597c, `make
+The picture shows the routed base revision of run r29 (layouts of commit 99d1f43, `make
 doc/layout.png`): data macros along the north and south edges, reliability pairs at the
 west and east, the list pair in the south gap, the array fence in the middle, and the
 TopMetal1 supply straps.
@@ -37,36 +37,35 @@ The RTL, model and bench changes of ECO 1 and ECO 2 are patches in `eco/` that m
 applies to copies under the build folder. The pictures `doc/layout_160.png`,
 `doc/spares_160.png`, `doc/eco2_160.png` and `doc/layout_compact.png` show the routed
 base grade, its spare modules, the two changes of ECO 2, and the routed compact base
-level, all of run r28 (`make LEVEL=L doc/NAME.png`).
+level, all of run r29 (`make LEVEL=L doc/NAME.png`).
 
 ![Routed compact base level](doc/layout_compact.png)
 
 ## Targets and results
 
-The tables give each target of the specification against the result of run r28 on
-commits dce597c to b0f9960, each level on the commit that `runs/runs.rst` names (`make
-signoff-L SIGNOFF_ARGS=--record` on layouts built by `make LEVEL=L final`,
-`runs/r28_release15.rst`). Sign-off figures come from the installed
+The tables give each target of the specification against the result of run r29 (`make
+signoff-L SIGNOFF_ARGS=--record` on layouts built from commit 99d1f43 by `make LEVEL=L
+final`, `runs/r29_throughput.rst`). Sign-off figures come from the installed
 `signoff` command, the others from the project's own scripts in `scripts/` and
 `mk/checks.mk`. Slack is setup at the slow corner and hold at the fast corner.
 
 | target | specification | rsdec | rsdec_final | rsdec_eco1 | rsdec_final_eco1 | rsdec_160 | rsdec_final_160 | source |
 |---|---|---|---|---|---|---|---|---|
-| core clock `clk` | 140 MHz (7.142 ns), grade 160 MHz, 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.518 ns, hold +0.037 ns | +0.270, +0.038 ns | +0.503, +0.054 ns | +0.168, +0.077 ns | at 6.25 ns: +0.129, +0.065 ns | +0.215, +0.066 ns | signoff slack |
-| scan shift | 25 MHz, all clocks | setup +1.26 ns | +1.45 ns | +1.26 ns | +1.44 ns | +3.51 ns | +2.43 ns | signoff slack (mode shift) |
+| core clock `clk` | 140 MHz (7.142 ns), grade 160 MHz, 0.2 / 0.05 ns uncertainty, 5% OCV | setup +0.468 ns, hold +0.074 ns | +0.630, +0.072 ns | +0.474, +0.073 ns | +0.630, +0.073 ns | at 6.25 ns: +0.143, +0.073 ns | +0.179, +0.089 ns | signoff slack |
+| scan shift | 25 MHz, all clocks | setup +1.65 ns | +1.57 ns | +1.65 ns | +1.39 ns | +3.43 ns | +3.14 ns | signoff slack (mode shift) |
 | pass-through `pt_clk`, APB `pclk`, port budgets | 166 and 50 MHz, asynchronous; 2.9 / 3.6 / 3.0 / 3.3 / 9 ns | met | met | met | met | met | met | signoff slack, sdc, clocks, crossings |
-| outline | 2:1 at 50% of the rows | 50.0% | same outline, 50.1% | same outline and cells | same outline and cells | same outline | same outline | `make check-floorplan`, signoff frozen |
-| static IR drop | 3% per rail | VDD 0.68%, VSS 0.53% | 0.64%, 0.55% | 0.68%, 0.53% | 0.64%, 0.55% | 0.66%, 0.62% | 0.74%, 0.76% | signoff ir |
+| outline | 2:1 at 50% of the rows (final about 54%) | 50.0% | same outline, 54.0% | same outline and cells | same outline and cells | same outline | same outline | `make check-floorplan`, signoff frozen |
+| static IR drop | 3% per rail | VDD 0.67%, VSS 0.55% | 0.69%, 0.60% | 0.67%, 0.55% | 0.69%, 0.60% | 0.86%, 0.85% | 0.87%, 0.84% | signoff ir |
 | DRC, LVS | clean | 0 markers, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
-| throughput | at most 60 cycles per codeword | 60.00 | **69.19, missed** | 60.00 | **69.19, missed** | 60.00 | **69.19, missed** | `FIGURE cycles_per_codeword` |
-| first-trial latency | 32 + 240/P = 62 (final 40 + 240/P = 70) | 58 | 66 | 58 | 66 | 58 | 66 | `FIGURE first_trial_latency` |
+| throughput | at most 60 cycles per codeword | 60.00 | 60.00 | 60.00 | 60.00 | 60.00 | 60.00 | `FIGURE cycles_per_codeword` |
+| first-trial latency | 32 + 240/P = 62 (final 40 + 240/P = 70) | 58 | 64 | 58 | 64 | 58 | 64 | `FIGURE first_trial_latency` |
 | roots per cycle P | 6 to 12 | 8 | 8 | 8 | 8 | 8 | 8 | `FIGURE roots_per_cycle` |
-| size | about 29,000 cells (final 31,500) | 42,776 synthesized | 42,867 | ECO adds 403 cells, removes 17 | adds 440 cells, removes 17 | 42,841 | 42,947 | signoff size, goals |
-| coverage | 90% of lines and branches | 99.9%, 99.1% | 99.9%, 99.1% | 99.9%, 99.1% | 99.9%, 99.3% | 99.9%, 99.1% | 99.9%, 99.3% | signoff coverage |
-| mutants | 85% drawn, 70% control | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff mutants |
+| size | about 29,000 cells (final 31,500) | 42,757 synthesized | 46,923 | ECO adds 303 cells, removes 18 | ECO adds 285 cells, removes 17 | 42,747 | 47,115 | signoff size, goals |
+| coverage | 90% of lines and branches | 99.9%, 99.3% | 99.9%, 99.2% | 99.9%, 99.3% | 99.9%, 99.2% | 99.9%, 99.3% | 99.9%, 99.2% | signoff coverage |
+| mutants | 85% drawn, 70% control | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | signoff mutants |
 | scan | full scan, 8 chains | shift passes on 8 chains | passes | passes | passes | passes | passes | `make checks` (scan-shift) |
 | pin and macro placement | identical between revisions | reference | identical | identical, every cell kept | identical, every cell kept | identical pins and macros | identical pins and macros | signoff frozen, `make check-floorplan` |
-| power | (reported) | 61.1 mW, workload, typical | 58.5 mW | 61.4 mW | 58.8 mW | 68.3 mW at 160 MHz | 66.5 mW | signoff power |
+| power | (reported) | 61.0 mW, workload, typical | 64.3 mW | 61.2 mW | 64.5 mW | 69.8 mW at 160 MHz | 74.2 mW | signoff power |
 
 The spares, ECO 2 and compact levels are given in the next table. Rows not listed are as
 for the level whose RTL and bench they share (the grade for the spares levels, the ECO 2
@@ -74,17 +73,17 @@ levels for the compact ones).
 
 | target | specification | rsdec_160_spares | rsdec_final_160_spares | rsdec_160_eco2 | rsdec_final_160_eco2 | rsdec_compact | rsdec_final_compact | source |
 |---|---|---|---|---|---|---|---|---|
-| core clock `clk` | 160 MHz (compact 140 MHz) | setup +0.082 ns, hold +0.050 ns | +0.210, +0.062 ns | +0.082, +0.050 ns | +0.210, +0.062 ns | +0.243, +0.060 ns | +0.483, +0.059 ns | signoff slack |
-| scan shift | 25 MHz, all clocks | setup +1.37 ns | +2.56 ns | +1.37 ns | +2.56 ns | +2.83 ns | +1.93 ns | signoff slack (mode shift) |
-| static IR drop | 3% per rail | 0.71%, 0.68% | 0.75%, 0.75% | 0.71%, 0.68% | 0.75%, 0.75% | 0.71%, 0.66% | 0.67%, 0.62% | signoff ir |
-| DRC, LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
-| power | (reported) | 70.8 mW | 67.7 mW | 70.8 mW | 67.7 mW | 61.9 mW | 60.2 mW | signoff power |
-| throughput | at most 60 cycles per codeword | 60.00 | **69.19, missed** | 60.00 | **69.19, missed** | 60.00 | **69.19, missed** | `FIGURE cycles_per_codeword` |
-| outline | grade: as `rsdec`; compact: the chip's slot, 2,072 x 1,036 um | 50.2% of the rows | 50.3% | kept | kept | 67.5% of the rows | 67.6%, same outline and pins | `make check-floorplan`, signoff frozen |
-| spare modules, reach | about 80 to 110 modules, reach about 100 um, control registers 85 um | 131 modules, design cells within 102.2 um, control registers 75.6 um (bounds 125 and 100 um) | 132, 108.2 um, 84.7 um | as the spares level | as the spares level | 99, 100.2 um, 80.7 um | 106, 98.8 um, 79.8 um | `make check-floorplan` on the routed layout |
-| metal-only change | 0 cells added, removed, moved, resized; only Metal2 to Metal4 and Via1 to Via3 change | | | 0, 0, 0, 0; 10 nets rerouted; Metal2, Metal3, Via1, Via2 changed | 0, 0, 0, 0; 10 nets rerouted; Metal2 to Metal4, Via1 to Via3 and one Via4 (fails) | | | signoff frozen, goals; `make mask-check` |
-| equivalence | ECO netlists equal to the patched RTL | | | EQUIVALENT | EQUIVALENT | | | `make eco2-equiv` |
-| cells the flow adds | ties grouped by place, bounded reset depth | | | | | 746 tie cells, core reset 4 buffers deep, 109,594 um2 decap | 748, 4, 103,829 um2 | `make distribution` |
+| core clock `clk` | 160 MHz (compact 140 MHz) | setup +0.128 ns, hold +0.026 ns | +0.197, +0.081 ns | +0.128, +0.026 ns | +0.197, +0.081 ns | +0.174, +0.076 ns | +0.353, +0.068 ns | signoff slack |
+| scan shift | 25 MHz, all clocks | setup +1.36 ns | +3.33 ns | +1.36 ns | +3.33 ns | +2.34 ns | +3.27 ns | signoff slack (mode shift) |
+| static IR drop | 3% per rail | VDD 0.91%, VSS 0.86% | 0.89%, 0.88% | 0.91%, 0.86% | 0.89%, 0.88% | 0.80%, 0.76% | 1.21%, 1.13% | signoff ir |
+| DRC, LVS | clean | 0 markers, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | signoff drc, lvs |
+| power | (reported) | 71.2 mW | 76.4 mW | 71.2 mW | 76.4 mW | 62.7 mW | 65.9 mW | signoff power |
+| throughput | at most 60 cycles per codeword | 60.00 | 60.00 | 60.00 | 60.00 | 60.00 | 60.00 | `FIGURE cycles_per_codeword` |
+| outline | grade: as `rsdec`; compact: the chip's slot, 2,072 x 1,036 um | 50.0% of the rows | 54.1% | kept | kept | 67.6% of the rows | 72.9%, same outline and pins | `make check-floorplan`, signoff frozen |
+| spare modules, reach | about 80 to 110 modules, reach about 100 um, control registers 85 um | 130 modules, design cells within 105.6 um, control registers 79.6 um (bounds 125 and 100 um) | 136, 103.9 um, 83.3 um | as the spares level | as the spares level | 102, 101.0 um, 85.6 um | 106, 101.3 um, 89.8 um | `make check-floorplan` on the routed layout |
+| metal-only change | 0 cells added, removed, moved, resized; only Metal2 to Metal4 and Via1 to Via3 change |  |  | 0, 0, 0, 0; 11 nets rerouted; Metal2 to Metal4, Via1 to Via3 changed | 0, 0, 0, 0; 11 nets rerouted; Metal2 to Metal4, Via1 to Via3 changed |  |  | signoff frozen, goals; `make mask-check` |
+| equivalence | ECO netlists equal to the patched RTL |  |  | EQUIVALENT | EQUIVALENT |  |  | `make eco2-equiv` |
+| cells the flow adds | ties grouped by place, bounded reset depth |  |  |  |  | 748 tie cells, core reset 4 buffers deep, 109,907 um2 decap | 776, 4, 47,868 um2 | `make distribution` |
 
 Synthesized cell counts are those of the sign-off size check, which leaves out the ten
 macros. The design is larger than the specification's estimate of 29,000 cells, because
@@ -94,69 +93,57 @@ so each level's equal those of the ECO level whose RTL it shares.
 
 ## Status
 
-The RTL of this tree mends two faults of the APB slave that every level shares. STATUS
-`config_pending` holds from a CONTROL write, from the release of `presetn` and from a
-core's request after its reset until the core has applied the value, with the output
-between codewords. The first access after `presetn` waits until the synchronizers show
-the core (interface document, sections 6.2 and 7). The testbench checks both in `test=apb`
-and `test=resets` (`runs/r28_release15.rst`, section 2). The workload is the hardest mix
-that the throughput condition allows (doc/plan.rst, section 11). Every level was laid out
-again from this RTL and signed off in run r28 with the locked limits, and its figures were
-recorded in `runs/signoff.csv`.
+The RTL of this tree mends three faults. STATUS `config_pending` holds from a CONTROL
+write, from the release of `presetn` and from a core's request after its reset until
+the core has applied the value, with the output between codewords, and the first access
+after `presetn` waits until the synchronizers show the core (interface document,
+sections 6.2 and 7; `test=apb` and `test=resets` of the testbench,
+`runs/r28_release15.rst`, section 2). In the final revision the Chien search passes
+four roots a cycle to its value paths and its correction queue takes a burst of 16
+corrections; in both revisions the list port serves descriptor reads and writes before
+corrections, and trial 0 of the oldest codeword does not wait for a younger descriptor
+(doc/plan.rst, sections 4, 5.2 and 6.2). On the workload of doc/plan.rst, section 11,
+whose trial-0 codewords carry their errors and certain erasures in one or two search
+groups, every window of 16 codewords takes 60.00 cycles per codeword in both revisions
+(`runs/r29_throughput.rst`, section 2). Every level was laid out again from this RTL and
+signed off in run r29 with the locked limits, and its figures were recorded in
+`runs/signoff.csv`.
 
-Signed off: the six levels of the base revision, `rsdec`, `rsdec_eco1`, `rsdec_160`,
-`rsdec_160_spares`, `rsdec_160_eco2` and `rsdec_compact`, gave SIGNOFF PASS in run r28,
-the ECO levels with their frozen checks and size goals.
+Signed off: all twelve levels, `rsdec`, `rsdec_final`, `rsdec_eco1`, `rsdec_final_eco1`,
+`rsdec_160`, `rsdec_final_160`, `rsdec_160_spares`, `rsdec_final_160_spares`,
+`rsdec_160_eco2`, `rsdec_final_160_eco2`, `rsdec_compact` and `rsdec_final_compact`, gave
+SIGNOFF PASS in run r29, the ECO levels with their frozen checks and size goals. No
+pending row stands in `signoff/` or `tb/`, and no limit is waived.
 
-Not signed off: the six levels of the final revision. `rsdec_final`,
-`rsdec_final_eco1`, `rsdec_final_160`, `rsdec_final_160_spares` and
-`rsdec_final_compact` gave SIGNOFF OPEN. Every check passed but the throughput goal,
-which stands in `tb/pending`. The worst window of the workload takes 69.19 cycles per
-codeword and the whole workload 63.97, against 60. The final revision's trial-0 codewords
-with 16 certain erasures in two adjacent search groups stall the Chien search for their
-roots and for a full correction queue, 147 cycles a window, and a window then takes 1,022
-of its 960 cycles (doc/plan.rst, section 5.2). A deeper correction queue (67.50), P = 10
-(60.50) and P = 12 (60.19) were measured and miss. Meeting 60 needs a search that keeps
-scanning while a search cycle's roots leave and a queue that takes a burst of 16
-corrections, which is not built. The base revision's levels meet 60.00 with the same kind
-of workload, which has no certain erasures.
-
-`rsdec_final_160_eco2` gave SIGNOFF FAIL: besides the throughput goal, its frozen check
-finds one new Via4 and Metal5 shape on the ID decode net `_03145_`, which ECO 2 routes
-again. On this layout that net carries Metal5, and the detailed router kept part of it
-there, so the change needs the Via4 mask as well as Metal2 to Metal4 and Via1 to Via3
-(`make mask-check` fails alike). Its netlist is equivalent to the patched RTL, and its
-other checks passed.
-
-The own checks ran on the routed layouts of run r28 and passed: the floorplan check
+The own checks ran on the routed layouts of run r29 and passed: the floorplan check
 with the spare reach, scan shift through all eight chains, the four-state reset check
 and the clock report, each with its faulty inputs (`make check-negatives`), on all twelve
 levels; `make distribution` with its faulty inputs on both compact levels; the ECO 1
 register, faulty-list and equivalence checks on both ECO 1 levels; and the ECO 2 mask,
-register and equivalence checks on both ECO 2 levels, except the mask comparison of
-`rsdec_final_160_eco2` above. The spares and compact levels, whose placement script
-changed after their layouts were made, were built again into an empty folder and gave
-the same DEF files byte for byte.
+register and equivalence checks on both ECO 2 levels. Run r29's layouts were built
+level by level into an empty build folder from commit 99d1f43; the base level's
+pictures from them equal the committed ones pixel for pixel, and every figure that the
+first runs of r29 recorded for eight levels, on layouts built from commits 049287c to
+2820554, is unchanged (`runs/r29_throughput.rst`, section 4).
 
-CI (`.ci/run`, empty HOME, fresh clone) passed on commit b8d8411 in 11.4 minutes alone
-on the machine, against its aim of 20 minutes.
+CI (`.ci/run`, empty HOME, fresh clone) passed on commit 99d1f43 in 23.0 minutes at
+nice 19 beside two sign-off runs, against its aim of 20 minutes; later commits change
+documents and records only.
 
-Not run here: the release run (`make signoff SIGNOFF_ARGS=--release`) of this tree, which
-would refuse the open row of the final revision; one clean `make signoff` from a fresh
-clone (run r28 signed off layouts built level by level in the working tree); and the
-hand-off views with their read-back (`make views views-check`) on these layouts.
+Not run here: the release run (`make signoff SIGNOFF_ARGS=--release`) of this tree; one
+`make signoff` from a fresh clone as a single target (run r29 built and signed off each
+level with the same make targets that it calls); and the hand-off views with their
+read-back (`make views views-check`) on these layouts.
 
 Open and not checked here:
 
-- The throughput of the final revision's six levels, above.
-- Global route of the routed levels leaves up to 18 gcell edges one track over the
-  capacity that it keeps for the detailed router, none short of tracks (`rsdec` 2,
-  `rsdec_final` 1, grade 4 and 17, spares 9 and 8, compact 1 and 18). The flow starts
+- Global route of the routed levels leaves up to 15 gcell edges one track over the
+  capacity that it keeps for the detailed router, none short of tracks (`rsdec` 1,
+  `rsdec_final` 1, grade 2 and 4, spares 1 and 2, compact 8 and 15). The flow starts
   detailed routing there, and it ended with no violation on every level.
-- Hold at the fast corner has 0.037 ns to spare on its thinnest level (`rsdec`, at a
-  list memory's data input).
-- The bound of 12 rerouted nets of `rsdec_final_160_eco2` was set from a failed run of
-  release 1.3. ECO 2 touches 10 nets on both ECO 2 levels of run r28.
+- Hold at the fast corner has 0.026 ns to spare on its thinnest levels
+  (`rsdec_160_spares` and its ECO 2 level `rsdec_160_eco2`, from `scan_in[2]` to a Chien
+  queue register's scan input); every other level keeps 0.068 ns or more.
 - The spare reach bounds (125 um for design cells, 100 um for control registers) include
   the module's own extent of about 14 um. A module is measured at the mean of its cells,
   which lie up to about 50 um apart after legalization, and no check asks each module kind
@@ -164,23 +151,22 @@ Open and not checked here:
 - Metal density and current density are not checked by sign-off, and no metal fill is in
   the GDS. Dynamic IR drop was not analysed. The chip must do these (doc/integration.rst,
   section 9).
-- Surviving mutants: drawn 15 (`trial_ready` stuck at 1), 22 (context words never
-  reset) and 28 or 29 (`held_busy` inverted) on every level; control 94 (`config_ack`)
-  on every level, 98 (`u_sequencer.direct` stuck at 0) on `rsdec` and `rsdec_final`,
-  whose bench does not check the exact idle latency, and 92 (`snapshot_ack` never reset)
-  on `rsdec_final`, which the check sets aside on `rsdec` and `rsdec_final_compact`.
-  94 only changes the pacing of the configuration handshake, which the interface does
-  not fix (`runs/r04_mutation_reading.rst`, section 5).
-- Sign-off's RTL equivalence rests for 23 to 54 of some 20,000 compare points, all in
-  `u_chien`, on 20,000 random cycles rather than a proof. Its crossings check does not search the
-  `shift` mode.
+- Surviving mutants: drawn 14 or 15 (`trial_ready` stuck at 1), 22 (context words never
+  reset) and 28 or 30 (`held_busy` inverted) on every level; control 94 (`config_ack`) on
+  every level, 98 (`u_sequencer.direct` stuck at 0) on `rsdec` and `rsdec_final`, whose
+  bench does not check the exact idle latency, and 92 (`snapshot_ack` never reset) on
+  every level but `rsdec_final`, where the check sets it aside. 94 only changes the
+  pacing of the configuration handshake, which the interface does not fix
+  (`runs/r04_mutation_reading.rst`, section 5).
+- Sign-off's RTL equivalence rests for 25 to 43 of some 20,000 compare points, all in
+  `u_chien`, on 20,000 random cycles rather than a proof. Its crossings check does not search the `shift` mode.
 - In the final revision a codeword with 16 certain erasures and one more wrong symbol is
   accepted as another codeword and reported as decoded at R = 0. This is the specified
   decoding, and doc/integration.rst, section 14, lists it with the other known
   limitations. ECO 1 lets software trade reach for this with `check_reserve`.
 - The read-back margins and the joint-input effect of doc/integration.rst, section 10,
   are those of runs r06 to r23 on earlier layouts, since `make views-check` was not run on
-  these. The other layout figures of the integration notes are run r28's.
+  these. The other layout figures of the integration notes are run r29's.
 
 Runs, their records and the before-and-after figures are in `runs/` (table in
 `runs/runs.rst`), and `runs/excerpts/` holds short excerpts of the sign-off reports.
@@ -198,7 +184,7 @@ tree builds only its own levels, whose RTL carries the APB mends given under Sta
 | 1.3 | 7b727b5 | adds both spares and both ECO 2 levels | r19, r20 (`runs/r19_release.rst`) |
 | 1.3.1 | 58bf00b | corrected spare map | r24 (`runs/r24_release.rst`) |
 | 1.4 | e3e0bef | adds both compact levels | r27 (`runs/r27_release.rst`) |
-| this tree | b0f9960 and later | all twelve, laid out again | not run; sign-off run r28 |
+| this tree | 99d1f43 and later | all twelve, laid out again | not run; sign-off run r29 |
 
 ## Use
 
