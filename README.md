@@ -174,7 +174,7 @@ Runs, their records and the before-and-after figures are in `runs/` (table in
 ## Releases
 
 The releases before this tree are commits of their own, each with its release run. The
-tree builds only its own levels, whose RTL carries the APB mends given under Status.
+tree builds only its own levels, whose RTL carries the APB and throughput mends given under Status.
 
 | release | commit | levels | release run |
 |---|---|---|---|
