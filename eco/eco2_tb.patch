@@ -101,7 +101,7 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
        fail($sformatf("ID reads %h", identity));
      final_revision  = identity[8];
      roots_per_cycle = int'(identity[7:0]);
-@@ -2092,6 +2120,248 @@
+@@ -2095,6 +2123,248 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -350,7 +350,7 @@ diff -ruN a/tb/rsdec_tb.sv b/tb/rsdec_tb.sv
    // Run selection
    // ---------------------------------------------------------------------------
    task automatic run_test(input string name);
-@@ -2109,6 +2379,7 @@
+@@ -2112,6 +2382,7 @@
        "workload":    test_workload();
        "latency":     test_latency();
        "reserve":     test_reserve();

@@ -751,9 +751,21 @@ def check_vector_set(name):
     if base_name in ("trials", "detect"):
         check(trials == [t for t in range(9) for _ in range(4)], f"vectors {name}: trial order")
     if base_name == "workload":
-        heavy = [n for n in range(len(trials)) if n % 16 == 7]
-        check(len(trials) == 512 and all(trials[n] == 0 for n in range(512) if n % 16 != 7)
+        # The last codeword of every window needs all nine trials and the others
+        # decode at trial 0. The final revision's set has 16 windows of the
+        # mix, then 16 with 2 certain erasures and 16 with 14 in every trial-0
+        # codeword.
+        count = 768 if final else 512
+        heavy = [n for n in range(len(trials)) if n % 16 == 15]
+        check(len(trials) == count and all(trials[n] == 0 for n in range(count) if n % 16 != 15)
               and all(trials[n] in (8, None) for n in heavy), f"vectors {name}: trial mix")
+        if final and len(trials) == count:
+            certain = [sum(beat[2] >> (4 * k) & 0xF == 0 for beat in beats[60 * n:60 * n + 60] for k in range(4))
+                       for n in range(count)]
+            check(all(certain[n] in (0, 16) for n in range(256) if n % 16 != 15)
+                  and all(certain[n] == 2 for n in range(256, 512) if n % 16 != 15)
+                  and all(certain[n] == 14 for n in range(512, 768) if n % 16 != 15),
+                  f"vectors {name}: certain erasures of each run")
     if base_name == "latency":
         check(all(status & 1 and status >> 2 & 0xF == 0 for status in statuses),
               f"vectors {name}: every codeword decoded at trial 0")

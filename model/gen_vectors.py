@@ -402,37 +402,62 @@ def word_nine_clustered(rng, final):
             return codeword, word, rels
 
 
-def word_clustered(rng, final, certain):
-    """Decodes at trial 0 with its roots clustered: 16 wrong symbols of code 0
-    in two adjacent search groups when certain, or else 8 errors in one group."""
+def word_clustered(rng, final, certain, errors, reserve=0):
+    """Decodes at trial 0 under the check reserve with its roots clustered.
+    Without certain erasures it has errors wrong symbols in one search group.
+    With them it has certain wrong symbols of code 0 followed by errors wrong
+    symbols, all in two adjacent search groups."""
     lowest = 1 if final else 0
     while True:
         codeword = random_codeword(rng)
         rels = [rng.randrange(lowest, 16) for _ in range(model.SYMBOLS)]
         if certain:
             group = rng.randrange(model.SYMBOLS // GROUP - 1)
-            wrong = range(GROUP * group, GROUP * group + 2 * GROUP)
-            for j in wrong:
+            wrong = range(GROUP * group, GROUP * group + certain + errors)
+            for j in wrong[:certain]:
                 rels[j] = 0
         else:
             group = rng.randrange(model.SYMBOLS // GROUP)
-            wrong = range(GROUP * group, GROUP * group + GROUP)
+            wrong = range(GROUP * group, GROUP * group + errors)
         word = corrupt(rng, codeword, wrong)
-        if decodes_as(word, rels, final, 0, codeword):
+        if reserve:
+            data, _, trial, _ = model.decode_codeword(word, rels, final, check_reserve=reserve)
+            decoded = trial == 0 and data == codeword
+        else:
+            decoded = decodes_as(word, rels, final, 0, codeword)
+        if decoded:
             return codeword, word, rels
 
 
-def set_workload(rng, final):
+# The final revision's workload has a run of windows for each kind of
+# trial-0 codeword, since a decoder slower than the input shows only once its
+# 16 ring slots are full. A kind is None for the mix, in which about half of
+# the codewords carry 16 certain erasures and the others 8 errors in one
+# group, or (certain erasures, errors) in two adjacent groups.
+WORKLOAD_RUN = 16
+WORKLOAD_KINDS = (None, (2, 7), (14, 0))
+
+
+def set_workload(rng, final, kinds=WORKLOAD_KINDS, reserve=0):
     """The requirement's hardest legal mix: the last codeword of every window
     of 16 needs all nine trials, and the other 15 decode at trial 0 with
-    clustered roots, about half of them with 16 certain erasures in the
-    final revision."""
+    clustered roots. The base revision takes 32 windows of 8 errors in one
+    group, the final one WORKLOAD_RUN windows of each kind. Under a check
+    reserve the mix takes 16 - reserve certain erasures or 8 - reserve / 2
+    errors."""
+    runs = kinds if final else (None,)
+    windows = WORKLOAD_RUN if final else 32
     words = []
-    for n in range(512):
-        if n % 16 == 15:
-            words.append(word_nine_clustered(rng, final))
-        else:
-            words.append(word_clustered(rng, final, final and rng.random() < 0.5))
+    for kind in runs:
+        for n in range(16 * windows):
+            if n % 16 == 15:
+                words.append(word_nine_clustered(rng, final))
+            elif kind is not None:
+                words.append(word_clustered(rng, final, kind[0], kind[1], reserve))
+            elif final and rng.random() < 0.5:
+                words.append(word_clustered(rng, final, 2 * GROUP - reserve, 0, reserve))
+            else:
+                words.append(word_clustered(rng, final, 0, GROUP - reserve // 2, reserve))
     return beats_of(words)
 
 

@@ -10,7 +10,7 @@ module rsdec_tb;
   // Sizes, addresses and limits
   // ---------------------------------------------------------------------------
   localparam int BEATS             = 60;
-  localparam int MAX_LINES         = 32768;
+  localparam int MAX_LINES         = 65536;
   localparam int WINDOW            = 16;
   localparam int WINDOWS_MINIMUM   = 32;
   localparam int RING_SLOTS        = 16;
