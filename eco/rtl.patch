@@ -172,7 +172,7 @@ diff -ruN a/rtl/rsdec_sequencer.sv b/rtl/rsdec_sequencer.sv
    logic [1:0][4:0]                 ctx_f0;
    logic [1:0]                      ctx_framing;
    logic [1:0][PARITY-1:0][7:0]     ctx_saved;
-@@ -404,8 +406,9 @@
+@@ -414,8 +416,9 @@
    assign younger_locator  = state == IDLE && !none_open && !fail_old && start_young;
    assign next_locator     = younger_locator ? LOCATORS[younger_position] : LOCATORS[older_position];
  
@@ -184,7 +184,7 @@ diff -ruN a/rtl/rsdec_sequencer.sv b/rtl/rsdec_sequencer.sv
    // and the cells above it are registered from k after each step, so that
    // the check in FINISH, a queue insert on it and the pick of sigma_L
    // start from flops.
-@@ -417,9 +420,10 @@
+@@ -427,9 +430,10 @@
    } degree_t;
  
    function automatic degree_t degree_of(input logic signed [5:0] k_value,
@@ -197,7 +197,7 @@ diff -ruN a/rtl/rsdec_sequencer.sv b/rtl/rsdec_sequencer.sv
      degree_of.length   = k_value[5] ? 4'd0 : 4'((6'(PARITY) - {1'b0, erasures} - k_value) >> 1);
      top_index          = 5'd8 + erasures + {1'b0, degree_of.length};
      for (int i = 0; i < ARRAY_CELLS; i++) begin
-@@ -436,9 +440,9 @@
+@@ -446,9 +450,9 @@
    degree_t degree_up;
    degree_t degree_after;
  
@@ -210,7 +210,7 @@ diff -ruN a/rtl/rsdec_sequencer.sv b/rtl/rsdec_sequencer.sv
    assign degree_after = !array_error                ? degree_hold
                        : delta[0] != 8'd0 && !k[5] ? degree_swap
                        :                             degree_up;
-@@ -447,6 +451,7 @@
+@@ -457,6 +461,7 @@
    // cell per Psi step.
    assign psi_forming = state == PSI || (state == FINISH && active_erasures != 5'd0);
  
@@ -218,7 +218,7 @@ diff -ruN a/rtl/rsdec_sequencer.sv b/rtl/rsdec_sequencer.sv
    always_ff @(posedge clk or negedge rst_n)
      if (!rst_n) begin
        check_negative <= 1'b0;
-@@ -607,6 +612,7 @@
+@@ -617,6 +622,7 @@
        ctx_erased_cell <= {2{RANKED'(1)}};
        ctx_fail_queued <= '0;
        ctx_last_trial  <= '0;
@@ -226,7 +226,7 @@ diff -ruN a/rtl/rsdec_sequencer.sv b/rtl/rsdec_sequencer.sv
        oldest          <= 1'b0;
      end else begin
        if (go_trial)
-@@ -635,7 +641,8 @@
+@@ -645,7 +651,8 @@
          ctx_erased_cell[resolve_ctx] <= RANKED'(1);
        end
  
@@ -236,7 +236,7 @@ diff -ruN a/rtl/rsdec_sequencer.sv b/rtl/rsdec_sequencer.sv
        if (open_now) begin
          ctx_open[open_ctx]        <= 1'b1;
          ctx_head_ready[open_ctx]  <= bypass_load;
-@@ -646,6 +653,7 @@
+@@ -656,6 +663,7 @@
          ctx_erased_cell[open_ctx] <= RANKED'(1);
          ctx_fail_queued[open_ctx] <= 1'b0;
          ctx_last_trial[open_ctx]  <= last_trial;

@@ -315,6 +315,7 @@ module rsdec_sequencer
   // ---------------------------------------------------------------------------
 
   logic       young_loading;
+  logic       load_startable;
   logic       fail_old;
   logic       start_young;
   logic       trial_old;
@@ -340,12 +341,19 @@ module rsdec_sequencer
                     && queue_ctx_count[oldest] < 2'd2
                     && (!young_loading || ctx_next_trial[oldest] == 4'd0);
 
-  // A speculative trial waits while a complete descriptor is being loaded.
-  // Trial 0 of that codeword then reaches the queue before the Chien unit
-  // finishes the oldest one, which matters at every codeword, whereas the
-  // speculative trial is needed only when the oldest fails its trial.
-  // Trial 0 of the oldest codeword is never speculative and does not wait.
-  assign young_loading = open_now || (load_busy && !ctx_head_ready[load_ctx]);
+  // A speculative trial waits while a complete descriptor is being loaded,
+  // until that codeword can start its trial 0 or its fail entry. In the final
+  // revision trial 0 of a codeword with certain erasures needs the whole
+  // ranked list, which comes about 12 cycles after the head. Trial 0 then
+  // reaches the queue before the Chien unit finishes the oldest codeword,
+  // which matters at every codeword, whereas the speculative trial is needed
+  // only when the oldest fails its trial. In the base revision trial 0 needs
+  // only the head. Trial 0 of the oldest codeword is never speculative and
+  // does not wait.
+  assign load_startable = ctx_head_ready[load_ctx]
+                       && (ctx_exhausted[load_ctx] || ctx_can_trial[load_ctx]);
+  assign young_loading  = open_now
+                       || (load_busy && !(rsdec_rev_pkg::FINAL ? load_startable : ctx_head_ready[load_ctx]));
 
   assign go          = direct
                     || (state == IDLE && !resolve_valid && (fail_old || start_young || trial_old));
