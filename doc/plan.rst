@@ -277,7 +277,10 @@ rules are:
 
 * After handing a trial to the queue, K runs trial 0 of the next codeword if a context
   is free and that codeword's descriptor is complete. Otherwise it starts the next trial
-  of the oldest open codeword at once, speculatively.
+  of the oldest open codeword at once, speculatively. While the next codeword's
+  descriptor is loading, a speculative trial waits until that codeword can start its
+  trial 0 or its fail entry: trial 0 needs the descriptor's head, and in the final
+  revision with certain erasures its whole ranked list.
 * The trial queue has two entries. Only an entry of the oldest open codeword is
   presented to C, and the younger codeword never holds both entries.
 * C takes trials in codeword order and trial order. An accepted candidate resolves its
@@ -304,7 +307,7 @@ all nine trials, base                   20 + (27 + 24 + ... + 6)                
 ======================================  ==============================================  ==========
 
 C is the critical unit because every trial costs it 36 cycles and K at most 28. C waits
-for K only when a codeword fails trial 0. While C scans the codeword before codeword A
+for K mainly when a codeword fails trial 0. While C scans the codeword before codeword A
 (36 cycles), K runs trial 0 of A (20) and then a speculative trial 1 of the codeword
 before (27). At most 20 + 27 - 36 = 11 cycles of that trial remain when it is discarded.
 K then runs trial 0 of the next codeword (20) and trial 1 of A (27), and C waits at most
@@ -312,6 +315,16 @@ K then runs trial 0 of the next codeword (20) and trial 1 of A (27), and C waits
 so up to 28 + 27 - 36 = 19 cycles of the discarded trial remain and the wait grows to
 19 + 28 + 27 - 36 = 38 cycles. Without speculation C waits for every trial after the
 first.
+
+In the final revision C also waits for K at some trial-0 codewords with certain
+erasures. Their trial 0 needs the whole ranked list, which is in about 25 cycles after
+the load starts, against about 13 for the head that a trial 0 without certain erasures
+needs, and the load starts only when the codeword before the oldest is resolved and
+frees its context. No speculative trial holds the array in that time (section 5.1).
+The workload run measures the cycles in which C waits for a trial while a descriptor is
+complete or loading, as a mean per window over its steady windows: 11 in the base
+revision (at most 12), and 10, 51 and 20 in the final revision's runs of the mix, of 2
+certain erasures with 7 errors, and of 14 certain erasures (at most 24, 65 and 33).
 
 The scan also stalls, as section 5.3 gives. A search cycle with n > V roots costs
 ceil(n/V) - 1 more cycles. In the base revision (V = 2) that is 3 for eight roots in one
@@ -323,7 +336,7 @@ section 11, whose roots are clustered in every trial that reaches the search. Th
 specification's throughput is one codeword per 60 cycles when at most one codeword in
 16 needs all nine trials and the others decode at their first trial, whatever their
 errors and certain erasures. The budget of such a window is given in the next table,
-with the stalls as measured in the workload run (run r29).
+with the stalls as measured in the workload run (run r30).
 
 ===============================================  ====================================  ===========
 case                                             C cycles at P = 8                     of 960
@@ -333,16 +346,21 @@ codeword needing nine trials, no stall           9 x 36 + 22 = 346
 16 codewords, one needing nine trials            15 x 36 + 346 = 886                   92%
 the same in the final revision                   15 x 36 + 9 x 36 + 38 = 902           94%
 the same without speculation                     15 x 36 + 9 x 36 + 132 = 996          104%
-stalls of the base revision, per window          74 for roots, 27 for the queue
-base revision, search measured                   725 + 101 = 826                       86%
-stalls of the final revision, per window         32 for roots, 9 for the queue
-final revision, search measured                  731 + 41 = 772                        80%
+base revision, search measured                   725 + 73 roots + 27 queue = 825       86%
+final revision, run of the mix                   732 + 32 roots + 7 queue = 771        80%
+final revision, run of 2 certain erasures        726 + 25 roots + 2 queue = 753        78%
+and 7 errors
+final revision, run of 14 certain erasures       730 + 39 roots + 21 queue = 790       82%
 ===============================================  ====================================  ===========
 
-The measured rows add the search cycles that advance and the stalls, as a mean over
-windows 1 to 30 of the workload run. The rest of each window goes to loading, distance
-sum and verdict of its 24 trials and to cycles in which C waits for a trial. The
-workload run measures 60.00 cycles per codeword in every window in both revisions.
+The measured rows add the search cycles that advance and the stalls for more than V
+roots in a search cycle and for a full correction queue, as a mean over the steady
+windows of the workload run: windows 1 to 30 in the base revision, and windows 1 to 14,
+17 to 30 and 33 to 46 of the final revision's three runs of 16. The rest of each window
+goes to loading, distance sum and verdict of its 24 trials and to cycles in which C
+waits for a trial or for input. C waits for input a mean of 66 cycles per window in the
+base revision and 123, 101 and 93 in the final revision's three runs. The workload run
+measures 60.00 cycles per codeword in every window in both revisions.
 
 C also waits when the sequencer is late with a trial, and the sequencer depends on the
 list memories. It reads each descriptor there before the trials of its codeword, and
@@ -747,8 +765,9 @@ FIGURE                    measurement                                           
 ``cycles_per_codeword``   printed by the workload run alone, the cycles from the        at most 60
                           first accepted ``in_sop`` to the last accepted ``in_eop``,
                           both included, divided by the number of codewords, with
-                          ``in_valid`` and ``out_ready`` always high, over 512
-                          codewords (32 windows of 16)
+                          ``in_valid`` and ``out_ready`` always high, over the
+                          workload set's 512 codewords (32 windows of 16) in the
+                          base revision and 768 (48 windows) in the final one
 ``first_trial_latency``   printed by the latency run, the largest number of cycles     base 32 + 240/P,
                           from the edge that accepts a codeword's last beat to the     final 40 + 240/P
                           first edge with its ``out_sop`` beat valid, for codewords
@@ -756,17 +775,24 @@ FIGURE                    measurement                                           
 ``roots_per_cycle``       P, read from the ID register                                 6 to 12
 ========================  ===========================================================  ====================
 
-The workload is the hardest mix that the throughput condition allows (interface
-document, section 3.2), in which one codeword in 16 needs all trials and the others
-decode at their first trial, whatever their errors and certain erasures. The function
-``set_workload`` in ``model/gen_vectors.py`` builds its 512 codewords in 32 windows
-of 16. The last codeword of every window needs all nine trials. Its 16 least reliable
-symbols lie in two adjacent search groups (positions 8g to 8g + 15, code 14 against 15
-elsewhere), and the first nine of them are wrong, so that every trial after the first
-reaches the search. The other 15 decode at trial 0 with their roots clustered, each with
-8 errors in one group of eight positions (8g to 8g + 7). In the final revision about
-half of them carry instead 16 wrong symbols of code 0 (certain erasures) in two adjacent
-groups. The workload also gives the activity for the power and IR-drop analysis.
+The workload applies the throughput condition (interface document, section 3.2), in
+which one codeword in 16 needs all trials and the others decode at their first trial,
+whatever their errors and certain erasures. The function ``set_workload`` in
+``model/gen_vectors.py`` builds 512 codewords in 32 windows of 16 in the base revision,
+and 768 in 48 windows in the final one, as three runs of 16 windows, since a decoder
+slower than the input shows only once its 16 ring slots are full. The last codeword of
+every window needs all nine trials. Its 16 least reliable symbols lie in two adjacent
+search groups (positions 8g to 8g + 15, code 14 against 15 elsewhere), and the first
+nine of them are wrong, so that every trial after the first reaches the search. The
+other 15 decode at trial 0 with their roots clustered. In the base revision each has 8
+errors in one group of eight positions (8g to 8g + 7). In the final revision's first
+run about half of them carry instead 16 wrong symbols of code 0 (certain erasures) in
+two adjacent groups. In its second run each has 2 wrong symbols of code 0 followed by 7
+errors, and in its third 14 wrong symbols of code 0, all from position 8g in two
+adjacent groups. These kinds stall the search most or keep trial 0 waiting longest for
+the ranked list; the condition allows other mixes, and none of them is shown to be
+harder. Runs with 1 to 15 certain erasures drawn for each codeword, outside the tree,
+measured 60.00 as well (run r30). The workload also gives the activity for the power and IR-drop analysis.
 Utilization, pin sides, macro orientation, scan chains, the pass-through latency and the
 pin identity of the two revisions are measured by the project's own scripts.
 
