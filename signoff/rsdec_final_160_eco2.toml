@@ -26,9 +26,9 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "ECO 2 reconnects spare gates of the base layers and routes the touched nets in Metal2 to Metal4, so every cell, fill included, Via4, Metal5 and the top grid stay as they are"
 
-# No cell is added, removed, moved or resized. The trial run of run r29
-# rerouted the ten nets whose pins change and one neighbour that the router
-# moved, u_core_regs.snapshot_framing_low[2]: the two old nets that lose
+# No cell is added, removed, moved or resized. On the layout of run r30 the
+# ECO reroutes the ten nets whose pins change and one neighbour that the
+# router moves, a net of the scan enable tree: the two old nets that lose
 # their loads, the three new ones, the framing bit and ID select that gain
 # a load, and three tie nets of the two modules.
 [[goal]]

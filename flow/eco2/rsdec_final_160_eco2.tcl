@@ -4,5 +4,5 @@
 
 # Nets of the spares level's routed netlist, found from the registers that
 # they feed. The stage checks each against its drivers before the edit.
-set failed_increment _06389_
-set id_select        _06196_
+set failed_increment _07293_
+set id_select        _07076_
