@@ -23,9 +23,9 @@ gds   = "$build/rsdec_final_eco1/6_final.gds"
 start  = "$build/rsdec_final/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_36915_", "_36920_", "_36921_", "_36922_", "_36925_", "_36928_", "_36930_", "_36931_",
-  "_36932_", "_36933_", "_36934_", "_36935_", "_36936_", "_36938_", "_36939_", "_36940_",
-  "_63136_",
+  "_37142_", "_37143_", "_37144_", "_37145_", "_37152_", "_37155_", "_37156_", "_37157_",
+  "_37158_", "_37159_", "_37161_", "_37162_", "_37163_", "_37164_", "_37165_", "_37166_",
+  "_63210_",
 ]
 reason = "release 1.1 is a functional ECO on the routed layout of release 1.0, whose place in the chip and whose cells stay. The cells under except are the gates that the changed registers no longer read, which the ECO removes"
 
