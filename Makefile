@@ -52,8 +52,9 @@ metal_from_rsdec_160_eco2       := rsdec_160_spares
 metal_from_rsdec_final_160_eco2 := rsdec_final_160_spares
 
 # The grade levels repair on the corners' extracted wires in the final stage,
-# and so does the base revision's level from RTL.
+# and so do both revisions' levels from RTL.
 settings_rsdec               := flow/base_level.tcl
+settings_rsdec_final         := flow/base_level.tcl
 settings_rsdec_160           := flow/grade/level.tcl
 settings_rsdec_final_160     := flow/grade/level.tcl
 
