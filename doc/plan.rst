@@ -744,9 +744,9 @@ formation, and the odd last trial. P is set after the first synthesis to the val
 target (section 5.2).
 
 The first synthesis (run r01) gave 38,669 cells, so P is 8, the smallest value that
-meets the throughput target. The RTL of run r29 gives 42,767 cells with 5,899 registers
-in the base revision and 46,933 cells with 6,246 registers in the final one. The
-final revision adds 9.7%, near the 8% estimated, but not where the estimate put it. Its
+meets the throughput target. The RTL of run r30 gives 42,767 cells with 5,899 registers
+in the base revision and 46,972 cells with 6,246 registers in the final one. The
+final revision adds 9.8%, near the 8% estimated, but not where the estimate put it. Its
 trial schedule and certain-erasure count were designed into the base RTL, and only the
 revision package switches them. What it adds is the Chien unit's four value paths and
 correction queue of 16 entries (section 4). The sequencer is the largest excess over the
@@ -832,7 +832,7 @@ than 16. Software tells the revisions apart by bit 8 of the ID register.
 
 A first-trial codeword with f0 >= 1 spends up to 8 more cycles on Psi formation in trial
 0 (section 5.3), so the latency bound grows by 8 cycles to 40 + 240/P, which is 70
-cycles at P = 8. The latency run measures 64 cycles (run r29). Four value paths and a
+cycles at P = 8. The latency run measures 64 cycles (run r30). Four value paths and a
 correction queue of 16 entries keep the stalls of 16 certain erasures in two adjacent
 search groups short, and the workload run measures 60.00 cycles per codeword in every
 window (section 5.2).
@@ -843,27 +843,27 @@ window (section 5.2).
 The specification estimated that the final revision adds about 8% of logic, to roughly
 31,500 cells and 54% utilization in the same outline. The measured figures of both
 revisions are compared in the next table. Synthesis, floorplan and placement are those
-of the flow of run r29 (its synthesis, floorplan and placement logs), and the routed
-figures are its sign-off's. Cell counts include the ten macros, and areas leave out
+of the flow of runs r29 (base) and r30 (final), from their synthesis, floorplan and
+placement logs, and the routed figures are their sign-off's. Cell counts include the ten macros, and areas leave out
 their 671,403 um^2. Utilization is the standard-cell area over the 1,517,900 um^2 of
 placement rows, as in section 9.1.
 
 =====================================  ===============  ===============  ================
 figure                                 ``rsdec``        ``rsdec_final``  change
 =====================================  ===============  ===============  ================
-synthesized cells                      42,767           46,933           +4,166 (+9.7%)
+synthesized cells                      42,767           46,972           +4,205 (+9.8%)
 registers                              5,899            6,246            +347 (+5.9%)
-standard-cell area, synthesized        673,221 um^2     728,902 um^2     +55,681 (+8.3%)
-cell area with scan flops, floorplan   759,063 um^2     819,811 um^2     +60,748 (+8.0%)
-utilization at floorplan               50.0%            54.0%            +4.0 points
-placed cell area                       807,764 um^2     866,728 um^2     +58,964 (+7.3%)
+standard-cell area, synthesized        673,221 um^2     727,887 um^2     +54,666 (+8.1%)
+cell area with scan flops, floorplan   759,063 um^2     818,801 um^2     +59,738 (+7.9%)
+utilization at floorplan               50.0%            53.9%            +3.9 points
+placed cell area                       807,764 um^2     867,100 um^2     +59,336 (+7.3%)
 placed utilization                     53.2%            57.1%            +3.9 points
-routed cell area, run r29              834,002 um^2     891,188 um^2     +57,186 (+6.9%)
-routed utilization, run r29            54.9%            58.7%            +3.8 points
+routed cell area                       834,002 um^2     899,505 um^2     +65,503 (+7.9%)
+routed utilization                     54.9%            59.3%            +4.4 points
 =====================================  ===============  ===============  ================
 
-The final netlist therefore adds 8.3% of standard-cell area where 8% was estimated, and
-it fills 54.0% of the rows by the specification's measure, as estimated. Placement adds
+The final netlist therefore adds 8.1% of standard-cell area where 8% was estimated, and
+it fills 53.9% of the rows by the specification's measure, as estimated. Placement adds
 timing repair and port buffers to each revision, and clock trees, hold repair and
 routing add the rest. Decap cells are counted apart.
 
@@ -1368,8 +1368,8 @@ them. It takes the chosen spare inputs off their ties, moves the old loads to th
 nets and routes the touched nets with the router's steps for small edits, with the new
 routes held to Metal2 to Metal4. Ten nets change on each revision (the two old nets,
 three new ones, the framing bit and the ID term that gain a load, and three tie nets).
-The router also moved one neighbour in each revision, so 11 nets are rerouted (run r29),
-and no cell is added, removed, moved or resized. Held to Metal2 and Metal3, the base
+The router also moved one neighbour in each revision, so 11 nets are rerouted (base in
+run r29, final in run r30), and no cell is added, removed, moved or resized. Held to Metal2 and Metal3, the base
 revision's routes moved three neighbours. The router keeps the old wires of the changed
 nets where it can and joins the new loads to them. In the final revision the ID term
 runs on Metal5, and its Metal5 wires and vias stay. The masks that change are Metal2 to
@@ -1440,8 +1440,8 @@ The die is 2,072.00 x 1,036.00 um. With release 1.0's margins the core is 2,051.
 (the spares levels' netlists at 7.142 ns). With the macro plan of section 16.3 the rows
 cover 1,126,909 um^2, so the base netlist fills 67.6% of them, against 50% in release
 1.0; repair, the trees and the spare modules bring the placed rows to about 75% and
-those after global route to about 77% (run r25). The final netlist covers 821,595 um^2,
-72.9% of the rows (run r29), 8% more, as the specification allows for the final
+those after global route to about 77% (run r25). The final netlist covers 819,029 um^2,
+72.7% of the rows (run r30), 8% more, as the specification allows for the final
 revision (section 12.2), and the floorplan check holds it to 0.9 to 1.2 times the base
 target, as for the other final levels.
 
@@ -1534,24 +1534,25 @@ and decap cells. The derivative sets their rules as follows (``flow/compact/cell
 
 ``make distribution`` (``scripts/distribution.py``) checks the tie and reset rules on the
 routed layout. The counts on the routed layouts are given in the next table, the compact
-levels' from run r29 (``scripts/cell_kinds.py`` and ``make distribution``), against the
+levels' from runs r29 (base) and r30 (final) (``scripts/cell_kinds.py`` and ``make
+distribution``), against the
 160 MHz spares levels of release 1.3.1 (run r24).
 
 ==============================  ================  ================  ================  ================
 cells                           160 MHz spares,   compact, base     160 MHz spares,   compact, final
                                 base                                final
 ==============================  ================  ================  ================  ================
-tie cells (design)              2,806             748               2,796             776
-scan enable buffers, depth      1,083, 16         1,124, 27         1,104, 15         1,216, 16
-reset buffers                   1,024             714               962               740
+tie cells (design)              2,806             748               2,796             773
+scan enable buffers, depth      1,083, 16         1,124, 27         1,104, 15         1,235, 20
+reset buffers                   1,024             714               962               737
 core reset depth (pins)         29 (4,466)        4 (4,466)         21 (4,489)        4 (4,697)
-clock buffers                   1,136             1,053             1,086             1,060
-repair buffers (setup, slew,    7,249             5,543             7,143             7,157
+clock buffers                   1,136             1,053             1,086             1,081
+repair buffers (setup, slew,    7,249             5,543             7,143             7,694
 fanout, remapped)
-hold buffers                    968               782               733               859
-decap cells, area (um^2)        9,502, 110,254    9,551, 109,907    9,338, 110,005    4,359, 47,868
-spare modules, cells            129, 2,193        102, 1,734        123, 2,091        106, 1,802
-design cells (no fill, decap,   53,349            50,215            53,257            55,065
+hold buffers                    968               782               733               946
+decap cells, area (um^2)        9,502, 110,254    9,551, 109,907    9,338, 110,005    3,643, 41,250
+spare modules, cells            129, 2,193        102, 1,734        123, 2,091        103, 1,751
+design cells (no fill, decap,   53,349            50,215            53,257            55,835
 spares)
 ==============================  ================  ================  ================  ================
 
@@ -1560,8 +1561,8 @@ buffers, with the core reset 4 buffers deep instead of 21 to 29. The scan enable
 keeps its size: its planned 851 buffers are those of the 160 MHz levels, and hold repair
 in the shift mode adds the rest. In the base revision the rows hold the same decap area
 as release 1.0 at 85% use, since the compact flow adds fewer cells. The final revision's
-8% more logic leaves its cells at 80.8% of the rows after global route, so its decap
-area is 47,868 um^2, 129 pF against the base revision's 299 pF (the flow's route log).
+8% more logic leaves its cells at 81.1% of the rows after global route, so its decap
+area is 41,250 um^2, 112 pF against the base revision's 299 pF (the flow's route log).
 The spare map gives fewer modules on the smaller rows.
 
 16.6 Power grid and spares

@@ -133,6 +133,12 @@ r29  160_eco2     99d1f43   sign-off          +0.128    0         +0.026    0   
 r29  f160_eco2    99d1f43   sign-off          +0.197    0         +0.081    0         0    947,494, 62.4
 r29  compact      99d1f43   sign-off          +0.174    0         +0.076    8         0    849,791, 75.4
 r29  f_compact    99d1f43   sign-off          +0.353    0         +0.068    15        0    911,961, 80.9
+r30  rsdec_final  9abe122   sign-off          +0.550    0         +0.064    32        0    899,505, 59.3
+r30  final_eco1   9abe122   sign-off          +0.097    0         +0.064    0         0    903,731, 59.5
+r30  final_160    d9a7a8c   sign-off          +0.068    0         +0.069    4         0    915,864, 60.3
+r30  f160_spares  d9a7a8c   sign-off          +0.113    0         +0.067    4         0    944,261, 62.2
+r30  f160_eco2    d9a7a8c   sign-off          +0.113    0         +0.067    0         0    944,261, 62.2
+r30  f_compact    d9a7a8c   sign-off          +0.188    0         +0.060    62        0    918,770, 81.5
 ===  ===========  ========  ================  ========  ========  ========  ========  ===  ===============
 
 Routed rows give sign-off's slack from extracted wires (setup at the slow corner, hold
@@ -180,7 +186,9 @@ own overflow. The final revision's rows were not signed off: their throughput go
 open. Run r29 signed off every level laid out again from the RTL with the final
 revision's throughput mended (``runs/r29_throughput.rst``). Its layouts were built level
 by level from commit 99d1f43 into an empty build folder, and its rows count overflow as
-r28's do.
+r28's do. Run r30 laid out and signed off the six final levels again after the
+speculative-trial mend, and counts overflow as r28's do (``runs/r30_certain_workload.rst``);
+the base levels' rows of r29 stand for the same netlists.
 
 2 Other records
 ===============
